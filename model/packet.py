@@ -1,0 +1,152 @@
+from dataclasses import dataclass, field
+
+from . import network, stats
+from .fit import f32_word, fit_both
+from .stream import CORE_RESET, WAIT, Parser
+
+BLINK, FIT_FAILED, NO_GLINT, TRUNCATED, ABORTED = 0, 1, 2, 3, 4
+WEIGHTS_INVALID, WEIGHTS_CHANGED, SETTINGS_STALE, DROPPED = 5, 6, 7, 8
+GLINT_OVERFLOW, INPUT_OVERFLOW, FP_SATURATED = 9, 10, 11
+
+PACKET_WORDS = 12
+FULL = 0xFFFFFFFF
+
+# latency bound from the last active pixel to the end of the packet
+LATENCY_BOUND = 350_000
+
+# the fastest array the design allows
+MAX_LANES = 32
+
+# slack for the FIFO, the decoder and the weight-store acknowledge
+WRITE_SLACK = 200
+
+
+@dataclass
+class Packet:
+    frame: object
+    words: list
+    masks: list
+    index: int = 0
+    cut: bool = False
+    notes: list = field(default_factory=list)
+
+
+@dataclass
+class ModelResult:
+    frames: list
+    packets: list
+    weight_store: object
+    stream: object
+
+
+def tail_floor(width):
+    w1, w2, w3 = width // 2, width // 4, width // 8
+    macs = (w2 * 16 * 72 + w3 * 32 * 144 + w3 * 32 * 9 + w3 * 32 * 32
+            + 2 * w2 * 16 * 32 + 4 * w1 * 8 * 16 + 4 * w1 * 4 * 8)
+    return macs // MAX_LANES
+
+
+def process_frame(frame):
+    layers = network.unpack_weights(frame.store)
+    frame.labels, frame.layers = network.label_window(frame.window, layers)
+    frame.sums = stats.frame_sums(frame.labels)
+    frame.result = fit_both(frame.sums, frame.context)
+
+
+def frame_packet(frame):
+    status = 0
+    words = [0] * PACKET_WORDS
+    masks = [FULL] * PACKET_WORDS
+    if frame.weights_invalid:
+        status |= 1 << WEIGHTS_INVALID
+    if frame.settings_stale:
+        status |= 1 << SETTINGS_STALE
+
+    if frame.cut:
+        # how far a cut frame got before its cut depends on timing
+        status |= 1 << FIT_FAILED
+        status |= 1 << (ABORTED if frame.aborted else TRUNCATED)
+        masks[0] &= ~((1 << BLINK) | (1 << NO_GLINT) | (1 << GLINT_OVERFLOW))
+        masks[10] = 0xFF000000
+        masks[11] = 0
+    else:
+        single, double = frame.result
+        sums = frame.sums
+        if single.blink:
+            status |= 1 << BLINK
+        if not single.fit_ok:
+            status |= 1 << FIT_FAILED
+        if single.no_glint:
+            status |= 1 << NO_GLINT
+        if sums.glint_overflow_flag:
+            status |= 1 << GLINT_OVERFLOW
+        if single.saturated:
+            status |= 1 << FP_SATURATED
+        for k in range(1, 10):
+            words[k] = f32_word(double.words[k])
+        words[10] = (sums.glint_overflow << 16) | len(sums.glints)
+        words[11] = (sums.boundary_rows << 18) | sums.pupil_count
+
+    if frame.weights_changed is None:
+        masks[0] &= ~(1 << WEIGHTS_CHANGED)
+    elif frame.weights_changed:
+        status |= 1 << WEIGHTS_CHANGED
+    words[0] = (frame.number << 16) | status
+    return Packet(frame, words, masks)
+
+
+def weights_changed(frame, packet_index, stream):
+    cover = None
+    for time, count, _ in stream.waits:
+        if count > packet_index and time >= frame.last_time:
+            cover = time
+            break
+    horizon = frame.last_time + LATENCY_BOUND
+    if cover is not None:
+        horizon = min(horizon, cover)
+    sure = frame.last_time + tail_floor(frame.context.width) - WRITE_SLACK
+    waits_after = [time for time, _, _ in stream.waits if time >= frame.last_time]
+    if waits_after:
+        sure = min(sure, waits_after[0])
+    writes = [time for time, _ in stream.weight_writes if frame.start_time <= time < horizon]
+    if not writes:
+        return False
+    if not frame.cut and min(writes) < sure:
+        return True
+    return None
+
+
+def run_model(events):
+    stream = Parser().run(events)
+    for frame in stream.frames:
+        if not frame.lost and not frame.cut:
+            process_frame(frame)
+
+    packets = []
+    for frame in stream.frames:
+        if frame.lost:
+            continue
+        frame.packet_index = len(packets)
+        frame.weights_changed = weights_changed(frame, frame.packet_index, stream)
+        packet = frame_packet(frame)
+        packet.index = frame.packet_index
+        packets.append(packet)
+
+    # a core reset straight after a wait cuts the packet that the wait saw start
+    for position, entry in enumerate(events[1:], start=1):
+        previous = events[position - 1]
+        if entry >> 16 == CORE_RESET and previous >> 16 == WAIT:
+            count = previous & 0xFFFF
+            packets[count - 1].cut = True
+    return ModelResult(stream.frames, packets, stream.weight_store, stream)
+
+
+def check_weights_stable(result):
+    for frame in result.frames:
+        if frame.store is None or frame.lost:
+            continue
+        for time, word in result.stream.weight_writes:
+            if time >= frame.start_time and time < frame.last_time + LATENCY_BOUND:
+                assert (result.weight_store[word] == frame.store[word]).all(), \
+                    f"frame {frame.number}: weight word {word} changes during its work"
+    return True
