@@ -1,0 +1,202 @@
+Integration
+===========
+
+``eye_tracker`` is one flat hard block in ASAP7 on the logic die under the
+eye sensor, one per camera. It is L-shaped, with its northeast quarter
+notched out for the CSI-2 transmitter, and its signal routing stays on M1 to
+M7. M8 and M9 carry its power grid, so no chip signal may cross the block.
+The outline and pin positions are in :doc:`floorplan`. The pixel pins are on
+the west edge, the gaze pins on the two notch edges near the inside corner,
+and the test pins on the south edge. Port behaviour and port timing are in
+:doc:`interface`.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+     - used by
+   * - ``clk_core``
+     - chip clock generator, shared with the transmitter's stream interface
+     - 1.0 GHz
+     - 100 MHz
+     - everything but the pixel capture and the FIFO's write side
+   * - ``clk_pixel``
+     - sensor readout, forwarded beside the pixel stream
+     - 62.5 MHz
+     - 100 MHz
+     - pixel capture, FIFO write side, scan chain 8
+
+The two clocks have no phase or frequency relation, and the block assumes
+none. Every crossing goes through the input FIFO's Gray-coded pointers or a
+two-flop synchronizer. The constraints bound each crossing to 1.0 ns with no
+hold check, and the chip's constraints must treat the two clocks the same
+way. The engine needs 16 core cycles for each pixel word, so ``clk_core``
+must run at least 16 times as fast as the pixel words arrive. Otherwise
+input is lost, which the packets report in status bit 10.
+
+The gaze ports are timed against the mean arrival of ``clk_core`` at the
+block's registers. The transmitter's stream registers must therefore be
+clocked at that arrival, which the sign-off figure ``clock_latency_ns`` and
+the Liberty view of the block give.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer inside the block, so the chip's reset controller may drive them
+from any clock. Their minimum lengths and what each does alone are in
+:doc:`interface`, section Resets. Both clocks must run while either reset is
+low, because every flop outside the synchronizers resets synchronously.
+
+The transmitter's input must be reset with ``rst_core_n``. A core reset cuts
+a packet in flight without ``gaze_tlast``, and only a transmitter reset at
+the same time discards the partial packet. The readout's frame timing is not
+reset by either input, and after a reset the engine waits for the next frame
+start or frame-end marker on its own.
+
+Power
+-----
+
+The block has one supply (``VDD`` and ``VSS``) at 0.70 V typical (0.63 V at
+the slow corner and 0.77 V at the fast corner). The grid has M1 and M2
+rails, M5 straps over the macros and straps on M8 and M9 (see
+:doc:`floorplan`).
+
+Feed points
+~~~~~~~~~~~
+
+The chip feeds the block through supply bumps over it, landing on the M9
+straps. Each rail's bumps stand on a 50 um square grid, and the two grids are
+interleaved with an offset of 25 um in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres, in um from the die's lower-left corner
+   * - ``VDD``
+     - ``(25 + 50 i, 25 + 50 j)``
+   * - ``VSS``
+     - ``(50 + 50 i, 50 + 50 j)``
+
+Bumps that fall in the notch or outside the die belong to the chip. Every
+other bump is one feed point, on the M9 strap of its own rail under the bump
+centre. The sign-off power check takes its sources at these points, so the
+static drop that it reports runs from the bumps to the cells' supply pins.
+
+IR drop
+~~~~~~~
+
+The requirements allow 3% static drop per rail, and the drops of the block
+and the chip add. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - covers
+   * - block
+     - 2.0% (14 mV at 0.70 V)
+     - from the feed points through M9 to M1 and every macro supply pin
+   * - chip
+     - 1.0% (7 mV at 0.70 V)
+     - package, bumps and any supply shared with neighbouring blocks
+
+The block's sign-off holds its drop to the 2.0% share, at the typical corner
+and at the power of the workload run.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The sign-off power check runs the testbench's ``workload`` run on the final
+netlist with extracted parasitics at the typical corner, with ``clk_core``
+at 1.0 GHz. The macros are counted at fixed figures from the requirements:
+1.2 mW for each 256x256, 0.8 mW for each 256x128 and 0.5 mW for each 16 Kb
+macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - source
+   * - macros (2 x 1.2, 4 x 0.8, 6 x 0.5 mW)
+     - 8.6 mW
+     - fixed figures
+   * - standard cells and clock tree
+     - not measured yet
+     - ``power_mw`` less the macros, from the workload run
+   * - block
+     - not measured yet
+     - ``power_mw`` from the workload run
+
+The table is filled from the first sign-off run on the routed block. The
+workload's frames are shorter than a full 400-line frame, so its figure is
+an average over that run and not over a full frame.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision that has a routed
+database into ``build/handoff/REVISION/``, where ``REVISION`` is ``base``,
+``eco1`` or ``eco2``. The ECO revisions are not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``eye_tracker.gds``
+     - layout with the standard cells merged
+   * - LEF
+     - ``eye_tracker.lef``
+     - abstract with pins and obstructions
+   * - Liberty
+     - ``eye_tracker_slow.lib``, ``eye_tracker_fast.lib``
+     - timing at SS 0.63 V 100 C and at FF 0.77 V 0 C
+   * - netlist
+     - ``eye_tracker.v``
+     - final netlist with scan, for the chip's timing and simulation
+   * - SPEF
+     - ``eye_tracker.spef``
+     - parasitics from the kit's one set of extraction rules
+   * - SDC
+     - ``eye_tracker_func.sdc``, ``eye_tracker_shift.sdc``
+     - the block's constraints for both modes
+
+Each Liberty view is written in a session that loads only its own corner,
+and from the ``func`` constraints without input driving cells. With both
+corners loaded, the fast view would take the slow clock-to-output, and a
+driving cell would be counted into every arc. The kit has no layout for the
+SRAM macros, so the GDS holds them as empty cells under their macro names,
+and the chip must treat them the same way.
+
+Scan
+----
+
+The chains, their clocks and the port settings of ``shift`` are given in
+:doc:`interface`, sections Modes and Test ports. The chains are stitched by
+location after global placement, and their lengths come from that step. A
+chip test controller drives the block in ``shift`` only. Capture is not a
+timed mode of this block, and in ``func`` both test inputs must be held
+low.
+
+SRAM views
+----------
+
+The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``,
+``fakeram7_64x256`` and ``fakeram7_256x256``) have only typical timing
+views: 218 ps clock to output and 50 ps setup and hold, at 0.70 V and 25 C.
+The constraints derate them by 10% at every corner. Every timing figure on
+an SRAM path is therefore an estimate, as are the macro power figures above.
+Their simulation models are in ``tb/models/``. The kit ships no model for
+``fakeram7_64x256``, so that one is the project's own.
