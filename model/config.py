@@ -184,6 +184,7 @@ class ConfigDecoder:
                     self.check_header()
             else:
                 self.fail()
+                self.start(byte)
         elif tag == TAG_PAYLOAD:
             if self.state == "payload":
                 self.payload(byte, time)

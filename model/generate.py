@@ -306,9 +306,11 @@ def run_reset_pixel():
     s.frame(frames[0])
     s.idle(80)
 
-    # reset in line 20, and the next frame starts in the first cycle after the release
+    # reset in line 20; the next frame starts on the third clk_pixel edge after
+    # rst_pixel_n rises, the first on which the port accepts a word again
     s.frame(frames[1], lines=21, frame_end=False)
     s.pixel_reset(6)
+    s.idle(2)
     s.frame(frames[2])
     return s.end()
 
@@ -337,10 +339,11 @@ def run_reset_core():
     s.settings(settings)
     s.frame(frames[2])
 
-    # reset while the packet of that frame is leaving
+    # reset while the packet of that frame is leaving; the marker comes on the
+    # eighth clk_pixel edge after rst_core_n rises, the first that is accepted
     s.wait(2)
     s.core_reset(8)
-    s.idle(16)
+    s.idle(7)
     s.marker()
     s.settings(settings)
     s.weights()

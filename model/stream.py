@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .config import ConfigDecoder
+from .config import ConfigDecoder, Settings
 from .network import WEIGHT_WORDS, WORD_BYTES
 
 # event kinds in bits 19:16 of a stimulus entry
@@ -66,7 +66,7 @@ class Parser:
         self.mode = "wait_marker"
         self.frame = None
         self.frame_count = 0
-        self.previous_context = None
+        self.previous_context = Settings()
 
     def end_frame(self, time):
         frame = self.frame
@@ -78,7 +78,7 @@ class Parser:
     def start_frame(self, time):
         settings = self.decoder.settings
         stale = not self.decoder.settings_valid
-        if stale and self.previous_context is not None:
+        if stale:
             context = self.previous_context.copy()
         else:
             context = settings.copy()
