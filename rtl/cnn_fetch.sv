@@ -1,0 +1,319 @@
+module cnn_fetch
+  import et_pkg::*, cnn_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+
+  input  pass_t        pass_queue [4],
+  input  logic [2:0]   queue_tail,
+
+  // row store reads, skip reads first
+  output logic         read_valid,
+  output logic [3:0]   read_macro,
+  output logic [7:0]   read_address,
+  input  logic         read_grant,
+
+  // window fills
+  input  logic         next_valid,
+  input  logic         current_valid,
+  input  logic         tap_end_pending,
+  output logic         fill_valid,
+  output logic         fill_zero,
+  output logic         fill_stem,
+  output logic [2:0]   fill_block,
+  output logic [1:0]   fill_source,
+  output logic [2:0]   fill_count,
+  output logic         fill_done,
+  input  logic         fill_accept,
+
+  // stem columns
+  output logic         stem_consume,
+  output logic         stem_consume_first,
+  output logic [2:0]   stem_consume_positions,
+
+  // skip fills
+  input  logic         skip_valid,
+  output logic         skip_fill_valid,
+  output logic [1:0]   skip_fill_block,
+  output logic         skip_fill_source,
+  output logic [1:0]   skip_fill_count,
+  output logic         skip_fill_done,
+
+  output logic [6:0]   depthwise_fetched
+);
+
+  localparam int BLOCKS = LANES / 8;
+
+  // window requests for the pass at the head
+  logic [2:0] head;
+  logic [1:0] ky;
+  logic [1:0] kx;
+  logic [2:0] request;
+  pass_t      pass;
+  logic       available;
+
+  assign pass = pass_queue[head[1:0]];
+  assign available = head != queue_tail;
+
+  logic [2:0]  shift;
+  logic [11:0] bytes;
+  logic [11:0] pass_end;
+  logic [8:0]  first_position;
+  logic [8:0]  last_position;
+  logic [3:0]  slots;
+  logic [1:0]  first_block;
+
+  assign shift = log2_cout(pass.layer);
+  assign bytes = row_bytes(pass.layer, pass.w16);
+  assign pass_end = (({1'b0, pass.f0} + 12'(LANES)) < bytes) ? {1'b0, pass.f0} + 12'(LANES) : bytes;
+  assign first_position = 9'({1'b0, pass.f0} >> shift);
+  assign last_position = 9'((pass_end - 12'd1) >> shift);
+  assign slots = 4'(last_position - first_position + 9'd1);
+  assign first_block = (shift == 3'd5) ? pass.f0[4:3] : 2'd0;
+
+  logic [3:0]  store;
+  logic        zero_row;
+  logic signed [10:0] position;
+  logic        stem_request;
+  logic        zero;
+  logic [7:0]  address;
+  logic [2:0]  block;
+  logic [1:0]  source;
+  logic [2:0]  count;
+  logic [2:0]  requests;
+  logic        last_request;
+  logic        last_tap;
+
+  always_comb begin
+    store = pass.in_store0;
+    zero_row = pass.in_zero[0];
+    if (ky == 2'd1) begin
+      store = pass.in_store1;
+      zero_row = pass.in_zero[1];
+    end else if (ky == 2'd2) begin
+      store = pass.in_store2;
+      zero_row = pass.in_zero[2];
+    end
+    stem_request = 1'b0;
+    position = 11'(first_position) + 11'(request);
+    block = 3'(request) << 2;
+    source = 2'd0;
+    count = 3'd4;
+    requests = slots[2:0];
+    last_tap = 1'b1;
+    case (pass.layer)
+      LAYER_STEM: begin
+        stem_request = 1'b1;
+        requests = 3'd1;
+      end
+      LAYER_ENC2, LAYER_ENC3: begin
+        position = 11'({first_position, 1'b0}) + 11'({request, 1'b0}) - 11'sd1 + 11'(kx);
+        count = (pass.layer == LAYER_ENC2) ? 3'd1 : 3'd2;
+        last_tap = (ky == 2'd2) && (kx == 2'd2);
+      end
+      LAYER_MID_DW: begin
+        position = 11'(first_position) - 11'sd1 + 11'(kx) + 11'(request);
+        if (request == 3'd0) begin
+          block = 3'd0;
+          source = first_block;
+          count = (3'd4 - 3'(first_block) < 3'(BLOCKS)) ? 3'd4 - 3'(first_block) : 3'(BLOCKS);
+        end else begin
+          block = 3'd4 - 3'(first_block);
+          count = 3'(BLOCKS) - (3'd4 - 3'(first_block));
+        end
+        requests = (3'd4 - 3'(first_block) < 3'(BLOCKS)) ? 3'd2 : 3'd1;
+        last_tap = (ky == 2'd2) && (kx == 2'd2);
+      end
+      LAYER_DEC2: begin
+        position = 11'(first_position + 9'(request)) >>> 1;
+      end
+      LAYER_DEC1: begin
+        position = 11'(first_position + 9'(request)) >>> 1;
+        block = 3'(request) << 1;
+        count = 3'd2;
+      end
+      LAYER_HEAD: begin
+        position = 11'(first_position) + 11'({request, 1'b0});
+        block = 3'(request) << 1;
+        count = 3'd2;
+        requests = 3'((slots + 4'd1) >> 1);
+      end
+      default: begin
+      end
+    endcase
+    zero = zero_row || (position < 0) ||
+           ((pass.layer == LAYER_MID_DW) && (position >= 11'(row_positions(pass.layer, pass.w16))));
+    if (store_paired(store)) begin
+      address = store_base(store) + 8'(position >>> 1);
+      if (pass.layer != LAYER_HEAD) begin
+        source = {1'b0, position[0]};
+      end
+    end else begin
+      address = store_base(store) + 8'(position);
+    end
+    last_request = request == requests - 3'd1;
+  end
+
+  // one request in flight; its landing may be refused while the next buffer is full
+  logic issue_request;
+  logic memory_request;
+  logic window_grant;
+  logic in_flight;
+  logic accepted;
+
+  assign memory_request = available && !in_flight && !stem_request && !zero &&
+                          (!next_valid || !current_valid || tap_end_pending);
+  assign issue_request = available && !in_flight && (!next_valid || !current_valid || tap_end_pending) &&
+                         (stem_request || zero || window_grant);
+  assign accepted = in_flight && fill_accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight <= 1'b0;
+      fill_zero <= 1'b0;
+      fill_stem <= 1'b0;
+      fill_block <= '0;
+      fill_source <= '0;
+      fill_count <= '0;
+      fill_done <= 1'b0;
+    end else begin
+      in_flight <= issue_request;
+      if (issue_request) begin
+        fill_zero <= zero;
+        fill_stem <= stem_request;
+        fill_block <= block;
+        fill_source <= source;
+        fill_count <= count;
+        fill_done <= last_request;
+      end
+    end
+  end
+
+  assign fill_valid = in_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      ky <= '0;
+      kx <= '0;
+      request <= '0;
+    end else if (accepted) begin
+      if (!last_request) begin
+        request <= request + 3'd1;
+      end else begin
+        request <= '0;
+        if (last_tap) begin
+          ky <= '0;
+          kx <= '0;
+          head <= head + 3'd1;
+        end else if (kx == 2'd2) begin
+          kx <= '0;
+          ky <= ky + 2'd1;
+        end else begin
+          kx <= kx + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign stem_consume = accepted && fill_stem;
+  assign stem_consume_first = pass.first;
+  assign stem_consume_positions = slots[2:0];
+
+  // depthwise progress for the one-position-late writes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      depthwise_fetched <= '0;
+    end else if (accepted && (pass.layer == LAYER_MID_DW)) begin
+      if (pass.first && (ky == 2'd0) && (kx == 2'd0) && (request == 3'd0)) begin
+        depthwise_fetched <= '0;
+      end
+      if (last_request && last_tap) begin
+        depthwise_fetched <= pass.last ? 7'h7f : 7'(pass_end >> 5);
+      end
+    end
+  end
+
+  // skip reads for the pass at the skip head
+  logic [2:0] skip_head;
+  logic [2:0] skip_index;
+  pass_t      skip_pass;
+  logic       skip_available;
+  logic       skip_needed;
+  logic [8:0] skip_blocks;
+  logic [8:0] skip_first;
+  logic [8:0] skip_flat;
+  logic       skip_pairs;
+  logic [1:0] skip_count;
+  logic       skip_last;
+  logic [7:0] skip_address;
+  logic       skip_request;
+  logic       skip_in_flight;
+  logic [11:0] skip_bytes;
+
+  assign skip_pass = pass_queue[skip_head[1:0]];
+  assign skip_available = skip_head != queue_tail;
+  assign skip_needed = layer_has_skip(skip_pass.layer);
+  assign skip_bytes = row_bytes(skip_pass.layer, skip_pass.w16);
+  assign skip_first = 9'(skip_pass.f0 >> 3);
+  assign skip_blocks = ((skip_bytes[11:3] - skip_first) < 9'(BLOCKS)) ? skip_bytes[11:3] - skip_first : 9'(BLOCKS);
+  assign skip_flat = skip_first + 9'(skip_index);
+  assign skip_pairs = skip_pass.skip_store >= 4'd2;
+
+  always_comb begin
+    skip_count = 2'd1;
+    if (skip_pairs && !skip_flat[0] && (9'(skip_index) + 9'd1 < skip_blocks)) begin
+      skip_count = 2'd2;
+    end
+    skip_address = store_base(skip_pass.skip_store) + (skip_pairs ? skip_flat[8:1] : skip_flat[7:0]);
+    skip_last = 9'(skip_index) + 9'(skip_count) >= skip_blocks;
+  end
+
+  assign skip_request = skip_available && skip_needed && !skip_valid && !skip_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skip_head <= '0;
+      skip_index <= '0;
+      skip_in_flight <= 1'b0;
+      skip_fill_block <= '0;
+      skip_fill_source <= 1'b0;
+      skip_fill_count <= '0;
+      skip_fill_done <= 1'b0;
+    end else begin
+      skip_in_flight <= skip_request && read_grant;
+      if (skip_available && !skip_needed) begin
+        skip_head <= skip_head + 3'd1;
+      end
+      if (skip_request && read_grant) begin
+        skip_fill_block <= skip_index[1:0];
+        skip_fill_source <= skip_pairs && skip_flat[0];
+        skip_fill_count <= skip_count;
+        skip_fill_done <= skip_last;
+        if (skip_last) begin
+          skip_index <= '0;
+          skip_head <= skip_head + 3'd1;
+        end else begin
+          skip_index <= skip_index + 3'(skip_count);
+        end
+      end
+    end
+  end
+
+  assign skip_fill_valid = skip_in_flight;
+
+  // row store port
+  always_comb begin
+    read_valid = skip_request || memory_request;
+    if (skip_request) begin
+      read_macro = store_macro(skip_pass.skip_store);
+      read_address = skip_address;
+    end else begin
+      read_macro = store_macro(store);
+      read_address = address;
+    end
+  end
+
+  assign window_grant = !skip_request && read_grant;
+
+endmodule

@@ -1,0 +1,235 @@
+module output_writer
+  import et_pkg::*, cnn_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         sweep_valid,
+  input  logic [2:0]   sweep_index,
+  input  pass_t        sweep_pass,
+
+  input  logic         result_valid,
+  input  logic [7:0]   result [GROUPS],
+
+  // depthwise positions whose reads are all done
+  input  logic [6:0]   depthwise_fetched,
+
+  output logic         write_valid,
+  output logic [3:0]   write_macro,
+  output logic [7:0]   write_address,
+  output logic [255:0] write_data,
+
+  output logic         stem_row_done,
+  output logic         deep_pass_done,
+  output logic         deep_queue_empty
+);
+
+  typedef struct packed {
+    logic [2:0] layer;
+    logic [3:0] store;
+    logic [7:0] word;
+    logic [2:0] count;
+    logic       row_last;
+  } job_t;
+
+  // results arrive eight cycles after their sweep
+  pass_t      pass;
+  logic [2:0] byte_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass <= '0;
+      byte_index <= '0;
+    end else begin
+      if (sweep_valid && (sweep_index == 3'd7)) begin
+        pass <= sweep_pass;
+      end
+      if (result_valid) begin
+        byte_index <= byte_index + 3'd1;
+      end
+    end
+  end
+
+  logic       stem_pass;
+  logic [7:0] first_block;
+  logic [8:0] row_blocks;
+  logic [1:0] word_shift;
+
+  assign stem_pass = pass.layer == LAYER_STEM;
+  assign first_block = pass.f0[10:3];
+  assign row_blocks = row_bytes(pass.layer, pass.w16)[11:3];
+  assign word_shift = store_word_shift(pass.out_store);
+
+  // assembly buffers, eight-byte blocks in flat order; the stem buffer holds
+  // two passes above 16 lanes, because a stem pass can follow after nine
+  // cycles while its predecessor's words are still being written
+  localparam int STEM_BLOCKS = (GROUPS > 2) ? 8 : 4;
+
+  logic [63:0] deep_block [8];
+  logic [63:0] stem_block [STEM_BLOCKS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int b = 0; b < 8; b++) begin
+        deep_block[b] <= '0;
+      end
+      for (int b = 0; b < STEM_BLOCKS; b++) begin
+        stem_block[b] <= '0;
+      end
+    end else if (result_valid) begin
+      for (int u = 0; u < GROUPS; u++) begin
+        if (stem_pass) begin
+          stem_block[(int'(first_block) + u) % STEM_BLOCKS][8*byte_index +: 8] <= result[u];
+        end else begin
+          deep_block[3'(first_block + 8'(u))][8*byte_index +: 8] <= result[u];
+        end
+      end
+    end
+  end
+
+  // words completed by this pass, which are consecutive
+  job_t       new_job;
+  logic       pass_end;
+
+  assign pass_end = result_valid && (byte_index == 3'd7);
+
+  always_comb begin
+    logic [8:0] end_block;
+    logic [8:0] first_word;
+    logic [8:0] end_word;
+    end_block = {1'b0, first_block} + 9'(GROUPS);
+    if (end_block > row_blocks) begin
+      end_block = row_blocks;
+    end
+    first_word = {1'b0, first_block} >> word_shift;
+    end_word = end_block >> word_shift;
+    new_job.layer = pass.layer;
+    new_job.store = pass.out_store;
+    new_job.word = first_word[7:0];
+    new_job.count = (end_word > first_word) ? 3'(end_word - first_word) : 3'd0;
+    new_job.row_last = pass.last;
+  end
+
+  // job queues: the stem never waits behind a depthwise word
+  job_t       stem_job [2];
+  logic [1:0] stem_jobs;
+  logic [2:0] stem_served;
+  job_t       deep_job [2];
+  logic [1:0] deep_jobs;
+  logic [2:0] deep_served;
+  logic       take_stem;
+  logic       take_deep;
+  logic       stem_done;
+  logic       deep_done;
+  logic [7:0] deep_word;
+  job_t       job;
+  logic [7:0] word;
+
+  assign deep_word = deep_job[0].word + 8'(deep_served);
+  assign take_stem = (stem_jobs != 2'd0) && (stem_job[0].count != 3'd0);
+  assign take_deep = !take_stem && (deep_jobs != 2'd0) && (deep_job[0].count != 3'd0) &&
+                     ((deep_job[0].layer != LAYER_MID_DW) || ({2'b0, depthwise_fetched} >= {1'b0, deep_word} + 9'd2));
+  assign stem_done = take_stem && (stem_served == stem_job[0].count - 3'd1);
+  assign deep_done = take_deep && (deep_served == deep_job[0].count - 3'd1);
+  assign job = take_stem ? stem_job[0] : deep_job[0];
+  assign word = take_stem ? stem_job[0].word + 8'(stem_served) : deep_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stem_jobs <= '0;
+      deep_jobs <= '0;
+      stem_served <= '0;
+      deep_served <= '0;
+      stem_job[0] <= '0;
+      stem_job[1] <= '0;
+      deep_job[0] <= '0;
+      deep_job[1] <= '0;
+    end else begin
+      if (stem_done) begin
+        stem_served <= '0;
+      end else if (take_stem) begin
+        stem_served <= stem_served + 3'd1;
+      end
+      if (deep_done) begin
+        deep_served <= '0;
+      end else if (take_deep) begin
+        deep_served <= deep_served + 3'd1;
+      end
+
+      // stem queue
+      if ((stem_jobs != 2'd0) && (stem_done || (stem_job[0].count == 3'd0))) begin
+        stem_job[0] <= stem_job[1];
+        if (pass_end && stem_pass) begin
+          if (stem_jobs == 2'd1) begin
+            stem_job[0] <= new_job;
+          end else begin
+            stem_job[1] <= new_job;
+          end
+        end else begin
+          stem_jobs <= stem_jobs - 2'd1;
+        end
+      end else if (pass_end && stem_pass) begin
+        stem_job[stem_jobs[0]] <= new_job;
+        stem_jobs <= stem_jobs + 2'd1;
+      end
+
+      // deep queue
+      if ((deep_jobs != 2'd0) && (deep_done || (deep_job[0].count == 3'd0))) begin
+        deep_job[0] <= deep_job[1];
+        if (pass_end && !stem_pass) begin
+          if (deep_jobs == 2'd1) begin
+            deep_job[0] <= new_job;
+          end else begin
+            deep_job[1] <= new_job;
+          end
+        end else begin
+          deep_jobs <= deep_jobs - 2'd1;
+        end
+      end else if (pass_end && !stem_pass) begin
+        deep_job[deep_jobs[0]] <= new_job;
+        deep_jobs <= deep_jobs + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && pass_end) begin
+      no_queue_overflow: assert (stem_pass ? (stem_jobs != 2'd2) || stem_done : (deep_jobs != 2'd2) || deep_done || (deep_job[0].count == 3'd0));
+    end
+  end
+
+  // the write itself
+  logic [1:0] shift;
+  logic [7:0] segment_block;
+
+  assign shift = store_word_shift(job.store);
+  assign segment_block = word << shift;
+
+  always_comb begin
+    write_valid = take_stem || take_deep;
+    write_macro = store_macro(job.store);
+    write_address = store_base(job.store) + word;
+    write_data = '0;
+    if (job.store >= STORE_LOGIT0) begin
+      write_macro = word[0] ? MACRO_WGTB : MACRO_WGTA;
+      write_address = store_base(job.store) + {1'b0, word[7:1]};
+    end
+    if (take_stem) begin
+      write_data[63:0] = stem_block[int'(segment_block) % STEM_BLOCKS];
+      if (shift != 2'd0) begin
+        write_data[127:64] = stem_block[(int'(segment_block) + 1) % STEM_BLOCKS];
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (b < (1 << shift)) begin
+          write_data[64*b +: 64] = deep_block[3'(segment_block) + 3'(b)];
+        end
+      end
+    end
+  end
+
+  assign stem_row_done = stem_done && stem_job[0].row_last;
+  assign deep_pass_done = pass_end && !stem_pass;
+  assign deep_queue_empty = deep_jobs == 2'd0;
+
+endmodule

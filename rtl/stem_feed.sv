@@ -1,0 +1,248 @@
+module stem_feed
+  import et_pkg::*, cnn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        window_valid,
+  input  logic [9:0]  window_pixel,
+  input  logic [8:0]  window_x,
+  input  logic [8:0]  window_y,
+
+  // drop the columns behind the first keep_columns (frame cut)
+  input  logic        truncate,
+  input  logic [5:0]  keep_columns,
+
+  // a stem pass takes its columns
+  input  logic        consume,
+  input  logic        consume_first,
+  input  logic [2:0]  consume_positions,
+
+  output logic [5:0]  column_count,
+  output logic [511:0] stem_window,
+  output logic        overrun_event,
+
+  output logic        raw_enable,
+  output logic        raw_write,
+  output logic [7:0]  raw_address,
+  output logic [63:0] raw_write_data,
+  input  logic [63:0] raw_read_data
+);
+
+  localparam int COLUMNS = 32;
+  localparam int PASS_COLUMNS = LANES / 4;
+  localparam logic [23:0] PAD_COLUMN = 24'h808080;
+
+  // pixel collection
+  logic [9:0] gathered [3];
+  logic [39:0] pending_pixels;
+  logic [6:0]  pending_address;
+  logic        pending_odd;
+  logic        pending_top;
+  logic        word_done;
+
+  assign word_done = window_valid && (window_x[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gathered[0] <= '0;
+      gathered[1] <= '0;
+      gathered[2] <= '0;
+      pending_pixels <= '0;
+      pending_address <= '0;
+      pending_odd <= 1'b0;
+      pending_top <= 1'b0;
+    end else if (window_valid) begin
+      if (window_x[1:0] != 2'd3) begin
+        gathered[window_x[1:0]] <= window_pixel;
+      end else begin
+        pending_pixels <= {window_pixel, gathered[2], gathered[1], gathered[0]};
+        pending_address <= window_x[8:2];
+        pending_odd <= window_y[0];
+        pending_top <= (window_y[8:1] == 8'd0);
+      end
+    end
+  end
+
+  // raw store sequence: even lines write at once; odd lines read the line
+  // two above and the line above, then write over the line two above
+  logic [2:0] step;
+
+  always_ff @(posedge clk) begin
+    if (reset || truncate) begin
+      step <= '0;
+    end else if (word_done) begin
+      step <= 3'd1;
+    end else if (step != 3'd0) begin
+      if (!pending_odd || (step == 3'd3)) begin
+        step <= '0;
+      end else begin
+        step <= step + 3'd1;
+      end
+    end
+  end
+
+  logic [63:0] pending_word;
+
+  assign pending_word = {6'd0, pending_pixels[39:30], 6'd0, pending_pixels[29:20],
+                         6'd0, pending_pixels[19:10], 6'd0, pending_pixels[9:0]};
+
+  always_comb begin
+    raw_enable = 1'b0;
+    raw_write = 1'b0;
+    raw_address = {1'b0, pending_address};
+    case (step)
+      3'd1: begin
+        raw_enable = 1'b1;
+        raw_write = !pending_odd;
+        raw_address = {pending_odd, pending_address};
+      end
+      3'd2: begin
+        raw_enable = 1'b1;
+      end
+      3'd3: begin
+        raw_enable = 1'b1;
+        raw_write = 1'b1;
+        raw_address = {1'b1, pending_address};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign raw_write_data = pending_word;
+
+  // rows of the new group as stem inputs, (pixel >> 2) - 128
+  logic [31:0] above_row;
+  logic [31:0] middle_row;
+  logic [31:0] lower_row;
+  logic        group_ready;
+
+  function automatic logic [31:0] stem_values(input logic [63:0] word);
+    logic [31:0] values;
+    for (int i = 0; i < 4; i++) begin
+      values[8*i +: 8] = {~word[16*i+9], word[16*i+8 -: 7]};
+    end
+    return values;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      above_row <= '0;
+    end else if (step == 3'd2) begin
+      above_row <= pending_top ? 32'h80808080 : stem_values(raw_read_data);
+    end
+  end
+
+  assign middle_row = stem_values(raw_read_data);
+  assign lower_row = stem_values(pending_word);
+  assign group_ready = pending_odd && (step == 3'd3);
+
+  // column queue
+  logic [23:0] column [COLUMNS];
+  logic [5:0]  count;
+  logic [23:0] left_column;
+  logic [3:0]  lost_groups;
+  logic [5:0]  taken;
+  logic [5:0]  remaining;
+  logic        push_real;
+  logic        push_pad;
+  logic        room;
+
+  assign taken = consume ? {2'd0, consume_positions, 1'b0} : 6'd0;
+  assign remaining = count - taken;
+  assign room = remaining <= 6'(COLUMNS - 4);
+  assign push_real = group_ready && room && (lost_groups == 4'd0);
+  assign push_pad = !group_ready && room && (lost_groups != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overrun_event <= 1'b0;
+      lost_groups <= '0;
+    end else begin
+      overrun_event <= group_ready && !push_real;
+      if (truncate) begin
+        lost_groups <= '0;
+      end else if (group_ready && !push_real) begin
+        if (lost_groups != 4'hf) begin
+          lost_groups <= lost_groups + 4'd1;
+        end
+      end else if (push_pad) begin
+        lost_groups <= lost_groups - 4'd1;
+      end
+    end
+  end
+
+  logic [23:0] shifted [COLUMNS];
+  logic [23:0] group_column [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (push_pad) begin
+        group_column[i] = PAD_COLUMN;
+      end else begin
+        group_column[i] = {lower_row[8*i +: 8], middle_row[8*i +: 8], above_row[8*i +: 8]};
+      end
+    end
+    for (int i = 0; i < COLUMNS; i++) begin
+      shifted[i] = column[i];
+      for (int n = 1; n <= PASS_COLUMNS / 2; n++) begin
+        if (consume && (consume_positions == 3'(n))) begin
+          shifted[i] = (i + 2 * n < COLUMNS) ? column[(i + 2 * n) % COLUMNS] : column[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < COLUMNS; i++) begin
+        column[i] <= '0;
+      end
+      count <= '0;
+    end else begin
+      for (int i = 0; i < COLUMNS; i++) begin
+        if ((push_real || push_pad) && (6'(i) >= remaining) && (6'(i) < remaining + 6'd4)) begin
+          column[i] <= group_column[i[1:0] - remaining[1:0]];
+        end else begin
+          column[i] <= shifted[i];
+        end
+      end
+      if (truncate) begin
+        count <= keep_columns - taken;
+      end else begin
+        count <= remaining + ((push_real || push_pad) ? 6'd4 : 6'd0);
+      end
+    end
+  end
+
+  assign column_count = count;
+
+  // column to the left of the next pass
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      left_column <= PAD_COLUMN;
+    end else if (consume) begin
+      left_column <= column[5'({consume_positions, 1'b0}) - 5'd1];
+    end
+  end
+
+  // window bytes: slot s at byte 16 s, term 3 ky + kx from column 2 s + kx
+  logic [23:0] pass_column [PASS_COLUMNS + 1];
+
+  always_comb begin
+    pass_column[0] = consume_first ? PAD_COLUMN : left_column;
+    for (int c = 1; c <= PASS_COLUMNS; c++) begin
+      pass_column[c] = column[c-1];
+    end
+    stem_window = '0;
+    for (int s = 0; s < LANES / 8; s++) begin
+      for (int ky = 0; ky < 3; ky++) begin
+        for (int kx = 0; kx < 3; kx++) begin
+          stem_window[128*s + 8*(3*ky+kx) +: 8] = pass_column[2*s+kx][8*ky +: 8];
+        end
+      end
+    end
+  end
+
+endmodule
