@@ -251,14 +251,17 @@ module eye_tracker_tb;
     if (status[DROPPED] != (dropped != 8'd0)) begin
       fail($sformatf("dropped flag %0d with dropped count %0d", status[DROPPED], dropped));
     end
-    if (status[GLINT_OVERFLOW] != (glint_overflow != 8'd0)) begin
-      fail($sformatf("glint overflow flag %0d with overflow count %0d", status[GLINT_OVERFLOW], glint_overflow));
-    end
-    if (slots > 4'd8) begin
-      fail($sformatf("%0d glint slots used", slots));
-    end
-    if (status[NO_GLINT] != (slots == 4'd0)) begin
-      fail($sformatf("no-glint flag %0d with %0d glint slots", status[NO_GLINT], slots));
+    // a cut frame's blink, no-glint and glint fields are not defined
+    if (!status[TRUNCATED] && !status[ABORTED]) begin
+      if (status[GLINT_OVERFLOW] != (glint_overflow != 8'd0)) begin
+        fail($sformatf("glint overflow flag %0d with overflow count %0d", status[GLINT_OVERFLOW], glint_overflow));
+      end
+      if (slots > 4'd8) begin
+        fail($sformatf("%0d glint slots used", slots));
+      end
+      if (status[NO_GLINT] != (slots == 4'd0)) begin
+        fail($sformatf("no-glint flag %0d with %0d glint slots", status[NO_GLINT], slots));
+      end
     end
     if ((status[BLINK] || status[TRUNCATED] || status[ABORTED]) && !status[FIT_FAILED]) begin
       fail($sformatf("status %h has no fit-failed flag", status));
