@@ -79,6 +79,7 @@ module eye_tracker_tb;
   real core_period = 1.0;
   real pixel_period = 16.0;
   real burst_period = 0.1;
+  real load_period = 4.0;
   int fill_words = 0;
   bit stall_mode = 1'b0;
   longint stall_low_cycles = 70000;
@@ -90,7 +91,10 @@ module eye_tracker_tb;
   int burst_start = -1;
 
   // clocks
+  // the configuration ahead of the first frame is played on a 4 ns pixel clock to keep runs short;
+  // every frame, and everything after the first frame start, runs at the pixel period
   bit pixel_fast = 1'b0;
+  bit loading = 1'b1;
 
   initial begin
     forever begin
@@ -104,9 +108,9 @@ module eye_tracker_tb;
     #(core_period * 5.3);
     forever begin
       clk_pixel = 1'b1;
-      #((pixel_fast ? burst_period : pixel_period) / 2.0);
+      #((pixel_fast ? burst_period : loading ? load_period : pixel_period) / 2.0);
       clk_pixel = 1'b0;
-      #((pixel_fast ? burst_period : pixel_period) / 2.0);
+      #((pixel_fast ? burst_period : loading ? load_period : pixel_period) / 2.0);
     end
   end
 
@@ -463,6 +467,7 @@ module eye_tracker_tb;
     pixel_data = word[9:0];
 
     if (word[13]) begin
+      loading = 1'b0;
       in_frame = 1'b1;
       frame_count++;
     end
@@ -545,6 +550,7 @@ module eye_tracker_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("pixel_ns=%f", pixel_period));
     void'($value$plusargs("fill=%d", fill_words));
+    void'($value$plusargs("load_ns=%f", load_period));
     void'($value$plusargs("stall_cycles=%d", stall_low_cycles));
     burst_period = core_period / 10.0;
     stall_mode = test_name == "backpressure" || $test$plusargs("stall");
