@@ -196,8 +196,9 @@ The readout sends ``pixel_line_start`` with each ``pixel_frame_start`` and
 markers take precedence over the line markers. A line ends at the next
 line start or at the end of its frame, so a missing ``pixel_line_end`` is not
 detected. Line numbers count from 0 at the frame start, and pixel numbers
-from 0 at each line start. A sensor frame has 400 lines of 640 pixels,
-but the engine counts only what arrives.
+from 0 at each line start. The counts stop at 1023 lines and 2047 pixels,
+beyond every legal window. A sensor frame has 400 lines of 640 pixels, but
+the engine counts only what arrives.
 
 Between a frame end and the next frame start, each valid word without
 markers is a configuration word (see `Configuration`_). Frames may follow
@@ -219,9 +220,11 @@ discarded and its packet is flagged (see `Packet contents`_). The next frame
 starts from a clean state. Lines and pixels after the last window pixel
 change nothing.
 
-The engine keeps up with the stream when each line period, from one line
-start to the next and counting horizontal blanking, is at least ``1.25 W``
-cycles of ``clk_pixel``.
+Each line period, from one line start to the next and counting horizontal
+blanking, must be at least ``1.25 W + 4`` cycles of ``clk_pixel`` when the
+block is built with ``LANES`` = 16, and at least ``1.25 W`` cycles with
+``LANES`` of 24 or more. ``LANES`` is set in ``et_pkg``. With shorter lines
+the network can fall behind (see `Where requests meet`_).
 
 Configuration
 -------------
@@ -269,11 +272,12 @@ A packet *closes good* at C2 when the type is known, the address and length
 obey the rule of the type, exactly ``length`` payload bytes arrived, the count
 equals ``length`` and the checksum holds. It *fails* when any of these is
 false, when a byte arrives out of order, or when a frame start, a frame-end
-marker or either reset comes before C2. The header rules are checked at H4.
+marker or either reset comes before C2. The header rules are checked at H4,
+and a payload byte beyond ``length`` fails the packet at once.
 A header byte that arrives when no packet is in progress starts a new one as
 its H0. A header byte after H4 fails the packet in progress and starts a new
-one in the same way. After a failure, payload and closing bytes are ignored
-until the next header byte.
+one in the same way. Payload and closing bytes outside a packet, including
+those after a failure, are ignored until the next header byte.
 
 A packet takes effect as its bytes arrive, and the closing only decides the
 status.
@@ -488,15 +492,23 @@ Settings never change under a frame. At each accepted frame start the frame
 takes a context: the shadow settings when settings-valid is set, and
 otherwise the previous frame's context with the settings-stale flag. The
 first frame after a core reset counts the reset values as the previous
-context. The context also records whether weights-valid was set. The frame
-keeps its context until its packet has left, whatever configuration arrives
-meanwhile.
+context. The context also records the frame number and whether
+weights-valid was set. Configuration that arrives later never reaches it.
+
+Contexts are held in three slots, used in turn from slot 0 after a core
+reset. A frame's slot is refilled at the start of the third frame after it,
+and the solver reads the slot until the frame's result is complete. The
+frame's fit must therefore end before that frame start, or its packet
+carries the frame number, flags and fit settings of the later frame. This
+is a requirement on the frame period, which is met at every window size when
+each frame has at least 16 lines, with lines as long as `Window`_ requires
+(:doc:`specification`, section Latency and frame period).
 
 Gaze packets
 ------------
 
 One packet of twelve words leaves for each accepted frame start, unless the
-result is dropped under back-pressure or lost to a core reset. Packets leave
+result is dropped (see `Back-pressure`_) or lost to a core reset. Packets leave
 in frame order. ``gaze_tdata`` carries one word per transfer, word 0 first,
 and ``gaze_tlast`` is high with word 11 only. While ``gaze_tvalid`` is high
 and ``gaze_tready`` low, ``gaze_tdata`` and ``gaze_tlast`` hold their value
@@ -518,8 +530,8 @@ and ``gaze_tvalid`` stays high.
    * - 7, 8, 9
      - iris moments xx, xy, yy (FP32)
    * - 10
-     - bits 31:24 dropped results, bits 23:16 glint overflow count, bits
-       3:0 glint slots used
+     - bits 31:24 dropped results, bits 23:16 glint overflow count (pixels,
+       saturating at 255), bits 3:0 glint slots used
    * - 11
      - bits 31:18 boundary rows, bits 17:0 pupil pixel count
 
@@ -553,7 +565,8 @@ after a core reset, modulo 2\ :sup:`16`.
      - weights-valid was clear at the frame start
    * - 6
      - weights changed
-     - a weight word was written while the frame's network work ran
+     - a weight word was written while the frame was in progress in the
+       network (:doc:`specification`, section Weights changed)
    * - 7
      - settings stale
      - settings-valid was clear at the frame start
@@ -614,33 +627,34 @@ Packet contents
      - 0
      - 0
      - 0
-     - not defined
+     - 0
    * - aborted
      - 1, 4
      - 0
      - 0
      - 0
-     - not defined
+     - 0
 
 *Iris* words are the iris centre and moments, and they are 0 when the frame
-has no iris pixel. In the frames that are not cut short, bits 2 and 9 follow
-the glint slots. In a truncated or aborted frame, bits 0, 2 and 9 and the
-counts depend on how far labelling had gone and are not defined, and bit 11
-is clear. All FP32 words are finite, and subnormal results are flushed to
-zero. The formulas, the fit checks and the accuracy bounds that words 1 to 9
-are compared with are in :doc:`specification`, section Fit.
+has no iris pixel. *Counts* are the glint and boundary counts of words 10
+and 11. In the frames that are not cut short, bits 2 and 9 follow the glint
+slots. A truncated or aborted frame has bits 0, 2, 9 and 11 clear and all
+its counts 0, because it hands zero sums to the solver. An aborted frame
+never carries bit 3. Words 1 to 9 are computed, checked and bounded as
+:doc:`specification`, section Fit, gives, and they are always finite.
 
 Bits 5, 6, 7, 8 and 10 can be set on any frame. When bit 5 is set, the
 frame ran with whatever the store held.
 
-When bit 6 is set, words 1 to 9, word 11 and bits 23:0 of word 10 are not
-defined, because the frame ran with a mix of old and new weights. A frame's
-network work lasts at least ``50 W`` core cycles after its last window
-pixel, which is the deep work of its last group at 32 lanes. Bit 6 is clear
-when no weight word enters between the frame's start and the end of its
-packet. It is set when the frame was not cut short and the last byte of a
-weight word entered the port more than 200 core cycles before that point.
-Either value is correct in the remaining cases.
+When bit 6 is set, words 1 to 9, word 11, bits 23:0 of word 10 and status
+bits 0, 1, 2, 9 and 11 are not defined, because the frame may have run with
+a mix of old and new weights. A frame's network work lasts at least ``50 W``
+core cycles after its last window pixel, which is the deep work of its last
+group at 32 lanes. Bit 6 is set when the frame was not cut short and the
+last byte of a weight word entered the port after the frame's end and at
+least 200 core cycles before that time. It is clear when no weight word
+enters the port between 100 core cycles before the frame's start word and
+the end of its packet. Either value is correct in the remaining cases.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -649,12 +663,15 @@ A packet is *offered* once its word 0 is on ``gaze_tdata`` with
 ``gaze_tvalid`` high. An offered packet is sent whole and in order, whatever
 ``gaze_tready`` does. One finished result can wait behind it. A newer
 result replaces the waiting one, and the replaced result is counted as
-dropped. A frame whose statistics are ready while the solver still works
-on the previous frame is dropped as well. The dropped count saturates at 255
-and goes out in word 10 and bit 8 of the next packet offered, after which it
-restarts from 0. The packets received and the dropped counts they carry
-therefore account for every accepted frame start, except for drops after the
-last packet.
+dropped. This count goes out in word 10 and bit 8 of the next packet
+offered, after which it restarts from 0.
+
+A frame whose sums reach the solver while it still works on an earlier
+frame is dropped as well. That drop is counted in the result of the frame in
+the solver, and the output adds it to its own count when the result
+arrives. The sum saturates at 255. The packets received and the dropped
+counts they carry therefore account for every accepted frame start, except
+for drops after the last packet.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -714,7 +731,8 @@ flop can add one edge.
      - ignored until a frame start or a frame-end marker
    * - frame in progress
      - abandoned, and its packet leaves with bit 4 set. A frame whose
-       window is already complete ends and finishes as usual.
+       window is already complete ends and finishes as usual. With no
+       frame open, no packet is sent.
      - lost with no packet
    * - frames in their tail, waiting results
      - finish and leave as usual
@@ -752,10 +770,9 @@ Where requests meet
    * - A weight word arrives after frame N's end while frame N's tail
        still reads the weight store.
      - The write is made, and frame N's packet carries bit 6 when the
-       frame's network work was still running (see `Packet contents`_).
-       Frames that start before the load closes good carry bit 5.
-   * - No weight word arrives between frame N's start and its packet.
-     - Bit 6 of frame N is clear.
+       write is acknowledged while frame N is still in progress in the
+       network (see `Packet contents`_). Frames that start before the load
+       closes good carry bit 5.
    * - A settings packet arrives while frame N's tail or fit runs.
      - Frame N keeps its context. The new settings reach the first frame
        that starts after the packet closes good.
@@ -765,7 +782,15 @@ Where requests meet
        acts as if it had not been sent. At 62.5 MHz with the line rule of
        `Window`_ the FIFO is not expected to fill.
    * - The network cannot keep up with a short line period.
-     - As for a full FIFO.
+     - The stem feed overruns (:doc:`specification`, section Stem feed).
+       The frame's results are not defined, and bit 10 is set in the next
+       packet offered. The engine continues with the next frame.
+   * - A frame's sums reach the solver while it works on an earlier frame.
+     - The frame is dropped and counted as `Back-pressure`_ gives.
+   * - A frame is cut in its first lines while the stem still works on the
+       frame before it.
+     - Not handled. The results of later frames can be wrong until a core
+       reset (:doc:`specification`, section Frames).
    * - A result finishes while one packet is offered and another result
        waits.
      - The newer result replaces the waiting one, and the dropped count
@@ -812,7 +837,8 @@ Where requests meet
    * - A frame start reaches the engine while the last weight word of a
        load is still being written.
      - Weights-valid is set only once that word is written, so the frame
-       carries bit 5 even if the load closes good.
+       carries bit 5 even if the load closes good. It can carry bit 6 as
+       well.
 
 Test ports
 ----------

@@ -1,0 +1,411 @@
+Floorplan
+=========
+
+The block is an L: a rectangle of 250.56 x 311.04 um with its northeast
+quarter (125.28 x 155.52 um) removed for the CSI-2 transmitter. The core is
+the die inset by 2.16 um on every edge, including the two notch edges. The
+compute array sits in the southwest quarter against the inside corner, the
+row stores stand in paired columns in the west arm, and the L3 stores and one
+weight store stand in the south arm, so that every store faces the array with
+its pin edge. The floorplan is built by ``flow/floorplan.tcl``, which finds
+the die, the macros and the ports by query and places them from the rules
+below. The drawing in `Packing`_ is written from the floorplan database by
+``flow/draw_floorplan.tcl``.
+
+.. list-table:: outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die bounding box
+     - 250.56 x 311.04 um
+   * - notch
+     - x above 125.28 um and y above 155.52 um
+   * - core margin
+     - 2.16 um on every edge
+   * - core area (L)
+     - 56,043 um\ :sup:`2`
+   * - macro area
+     - 17,979 um\ :sup:`2` (twelve macros)
+   * - standard cells, estimate
+     - 7,655 um\ :sup:`2` (50,000 cells with scan and taps)
+   * - utilization, estimate
+     - 45.7%
+
+Outline
+-------
+
+The utilization target is 46% of cells and macros over the L-shaped core at
+the floorplan, with scan flops and tap cells counted. Until the full RTL is
+synthesized the cell area is an estimate for 50,000 cells. A fifth of them
+are taken to be flops, each an ``SDFHx1`` of 0.3645 um\ :sup:`2` after the
+scan swap (3,645 um\ :sup:`2`). The other 40,000 are taken at
+0.0945 um\ :sup:`2`, the mean combinational cell of a trial netlist of MAC
+lanes (113,056 cells) mapped with this flow's settings (3,780 um\
+:sup:`2`). The taps and end caps of the cut rows add 7,879 cells of
+0.029 um\ :sup:`2` (230 um\ :sup:`2`). With the macros this gives
+25,634 um\ :sup:`2`, so the L-shaped core must be near 55,700 um\ :sup:`2`.
+
+The packing below sets the smallest box that holds the macros with their
+channels. Its west part must be 111.16 um wide and its south arm 137.52 um
+tall (core dimensions), which gives a box of 230.96 x 283.68 um, an aspect
+ratio (height over width) of 1.228 and an L-shaped core of 46,934 um\
+:sup:`2` (54.5% with the estimate). The box is scaled at that aspect ratio
+until the core reaches the target, by a factor of 1.088 to 251.2 x 308.5 um,
+and each half-size is rounded to the 2.16 um grid (58 and 72 steps). The
+notch stays exactly a quarter of the box. A box of the rounded height one
+step lower (306.72 um) would give 46.5%, so the taller one is kept.
+
+For a core of width ``W - 4.32`` and height ``H - 4.32`` the L-shaped area is
+``(W - 4.32)(H - 4.32) - (W / 2)(H / 2)``. At the first synthesis of the full
+RTL the measured cell area replaces the estimate in this formula, the box is
+scaled again at the same aspect ratio, and ``DIE_AREA`` and ``CORE_AREA`` in
+``flow/config.mk`` are updated. The outline is then frozen.
+
+Packing
+-------
+
+.. figure:: floorplan_packing.svg
+
+   Arrangement ``flank`` on the trial netlist. Macro pin edges are red,
+   channels with soft blockages blue with their width and vertical track
+   count, ports green.
+
+Every macro has its signal pins on its west edge on M4 and blocks M1 to M4.
+Macros therefore keep R0 (pins west) or MY (pins east), and each one faces
+its pins to the logic or the channel that it serves.
+
+.. list-table:: macros
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - signal pins
+     - instances
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 138
+     - ``u_raw``, ``u_l1a``, ``u_l1b``
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 266
+     - ``u_skipa``, ``u_skipb``, ``u_l2a``, ``u_l2b``
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 520
+     - ``u_l3a``, ``u_l3b``, ``u_l3c``
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 522
+     - ``u_wgta``, ``u_wgtb``
+
+A channel must give every pin that faces it its own vertical track on M3,
+M5 or M7, at pitches of 36, 48 and 64 nm (64.24 tracks per um). All buses
+leave the macros toward the array, so at the channel's mouth every pin of the
+channel needs a track. Channel widths are rounded up to 0.54 um. The M5 and
+M7 tracks over the macros themselves (609 over a 16.72 um macro, less the
+sparse M5 straps) are kept as a reserve for detours and for the buses that
+cross the columns.
+
+**West arm.** The seven 16.72 um macros stand in four columns hung from the
+north edge, forming two pairs. Each pair faces one north-south channel (left
+column MY, right column R0), and the channel carries both columns' buses
+south into the array. The short ``u_raw``, ``u_l1a`` and ``u_l1b`` sit at
+the south ends of the first three columns, nearest the array and the input
+stage. The columns of a pair stand back to back with a 1.08 um gap. The
+input stage (pixel capture, FIFO, frame parser and configuration decoder)
+sits in the strip between the west edge and the first column, beside the
+pixel pins. A band of at least 10.8 um of standard cells is left between the
+last column and the notch edge.
+
+**Array and flanks.** The array region (lanes, window registers,
+requantization and argmax) fills the southwest quarter east of ``u_wgta``
+and reaches the inside corner, where the west-arm channels and the south-arm
+buses meet the window registers. ``u_wgta`` stands at the west edge (MY)
+and ``u_wgtb`` at the west end of the south arm (R0), so each 256-bit half
+of the weight word enters the array from its own side.
+
+**South arm.** ``u_wgtb`` with ``u_l3a`` above it forms the first column,
+4.32 um east of the inside corner, both facing the array. ``u_l3b`` and
+``u_l3c`` form a second column (R0) behind a 16.20 um channel. Their buses
+run north in that channel and cross the first column on M6, which has 2,078
+tracks over it. The statistics unit, the solver and the gaze output fill the
+rest of the south arm along the notch's south edge.
+
+.. list-table:: channels (arrangement ``flank``)
+   :header-rows: 1
+
+   * - channel
+     - pins facing it
+     - width needed (um)
+     - width placed (um)
+     - vertical tracks
+   * - west arm, first pair
+     - 808 (``u_raw``, ``u_skipa``, ``u_l1a``, ``u_skipb``)
+     - 12.96
+     - 13.09
+     - 840
+   * - west arm, second pair
+     - 670 (``u_l1b``, ``u_l2a``, ``u_l2b``)
+     - 10.80
+     - 10.93
+     - 701
+   * - south arm, second column
+     - 1,040 (``u_l3b``, ``u_l3c``)
+     - 16.20
+     - 16.43
+     - 1,055
+
+The placed widths are larger by the snapping of macro origins to a 0.432 um
+grid in x and a 2.16 um grid in y. The y grid puts every M4 macro pin on an
+M4 track (48 nm) and every macro edge on a row boundary (270 nm). The west
+arm has 1,478 signal pins against 1,541 channel tracks, where the first plan
+had 3,038 pins against at most 2,550 tracks.
+
+The smallest west part is the sum of the input strip (8.64 um), four macros
+(66.88 um), both channels (23.76 um), the back-to-back gap (1.08 um) and the
+east band (10.80 um), 111.16 um. The smallest south arm is ``u_wgtb``
+(84.0 um), the stacking gap rounded to the 2.16 um grid (2.40 um),
+``u_l3a`` (46.8 um) and a band of 4.32 um under the notch edge, 137.52 um.
+
+Every channel between macros carries a soft placement blockage, so the
+global placer leaves it for the buses. Hold buffers and repair buffers can
+still be legalized into it later. Every macro has a halo of 1.08 um (rows are
+cut and pdngen keeps its own grid clear there).
+
+Second arrangement
+~~~~~~~~~~~~~~~~~~
+
+With ``ET_ARRANGEMENT=east`` both weight macros stand east of the array:
+``u_wgta`` takes the second south-arm column (R0, with an 8.64 um channel for
+its 522 pins), and ``u_l3b`` and ``u_l3c`` take its place at the west edge
+(MY, stacked). The west arm and the first south-arm column are unchanged. The
+two arrangements are to be compared at global route on the full RTL, and the
+result is recorded under ``runs/``.
+
+Pin plan
+--------
+
+Ports are placed by ``flow/floorplan.tcl`` as 0.48 um stubs at a pitch of
+0.96 um, on M4 on vertical edges and on M5 on horizontal edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - position
+   * - pixel stream
+     - ``pixel_*``, ``rst_pixel_n``
+     - west
+     - centred on the south end of the first west-arm column, beside the
+       input stage
+   * - gaze stream, first half
+     - ``gaze_tvalid``, ``gaze_tlast``, ``gaze_tready``,
+       ``gaze_tdata[13:0]``
+     - notch, south edge
+     - from 2.16 um east of the inside corner
+   * - gaze stream, second half
+     - ``gaze_tdata[31:14]``
+     - notch, west edge
+     - from 2.16 um north of the inside corner
+   * - core clock and controls
+     - ``clk_core``, ``rst_core_n``, ``scan_enable``, ``test_mode``
+     - south
+     - centred under the array
+   * - pixel clock and pixel chain
+     - ``clk_pixel``, ``scan_in[8]``, ``scan_out[8]``
+     - south
+     - at the west end
+   * - core chains
+     - ``scan_in[i]``, ``scan_out[i]``, i from 0 to 7
+     - south
+     - in pairs at the centres of eight equal spans of the south edge, moved
+       6 um clear of the clock group
+
+Every gaze pin lies within 40 um of the inside corner. The supply pins are
+the M9 straps (``VDD`` and ``VSS``).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+     - connection
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+     - M1 to M2
+   * - M7
+     - straps under each M9 strap
+     - 0.544
+     - 25.0 a net
+     - M2 to M7, cut pitch 0.078, at most two cuts wide
+   * - M8
+     - horizontal straps, VDD and VSS interleaved
+     - 1.6
+     - 25.0 a net
+     - M7 to M8, cut pitch 0.078
+   * - M9
+     - vertical straps, VDD and VSS interleaved, supply pins
+     - 1.6
+     - 25.0 a net
+     - M8 to M9, cut pitch 0.114
+   * - M5
+     - straps over the macros only
+     - 0.216
+     - 8.0 a pair
+     - M4 to M5, M5 to M8, cut pitch 0.078
+
+Straps of each net on M8 and M9 repeat every 25 um, so every supply bump
+of a 50 um pitch lands on a strap of its own net. The M8 straps lie along
+whole rails of the other net, so the rails cannot climb to M9 under them.
+The thin M7 straps under each M9 strap take the rails up instead. They
+occupy 2 x 0.544 um in 25 um of M7 (4.4%). The via stacks from M2 are at
+most two cuts wide to keep the blocked M3 and M5 tracks few. Over the
+macros the M5 straps give each 16.72 um macro two pairs and each 33.25 um
+macro four, reaching the macros' M4 supply rails, and leave about 95% of the
+M5 tracks free for buses. The platform gives M8 and M9 no resistance, so
+``flow/layer_rc.tcl`` sets them to 8.4e-3 and 8.9e-3 for the power
+analysis. ``check_power_grid`` finds every shape of both nets connected on
+the trial netlist. Static IR drop has not been analysed.
+
+Clock plan
+----------
+
+``clk_core`` enters at the south edge under the array, which holds most of
+the core registers, and ``clk_pixel`` at the south-west corner, nearest the
+input stage that it serves. The two clocks are asynchronous. The plan for
+the clock tree stage is as follows (it is not built by the floorplan and
+placement flow):
+
+* The unit clock gates (``clock_gate`` around ``ICGx1_ASAP7_75t_R``) are
+  placed with their units, and the tree is built below them.
+* The SRAM clock pins are taken off the tree before clock tree synthesis and
+  hung on the register tree afterwards, early against their data registers,
+  so that the 50 ps input hold of the SRAMs needs few hold buffers. The
+  number of hold buffers is a tracked figure.
+* Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``).
+* The SDC is sourced again after the tree (``set clock_tree_built 1``), so
+  that the gaze ports are timed against the mean clock arrival.
+
+Timing modes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - file
+     - clocks (ps)
+     - test controls
+   * - ``func``
+     - ``flow/eye_tracker_func.sdc``
+     - ``clk_core`` 1000, ``clk_pixel`` 16000
+     - ``scan_enable`` and ``test_mode`` held at 0
+   * - ``shift``
+     - ``flow/eye_tracker_shift.sdc``
+     - both 10000
+     - ``scan_enable`` and ``test_mode`` held at 1
+
+Both modes have 30 ps setup and 8 ps hold uncertainty, 5% early and late
+derates on cells and nets and 10% on the SRAMs, whose views are typical
+only. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads
+5 fF. Crossings between the clocks and both reset inputs are bounded to
+1000 ps with ``set_max_delay -ignore_clock_latency`` and have no hold check.
+
+.. list-table:: port budgets
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``pixel_*``
+     - input 8000 ps against the ``clk_pixel`` pin
+     - input 5000 ps against ``clk_pixel``
+   * - ``gaze_*``
+     - input and output 380 ps against the mean ``clk_core`` arrival
+     - input and output 3800 ps against ``clk_core``
+   * - ``scan_in``, ``scan_out``
+     - false paths, since they carry data only in shift
+     - 3000 ps against the chain's own clock (chain 8 on ``clk_pixel``)
+   * - ``rst_core_n``, ``rst_pixel_n``
+     - 1000 ps bound to the reset synchronizers
+     - as in ``func``
+
+All minimum delays are 0. The flow runs with the ``func`` SDC. The clock tree
+stage should read a copy with ``scan_enable`` left free, so that shift paths
+get hold repair.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every plain flop
+(``DFFHQN`` and ``DFFLQN``, x1 to x3) by its scan twin (``SDFH`` or
+``SDFL`` of the same drive and Vt) under the same instance name, and connects
+``SE`` to ``scan_enable``. Flops with an asynchronous pin are left alone,
+which keeps the reset and crossing synchronizers (``reset_sync``,
+``sync_2ff``) out of the chains. Synthesis keeps ``DFFHQx4`` out of the
+netlist because it has no scan twin.
+
+After global placement, ``flow/scan_stitch.tcl`` traces each scan flop's
+clock to its port, orders each domain along a snake through 10 um wide
+vertical lanes (north in one lane, south in the next) and cuts the
+``clk_core`` order into eight chains whose lengths differ by at most one.
+The ``clk_pixel`` flops form chain 8. Each chain enters at the end nearer its
+``scan_in`` pin, and its last flop drives ``scan_out`` in place of the tie
+cell from the RTL. ``SDFH`` has only ``QN``, so the data inverts at every
+stage of a chain.
+
+Flow
+----
+
+``flow/flow.mk`` runs OpenROAD-flow-scripts with ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``synth``
+     - synthesis at the WC corner, hierarchy kept
+   * - ``floorplan``
+     - outline, macros, pins, blockages, scan swap, taps and power grid
+   * - ``place``
+     - global placement, chain stitching and ``place_report``
+   * - ``place_report``
+     - timing in both modes at both corners, failing on an unmatched name
+       or an unconstrained endpoint
+   * - ``check_floorplan``
+     - ``scripts/check_floorplan.tcl`` on the floorplan and the placed
+       database
+   * - ``floorplan_drawing``
+     - rewrites ``doc/floorplan_packing.svg``
+
+``ET_ARRANGEMENT`` (``flank`` or ``east``) selects the arrangement and names
+the run's folder under ``build/flow``.
+
+The floorplan check holds a database to these rules and fails on any miss:
+
+* the die has six vertices and its notch is the northeast quarter;
+* at the floorplan, utilization over the L-shaped core is within 3 points of
+  ``ET_CORE_UTILIZATION`` (46);
+* the twelve macros are found in their wrappers, fixed, inside the core, out
+  of the notch, R0 or MY, and in the regions of the arrangement;
+* no two macros are closer than 1.08 um, every channel (a gap of at most
+  30 um in front of a pin edge) has a track for each pin facing it and a
+  soft blockage;
+* the signal routing layers are M2 to M7 and every port lies on them;
+* every port is on the edge of its group, gaze ports within 40 um of the
+  inside corner;
+* no plain flop is left;
+* once stitched, chains 0 to 7 run from ``scan_in`` to ``scan_out`` on
+  ``clk_core`` and chain 8 on ``clk_pixel``, every scan flop is in exactly
+  one chain, and the core chains differ in length by at most one.
