@@ -15,3 +15,4 @@ ASAP7 block with twelve SRAM macros, running at 1.0 GHz.
    floorplan
    design_review
    integration
+   checks
