@@ -694,7 +694,10 @@ Resets
 
 Each reset input is asserted asynchronously and released through a
 two-stage synchronizer in its own domain. Both clocks must run while either
-reset is low.
+reset is low. At power-up both resets must be low together until each clock
+has given at least four rising edges, because the FIFO's reset handshake
+reads flops of both domains and neither side holds a known value before its
+own clock has run.
 
 .. list-table:: minimum reset lengths
    :header-rows: 1

@@ -63,12 +63,20 @@ module xcheck_tb;
     end
   end
 
-  // resets, each held for its minimum and released between edges
+  // resets, each held for its minimum and released between edges; at power-up
+  // the core reset also waits for the pixel clock's first edges (interface, Resets)
   real core_release_ns = 0.0;
   real pixel_release_ns = 0.0;
+  bit pixel_clock_ran = 1'b0;
+
+  initial begin
+    repeat (RESET_CYCLES) @(posedge clk_pixel);
+    pixel_clock_ran = 1'b1;
+  end
 
   initial begin
     repeat (RESET_CYCLES) @(posedge clk_core);
+    wait (pixel_clock_ran);
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_release_ns = $realtime;
