@@ -1,7 +1,7 @@
 package et_pkg;
 
   // array size
-  parameter int LANES = 24;
+  parameter int LANES = 16;
   parameter int REQUANT_UNITS = (LANES + 7) / 8;
 
   // window limits
