@@ -50,7 +50,7 @@ The packing below sets the smallest box that holds the macros with their
 channels. Its west part must be 111.16 um wide and its south arm 137.52 um
 tall (core dimensions), which gives a box of 230.96 x 283.68 um, an aspect
 ratio (height over width) of 1.228 and an L-shaped core of 46,934 um\
-:sup:`2` (54.5% with the estimate). The box is scaled at that aspect ratio
+:sup:`2` (54.6% with the estimate). The box is scaled at that aspect ratio
 until the core reaches the target, by a factor of 1.088 to 251.2 x 308.5 um,
 and each half-size is rounded to the 2.16 um grid (58 and 72 steps). The
 notch stays exactly a quarter of the box. A box of the rounded height one
@@ -58,16 +58,19 @@ step lower (306.72 um) would give 46.5%, so the taller one is kept.
 
 For a core of width ``W - 4.32`` and height ``H - 4.32`` the L-shaped area is
 ``(W - 4.32)(H - 4.32) - (W / 2)(H / 2)``. At the first synthesis of the full
-RTL the measured cell area replaces the estimate in this formula, the box is
-scaled again at the same aspect ratio, and ``DIE_AREA`` and ``CORE_AREA`` in
-``flow/config.mk`` are updated. The outline is then frozen.
+RTL the measured cell area replaces the estimate. ``make outline`` runs
+``flow/outline.tcl`` on the synthesized netlist: it grows every plain flop to
+its scan twin, counts taps and end caps at 0.414% of the core, scales the
+smallest box at its aspect ratio and prints the ``DIE_AREA`` and
+``CORE_AREA`` that come nearest 46%. These are copied into
+``flow/config.mk``, and the outline is then frozen.
 
 Packing
 -------
 
 .. figure:: floorplan_packing.svg
 
-   Arrangement ``flank`` on the trial netlist. Macro pin edges are red,
+   Arrangement ``flank``. Macro pin edges are red,
    channels with soft blockages blue with their width and vertical track
    count, ports green.
 
@@ -112,11 +115,12 @@ north edge, forming two pairs. Each pair faces one north-south channel (left
 column MY, right column R0), and the channel carries both columns' buses
 south into the array. The short ``u_raw``, ``u_l1a`` and ``u_l1b`` sit at
 the south ends of the first three columns, nearest the array and the input
-stage. The columns of a pair stand back to back with a 1.08 um gap. The
+stage. The two pairs stand back to back with a 1.08 um gap. The
 input stage (pixel capture, FIFO, frame parser and configuration decoder)
 sits in the strip between the west edge and the first column, beside the
-pixel pins. A band of at least 10.8 um of standard cells is left between the
-last column and the notch edge.
+pixel pins. A band of standard cells is left between the last column and the
+notch edge. The strip and the band are at least 8.64 and 10.8 um wide and
+share equally whatever width the box has beyond the smallest packing.
 
 **Array and flanks.** The array region (lanes, window registers,
 requantization and argmax) fills the southwest quarter east of ``u_wgta``
@@ -128,7 +132,7 @@ of the weight word enters the array from its own side.
 **South arm.** ``u_wgtb`` with ``u_l3a`` above it forms the first column,
 4.32 um east of the inside corner, both facing the array. ``u_l3b`` and
 ``u_l3c`` form a second column (R0) behind a 16.20 um channel. Their buses
-run north in that channel and cross the first column on M6, which has 2,078
+run north in that channel and cross the first column on M6, which has 2,081
 tracks over it. The statistics unit, the solver and the gaze output fill the
 rest of the south arm along the notch's south edge.
 
@@ -159,8 +163,9 @@ rest of the south arm along the notch's south edge.
 The placed widths are larger by the snapping of macro origins to a 0.432 um
 grid in x and a 2.16 um grid in y. The y grid puts every M4 macro pin on an
 M4 track (48 nm) and every macro edge on a row boundary (270 nm). The west
-arm has 1,478 signal pins against 1,541 channel tracks, where the first plan
-had 3,038 pins against at most 2,550 tracks.
+arm has 1,478 signal pins against 1,541 channel tracks. With the L3 stores in
+the west arm as well, the design review's case R11 counted 3,038 pins against
+at most 2,550 tracks.
 
 The smallest west part is the sum of the input strip (8.64 um), four macros
 (66.88 um), both channels (23.76 um), the back-to-back gap (1.08 um) and the
@@ -271,11 +276,13 @@ The thin M7 straps under each M9 strap take the rails up instead. They
 occupy 2 x 0.544 um in 25 um of M7 (4.4%). The via stacks from M2 are at
 most two cuts wide to keep the blocked M3 and M5 tracks few. Over the
 macros the M5 straps give each 16.72 um macro two pairs and each 33.25 um
-macro four, reaching the macros' M4 supply rails, and leave about 95% of the
+macro four, reaching the macros' M4 supply rails, and leave about 91% of the
 M5 tracks free for buses. The platform gives M8 and M9 no resistance, so
 ``flow/layer_rc.tcl`` sets them to 8.4e-3 and 8.9e-3 for the power
-analysis. ``check_power_grid`` finds every shape of both nets connected on
-the trial netlist. Static IR drop has not been analysed.
+analysis. After the grid is built, ``flow/pdn_check.tcl`` runs
+``check_power_grid -floorplanning`` on both nets and stops the flow on an
+unconnected shape. The floorplan check confirms that every supply pin is on
+its net. Static IR drop has not been analysed.
 
 Clock plan
 ----------
@@ -294,7 +301,7 @@ placement flow):
   number of hold buffers is a tracked figure.
 * Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``).
 * The SDC is sourced again after the tree (``set clock_tree_built 1``), so
-  that the gaze ports are timed against the mean clock arrival.
+  that the port budgets count from the mean clock arrival.
 
 Timing modes
 ------------
@@ -329,20 +336,32 @@ only. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads
      - ``shift``
    * - ``pixel_*``
      - input 8000 ps against the ``clk_pixel`` pin
-     - input 5000 ps against ``clk_pixel``
+     - input 5000 ps against the mean ``clk_pixel`` arrival
    * - ``gaze_*``
      - input and output 380 ps against the mean ``clk_core`` arrival
-     - input and output 3800 ps against ``clk_core``
+     - input and output 3800 ps against the mean ``clk_core`` arrival
    * - ``scan_in``, ``scan_out``
-     - false paths, since they carry data only in shift
-     - 3000 ps against the chain's own clock (chain 8 on ``clk_pixel``)
+     - 500 ps against the mean ``clk_core`` arrival
+     - 3000 ps against the mean arrival of the chain's own clock (chain 8
+       on ``clk_pixel``)
    * - ``rst_core_n``, ``rst_pixel_n``
      - 1000 ps bound to the reset synchronizers
      - as in ``func``
 
-All minimum delays are 0. The flow runs with the ``func`` SDC. The clock tree
-stage should read a copy with ``scan_enable`` left free, so that shift paths
-get hold repair.
+Only the ``func`` budgets of ``pixel_*`` and ``gaze_*`` are locked limits.
+The sign-off configuration must carry the other rows of this table, and the
+driver and load of the clock, reset and test ports, as port entries of its
+own. All minimum delays are 0. The scan ports carry data only in shift, but a
+false path in ``func`` would leave the first flop of every chain
+unconstrained, so they keep half the core period there. The flow runs with
+the ``func`` SDC. The clock tree stage should read a copy with
+``scan_enable`` left free, so that shift paths get hold repair.
+
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+so in ``shift`` every register behind a clock gate would be left untimed.
+The placement report therefore holds the scan flops' ``SE`` pins at 1 in
+place of the ports when it times ``shift``. Sign-off reads the SDC as
+written.
 
 Scan
 ----
@@ -352,8 +371,8 @@ After the floorplan, ``flow/scan_swap.tcl`` replaces every plain flop
 ``SDFL`` of the same drive and Vt) under the same instance name, and connects
 ``SE`` to ``scan_enable``. Flops with an asynchronous pin are left alone,
 which keeps the reset and crossing synchronizers (``reset_sync``,
-``sync_2ff``) out of the chains. Synthesis keeps ``DFFHQx4`` out of the
-netlist because it has no scan twin.
+``sync_2ff``) out of the chains. Synthesis keeps ``DFFHQx4`` and
+``DFFLQx4`` out of the netlist because they have no scan twin.
 
 After global placement, ``flow/scan_stitch.tcl`` traces each scan flop's
 clock to its port, orders each domain along a snake through 10 um wide
@@ -362,7 +381,11 @@ vertical lanes (north in one lane, south in the next) and cuts the
 The ``clk_pixel`` flops form chain 8. Each chain enters at the end nearer its
 ``scan_in`` pin, and its last flop drives ``scan_out`` in place of the tie
 cell from the RTL. ``SDFH`` has only ``QN``, so the data inverts at every
-stage of a chain.
+stage of a chain. The same step, ``flow/global_place_post.tcl``, then puts a
+port buffer on every ``scan_in``, ``scan_out``, ``scan_enable`` and
+``test_mode`` port (the flow's own port buffering skips them, because they
+were unconnected or under case analysis) and connects the supplies of every
+cell added during placement.
 
 Flow
 ----
@@ -376,6 +399,8 @@ Flow
      - does
    * - ``synth``
      - synthesis at the WC corner, hierarchy kept
+   * - ``outline``
+     - prints the outline for 46% from the synthesized netlist
    * - ``floorplan``
      - outline, macros, pins, blockages, scan swap, taps and power grid
    * - ``place``
@@ -390,7 +415,9 @@ Flow
      - rewrites ``doc/floorplan_packing.svg``
 
 ``ET_ARRANGEMENT`` (``flank`` or ``east``) selects the arrangement and names
-the run's folder under ``build/flow``.
+the run's folder under ``build/flow``. ``FLOW_GPL_TIMING=0`` switches off
+timing-driven global placement, which takes most of the placement time, for
+runs that only need the checks.
 
 The floorplan check holds a database to these rules and fails on any miss:
 
@@ -409,3 +436,60 @@ The floorplan check holds a database to these rules and fails on any miss:
 * once stitched, chains 0 to 7 run from ``scan_in`` to ``scan_out`` on
   ``clk_core`` and chain 8 on ``clk_pixel``, every scan flop is in exactly
   one chain, and the core chains differ in length by at most one.
+
+Status
+------
+
+The flow was written before the integrated RTL was available and was run on
+a trial netlist with the real top level, the twelve macros in their real
+instance paths and 67,716 instances of filler logic (8,956 scan flops), in
+arrangement ``flank`` with the outline above. The floorplan check passed on
+its floorplan (48.3%) and on its placement, where it traced all nine chains.
+It failed as intended on a copy with ``u_l2b`` moved into the notch, and on a
+larger trial netlist at 51.7%. The grid check found both supply nets
+connected. The placement report found no unconstrained endpoint and no
+unmatched name in either mode, and it failed as intended on a copy of the
+``func`` SDC with a misspelled port. An early sign-off run on the placed
+database (both SDCs, with the port entries described under `Timing modes`_)
+passed its lock, tap, sdc, constrained and exceptions checks. For arrangement
+``east`` only the macros, pins and scan swap were built and checked. Timing
+figures of the trial netlist belong to its filler logic and say nothing
+about the design.
+
+.. list-table:: run times on the trial netlist
+   :header-rows: 1
+
+   * - step
+     - threads
+     - time
+   * - synthesis
+     - 1
+     - 4 min 16 s
+   * - floorplan, taps and grid (mostly the flow's timing repair)
+     - 1
+     - 6 min 23 s
+   * - global placement, timing-driven
+     - 3
+     - 12 min 54 s
+   * - global placement, ``FLOW_GPL_TIMING=0``
+     - 3
+     - 6 min 32 s
+   * - placement report, both modes
+     - 2
+     - 1 min 9 s
+   * - floorplan check, both stages
+     - 1
+     - 35 s
+
+A synthesis of the integrated RTL (``LANES`` = 24) gave 185,011 cells and
+23,002 um\ :sup:`2` of cells with 24,348 flops, far above the estimate of
+50,000 cells. ``flow/outline.tcl`` gives a box of 324.00 x 397.44 um (46.2%)
+for it. The macros, pins and scan swap were built on that netlist in that
+box: the macros sit one level deeper (``u_cnn/u_memories/u_raw/u_macro``) and
+were found, the floorplan check passed apart from supplies (no grid was
+built), and all 36 unscanned flops are synchronizer stages. The outline in
+``flow/config.mk`` is still the one for the estimate and must be reset from
+the netlist of the chosen ``LANES`` before it is frozen.
+
+Not done yet: the comparison of the two arrangements at global route, static
+IR drop, DRC of the grid's via arrays, and every step after global placement.

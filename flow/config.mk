@@ -1,0 +1,70 @@
+export DESIGN_NAME = eye_tracker
+export DESIGN_NICKNAME = eye_tracker
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export ET_FLOW_DIR := $(FLOW_DIR)
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/et_pkg.sv $(filter-out %/et_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(FLOW_DIR)/eye_tracker_func.sdc
+
+# SDC_FILE is gone by the clock tree stage, which sources the constraints again after the tree
+export ET_SDC_FUNC = $(FLOW_DIR)/eye_tracker_func.sdc
+
+# libraries and corners
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export CORNERS = slow fast
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+MACROS = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x256
+MACRO_LIBS = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+# the clock_gate wrapper instantiates the RVT ICG and the port budgets name an RVT driver
+RVT_SLOW_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+RVT_FAST_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef) \
+                         $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(RVT_SLOW_LIBS)
+export ADDITIONAL_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_FAST_LIBS)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# the solver's microcode ROM (256 x 28 bits) is mapped to logic, above the flow's default size check
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# floorplan
+export ET_ARRANGEMENT ?= flank
+export ET_CORE_UTILIZATION = 46
+export ET_CORE_MARGIN = 2.16
+
+# L-shaped outline, six vertices each
+export DIE_AREA = 0 0 250.56 0 250.56 155.52 125.28 155.52 125.28 311.04 0 311.04
+export CORE_AREA = 2.16 2.16 248.4 2.16 248.4 153.36 123.12 153.36 123.12 308.88 2.16 308.88
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export ET_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
