@@ -64,24 +64,64 @@ module output_writer
   // two passes above 16 lanes, because a stem pass can follow after nine
   // cycles while its predecessor's words are still being written
   localparam int STEM_BLOCKS = (GROUPS > 2) ? 8 : 4;
+  localparam int STEM_INDEX = $clog2(STEM_BLOCKS);
 
-  logic [63:0] deep_block [8];
-  logic [63:0] stem_block [STEM_BLOCKS];
+  logic [7:0][63:0]             deep_block;
+  logic [STEM_BLOCKS-1:0][63:0] stem_block;
 
+  // block b takes this cycle's byte from unit b - first_block, if there is one
+  logic [7:0]                  deep_take;
+  logic [7:0][7:0]             deep_byte;
+  logic [STEM_BLOCKS-1:0]      stem_take;
+  logic [STEM_BLOCKS-1:0][7:0] stem_byte;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] unit;
+      unit = 3'(b) - first_block[2:0];
+      deep_take[b] = 1'b0;
+      deep_byte[b] = result[0];
+      for (int u = 0; u < GROUPS; u++) begin
+        if (unit == 3'(u)) begin
+          deep_take[b] = 1'b1;
+          deep_byte[b] = result[u];
+        end
+      end
+    end
+    for (int b = 0; b < STEM_BLOCKS; b++) begin
+      logic [STEM_INDEX-1:0] unit;
+      unit = STEM_INDEX'(b) - first_block[STEM_INDEX-1:0];
+      stem_take[b] = 1'b0;
+      stem_byte[b] = result[0];
+      for (int u = 0; u < GROUPS; u++) begin
+        if (unit == STEM_INDEX'(u)) begin
+          stem_take[b] = 1'b1;
+          stem_byte[b] = result[u];
+        end
+      end
+    end
+  end
+
+  // write each byte under its own enable at constant indices, because yosys
+  // turns a computed part-select on the left into a shift by a negative
+  // amount, which verilator gets wrong when it runs the netlist
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int b = 0; b < 8; b++) begin
-        deep_block[b] <= '0;
-      end
-      for (int b = 0; b < STEM_BLOCKS; b++) begin
-        stem_block[b] <= '0;
-      end
+      deep_block <= '0;
+      stem_block <= '0;
     end else if (result_valid) begin
-      for (int u = 0; u < GROUPS; u++) begin
-        if (stem_pass) begin
-          stem_block[(int'(first_block) + u) % STEM_BLOCKS][8*byte_index +: 8] <= result[u];
-        end else begin
-          deep_block[3'(first_block + 8'(u))][8*byte_index +: 8] <= result[u];
+      for (int k = 0; k < 8; k++) begin
+        if (byte_index == 3'(k)) begin
+          for (int b = 0; b < 8; b++) begin
+            if (!stem_pass && deep_take[b]) begin
+              deep_block[b][8*k +: 8] <= deep_byte[b];
+            end
+          end
+          for (int b = 0; b < STEM_BLOCKS; b++) begin
+            if (stem_pass && stem_take[b]) begin
+              stem_block[b][8*k +: 8] <= stem_byte[b];
+            end
+          end
         end
       end
     end
@@ -199,11 +239,13 @@ module output_writer
   end
 
   // the write itself
-  logic [1:0] shift;
-  logic [7:0] segment_block;
+  logic [1:0]            shift;
+  logic [7:0]            segment_block;
+  logic [STEM_INDEX-1:0] stem_segment;
 
   assign shift = store_word_shift(job.store);
   assign segment_block = word << shift;
+  assign stem_segment = segment_block[STEM_INDEX-1:0];
 
   always_comb begin
     write_valid = take_stem || take_deep;
@@ -215,14 +257,14 @@ module output_writer
       write_address = store_base(job.store) + {1'b0, word[7:1]};
     end
     if (take_stem) begin
-      write_data[63:0] = stem_block[int'(segment_block) % STEM_BLOCKS];
+      write_data[63:0] = stem_block[stem_segment];
       if (shift != 2'd0) begin
-        write_data[127:64] = stem_block[(int'(segment_block) + 1) % STEM_BLOCKS];
+        write_data[127:64] = stem_block[stem_segment + STEM_INDEX'(1)];
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (b < (1 << shift)) begin
-          write_data[64*b +: 64] = deep_block[3'(segment_block) + 3'(b)];
+          write_data[64*b +: 64] = deep_block[3'(segment_block + 8'(b))];
         end
       end
     end

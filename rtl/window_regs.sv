@@ -86,6 +86,19 @@ module window_regs
   logic [511:0] current_word;
   logic [255:0] skip_word;
 
+  // read-data block for each buffer block, wrapping within the read word
+  logic [7:0][1:0] fill_select;
+  logic [3:0]      skip_select;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      fill_select[b] = 2'(3'(b) - fill_block) + fill_source;
+    end
+    for (int b = 0; b < 4; b++) begin
+      skip_select[b] = 1'(2'(b) - skip_fill_block) ^ skip_fill_source;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       next_word <= '0;
@@ -95,7 +108,7 @@ module window_regs
       end else begin
         for (int b = 0; b < 8; b++) begin
           if ((b >= int'(fill_block)) && (b < int'(fill_block) + int'(fill_count))) begin
-            next_word[64*b +: 64] <= fill_zero ? 64'd0 : read_data[64*((b - int'(fill_block) + int'(fill_source)) % 4) +: 64];
+            next_word[64*b +: 64] <= fill_zero ? 64'd0 : read_data[64*fill_select[b] +: 64];
           end
         end
       end
@@ -118,7 +131,7 @@ module window_regs
     end else if (skip_fill_valid) begin
       for (int b = 0; b < 4; b++) begin
         if ((b >= int'(skip_fill_block)) && (b < int'(skip_fill_block) + int'(skip_fill_count))) begin
-          skip_word[64*b +: 64] <= read_data[64*((b - int'(skip_fill_block) + int'(skip_fill_source)) % 2) +: 64];
+          skip_word[64*b +: 64] <= read_data[64*skip_select[b] +: 64];
         end
       end
     end
