@@ -274,9 +274,10 @@ def run_config():
     s.frame(frame(0))
     s.idle(80)
 
-    # a bad checksum, then a good packet that does not start at the pointer
+    # a bad checksum, then a good packet to the end of the set that does not
+    # start at the pointer, so the weights stay invalid
     s.weights(0, 2, checksum_error=1)
-    s.weights(2, 4)
+    s.weights(16, WEIGHT_WORDS - 16)
 
     # half a settings packet with another window, cut by the frame start
     other = calibrated(x0=0, y0=0, width=48, height=16, blink_threshold=4)

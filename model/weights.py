@@ -40,13 +40,19 @@ def scale(gain, shift=16):
     return int(round(gain * (1 << shift))), shift
 
 
-def requant(cout, gains, biases=None, shift=16):
+# each channel's gain is moved by up to 7% and its multiplier normalized to 16
+# bits, so that the multipliers use all their bits and the channels differ
+GAIN_TRIM = 0.0117
+
+
+def requant(cout, gains, biases=None, shift=31):
     multiplier = np.zeros(cout, dtype=np.int64)
     shifts = np.full(cout, shift, dtype=np.int64)
     for c in range(cout):
-        multiplier[c], shifts[c] = scale(gains[c], shift)
+        gain = gains[c] * (1.0 + GAIN_TRIM * (c % 7))
+        multiplier[c], shifts[c] = scale(gain, shift)
         while multiplier[c] >= 1 << 16:
-            multiplier[c], shifts[c] = scale(gains[c], shifts[c] - 1)
+            multiplier[c], shifts[c] = scale(gain, shifts[c] - 1)
     bias = np.zeros(cout, dtype=np.int64) if biases is None else np.asarray(biases)
     return bias, multiplier, shifts
 
