@@ -12,12 +12,16 @@ TEST ?= labels
 
 include flow/flow.mk
 
-.PHONY: all ci lint sim vectors vectors-check function early signoff clean-signoff
+.PHONY: all ci ci-place lint sim vectors vectors-check function early signoff
 
 all: place
 
-# continuous integration: function, vectors, flow through global placement and its checks
-ci: lint vectors-check function place check_floorplan early
+# continuous integration: function, vectors, flow through global placement and its checks;
+# CI places without the timing- and routability-driven passes, which take half an hour at this size
+ci: lint vectors-check function ci-place check_floorplan early
+
+ci-place:
+	$(MAKE) place FLOW_GPL_TIMING=0 FLOW_EXTRA="GPL_ROUTABILITY_DRIVEN=0"
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module eye_tracker $(RTL_FILES) $(MODELS)

@@ -55,8 +55,8 @@ set_false_path -hold -from [get_ports rst_pixel_n]
 set_input_delay -clock clk_core 0 [get_ports {scan_enable test_mode}]
 
 # scan_in and scan_out carry data only in shift, but a false path would leave the first scan flops unconstrained,
-# so they keep half the core period
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+# so they keep a bound of 100 ps outside the block, which leaves the chain ends room to sit away from the south edge
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

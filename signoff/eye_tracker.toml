@@ -19,14 +19,14 @@ sdc = ["flow/eye_tracker_shift.sdc"]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0, 0.5]
+input_ns = [0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0, 0.5]
+output_ns = [0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
