@@ -205,7 +205,8 @@ module pupil_sums (
   assign row_done = stage4_row_end && (next_t0 != 10'd0);
 
   // fold pass
-  logic [55:0]        ring [SUMS];
+  logic [27:0]        ring_low [SUMS];
+  logic [27:0]        ring_high [SUMS];
   logic               folding;
   logic [3:0]         step;
   logic signed [19:0] root_t1;
@@ -215,10 +216,29 @@ module pupil_sums (
   logic [8:0]         row_v;
   logic signed [45:0] addend;
   logic signed [37:0] factor;
-  logic signed [42:0] product_low;
-  logic signed [41:0] product_high;
+  logic signed [40:0] part0;
+  logic signed [40:0] part1;
+  logic signed [40:0] part2;
+  logic signed [45:0] term0;
+  logic signed [45:0] term1;
+  logic signed [45:0] term2;
+  logic [24:0]        partial_low;
+  logic [22:0]        product_low;
+  logic [1:0]         product_carry;
+  logic [22:0]        product_high;
   logic signed [45:0] product;
   logic signed [45:0] next_addend;
+
+  // T4 alone needs more than 38 bits, and its product is never used
+  assign factor = addend[37:0];
+
+  // the product takes three cycles, v in three 3-bit digits, then the two
+  // halves of the sum, then the carry into the upper half
+  assign term0 = 46'(part0);
+  assign term1 = 46'(part1) <<< 3;
+  assign term2 = 46'(part2) <<< 6;
+  assign partial_low = 25'(term0[22:0]) + 25'(term1[22:0]) + 25'(term2[22:0]);
+  assign product = {product_high + 23'(product_carry), product_low};
 
   always_comb begin
     case (step)
@@ -229,9 +249,6 @@ module pupil_sums (
       default: next_addend = product;
     endcase
   end
-
-  // T4 alone needs more than 38 bits, and its product is never used
-  assign factor = addend[37:0];
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -249,9 +266,12 @@ module pupil_sums (
       folding <= 1'b0;
       step <= '0;
       addend <= '0;
+      part0 <= '0;
+      part1 <= '0;
+      part2 <= '0;
       product_low <= '0;
+      product_carry <= '0;
       product_high <= '0;
-      product <= '0;
     end else begin
       if (stage4_row_end) begin
         row_t0 <= '0;
@@ -267,9 +287,12 @@ module pupil_sums (
         row_t4 <= next_t4;
       end
 
-      product_low <= factor * signed'({1'b0, row_v[4:0]});
-      product_high <= factor * signed'({1'b0, row_v[8:5]});
-      product <= 46'(product_low) + (46'(product_high) <<< 5);
+      part0 <= factor * signed'({1'b0, row_v[2:0]});
+      part1 <= factor * signed'({1'b0, row_v[5:3]});
+      part2 <= factor * signed'({1'b0, row_v[8:6]});
+      product_low <= partial_low[22:0];
+      product_carry <= partial_low[24:23];
+      product_high <= term0[45:23] + term1[45:23] + term2[45:23];
 
       if (row_done) begin
         root_t1 <= next_t1;
@@ -291,35 +314,78 @@ module pupil_sums (
     end
   end
 
-  logic ring_clk;
+  // the upper 28 bits of every sum turn one cycle behind the lower 28, taking
+  // the carry and the upper addend bits from the previous turn, so each ring
+  // adder is 28 bits wide
+  logic        high_turn;
+  logic [28:0] low_sum_ring;
+  logic        fold_carry;
+  logic [17:0] fold_high;
+  logic        ring_low_clk;
+  logic        ring_high_clk;
 
-  clock_gate u_ring_gate (
+  assign low_sum_ring = {1'b0, ring_low[SUMS-1]} + {1'b0, addend[27:0]};
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      high_turn <= 1'b0;
+    end else begin
+      high_turn <= folding;
+    end
+  end
+
+  clock_gate u_ring_low_gate (
     .clk        (clk),
     .enable     (folding | clear),
     .reset      (reset),
     .test_enable(test_enable),
-    .gated_clk  (ring_clk)
+    .gated_clk  (ring_low_clk)
   );
 
-  always_ff @(posedge ring_clk) begin
+  clock_gate u_ring_high_gate (
+    .clk        (clk),
+    .enable     (high_turn | clear),
+    .reset      (reset),
+    .test_enable(test_enable),
+    .gated_clk  (ring_high_clk)
+  );
+
+  always_ff @(posedge ring_low_clk) begin
     if (reset || clear) begin
       for (int k = 0; k < SUMS; k++) begin
-        ring[k] <= '0;
+        ring_low[k] <= '0;
+      end
+      fold_carry <= 1'b0;
+      fold_high <= '0;
+    end else begin
+      ring_low[0] <= low_sum_ring[27:0];
+      for (int k = 1; k < SUMS; k++) begin
+        ring_low[k] <= ring_low[k-1];
+      end
+      fold_carry <= low_sum_ring[28];
+      fold_high <= addend[45:28];
+    end
+  end
+
+  always_ff @(posedge ring_high_clk) begin
+    if (reset || clear) begin
+      for (int k = 0; k < SUMS; k++) begin
+        ring_high[k] <= '0;
       end
     end else begin
-      ring[0] <= ring[SUMS-1] + 56'(addend);
+      ring_high[0] <= ring_high[SUMS-1] + 28'(signed'(fold_high)) + 28'(fold_carry);
       for (int k = 1; k < SUMS; k++) begin
-        ring[k] <= ring[k-1];
+        ring_high[k] <= ring_high[k-1];
       end
     end
   end
 
   for (genvar k = 0; k < SUMS; k++) begin : g_order
-    assign sums[56*k +: 56] = ring[home(k)];
+    assign sums[56*k +: 56] = {ring_high[home(k)], ring_low[home(k)]};
   end
 
-  assign boundary_count = ring[home(0)][17:0];
-  assign busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid || folding;
+  assign boundary_count = ring_low[home(0)][17:0];
+  assign busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid || folding || high_turn;
 
   always_ff @(posedge clk) begin
     if (!reset) begin
