@@ -28,3 +28,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 19,943 / 22,647 / 24,748
+   * - first placement, 16 lanes, ``flank``, trial outline
+     - :doc:`place_trial`
+     - global placement
+     - -0.289
+     - -223.2
+     - -0.008
+     - \-
+     - \-
+     - 24,066
