@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is an L: a rectangle of 250.56 x 311.04 um with its northeast
-quarter (125.28 x 155.52 um) removed for the CSI-2 transmitter. The core is
+The block is an L: a rectangle of 311.04 x 388.80 um with its northeast
+quarter (155.52 x 194.40 um) removed for the CSI-2 transmitter. The core is
 the die inset by 2.16 um on every edge, including the two notch edges. The
 compute array sits in the southwest quarter against the inside corner, the
 row stores stand in paired columns in the west arm, and the L3 stores and one
@@ -18,19 +18,20 @@ below. The drawing in `Packing`_ is written from the floorplan database by
    * - item
      - value
    * - die bounding box
-     - 250.56 x 311.04 um
+     - 311.04 x 388.80 um
    * - notch
-     - x above 125.28 um and y above 155.52 um
+     - x above 155.52 um and y above 194.40 um
    * - core margin
      - 2.16 um on every edge
    * - core area (L)
-     - 56,043 um\ :sup:`2`
+     - 87,695 um\ :sup:`2`
    * - macro area
      - 17,979 um\ :sup:`2` (twelve macros)
-   * - standard cells, estimate
-     - 7,655 um\ :sup:`2` (50,000 cells with scan and taps)
-   * - utilization, estimate
-     - 45.7%
+   * - standard cells, first synthesis at 16 lanes
+     - 20,233 um\ :sup:`2`, and 1,667 um\ :sup:`2` more once its
+       22,863 flops take their scan twins
+   * - utilization
+     - 45.9%
 
 Outline
 -------
@@ -63,7 +64,10 @@ RTL the measured cell area replaces the estimate. ``make outline`` runs
 its scan twin, counts taps and end caps at 0.414% of the core, scales the
 smallest box at its aspect ratio and prints the ``DIE_AREA`` and
 ``CORE_AREA`` that come nearest 46%. These are copied into
-``flow/config.mk``, and the outline is then frozen.
+``flow/config.mk``, and the outline is then frozen. On the first synthesis
+of the 16-lane netlist it found the core must be 87,481 um\ :sup:`2`,
+1.357 times the smallest packing, which gives the box in the table above.
+The estimate for 50,000 cells had given 250.56 x 311.04 um.
 
 Packing
 -------
