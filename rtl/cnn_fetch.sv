@@ -51,9 +51,22 @@ module cnn_fetch
   logic [2:0] request;
   pass_t      pass;
   logic       available;
+  logic [1:0] head_next;
+  logic [2:0] tail;
 
-  assign pass = pass_queue[head[1:0]];
-  assign available = head != queue_tail;
+  // head pass register. a new entry counts one cycle late, because it is
+  // written in the same cycle as the tail moves
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass <= '0;
+      tail <= '0;
+    end else begin
+      pass <= pass_queue[head_next];
+      tail <= queue_tail;
+    end
+  end
+
+  assign available = head != tail;
 
   logic [2:0]  shift;
   logic [11:0] bytes;
@@ -154,42 +167,88 @@ module cnn_fetch
     last_request = request == requests - 3'd1;
   end
 
-  // one request in flight; its landing may be refused while the next buffer is full
-  logic issue_request;
-  logic memory_request;
-  logic window_grant;
-  logic in_flight;
-  logic accepted;
+  // requests land in order three cycles after issue. only the first landing
+  // of a tap can find the next buffer full. a refused landing drops the
+  // younger requests, and the fetch restarts from it. a stem request waits
+  // for an empty next buffer, so the stem feed shifts on a flop
+  typedef struct packed {
+    logic       valid;
+    logic       zero;
+    logic       stem;
+    logic [2:0] block;
+    logic [1:0] source;
+    logic [2:0] count;
+    logic       done;
+    logic       pass_first;
+    logic [2:0] positions;
+    logic       depthwise_clear;
+    logic       depthwise_set;
+    logic [6:0] depthwise_value;
+    logic [2:0] head;
+    logic [1:0] ky;
+    logic [1:0] kx;
+    logic [2:0] request;
+  } landing_t;
 
-  assign memory_request = available && !in_flight && !stem_request && !zero &&
-                          (!next_valid || !current_valid || tap_end_pending);
-  assign issue_request = available && !in_flight && (!next_valid || !current_valid || tap_end_pending) &&
-                         (stem_request || zero || window_grant);
-  assign accepted = in_flight && fill_accept;
+  landing_t landing [3];
+  landing_t issued;
+  logic     issue_request;
+  logic     memory_request;
+  logic     window_grant;
+  logic     done_in_flight;
+  logic     empty_ahead;
+  logic     room;
+  logic     accepted;
+  logic     refused;
+
+  assign done_in_flight = (landing[0].valid && landing[0].done) ||
+                          (landing[1].valid && landing[1].done) ||
+                          (landing[2].valid && landing[2].done);
+  assign empty_ahead = !next_valid && !done_in_flight;
+  assign room = stem_request ? empty_ahead : empty_ahead || !current_valid || tap_end_pending;
+  assign memory_request = available && room && !stem_request && !zero;
+  assign issue_request = available && room && (stem_request || zero || window_grant);
+  assign accepted = landing[2].valid && fill_accept;
+  assign refused = landing[2].valid && !fill_accept;
+
+  always_comb begin
+    issued.valid = 1'b1;
+    issued.zero = zero;
+    issued.stem = stem_request;
+    issued.block = block;
+    issued.source = source;
+    issued.count = count;
+    issued.done = last_request;
+    issued.pass_first = pass.first;
+    issued.positions = slots[2:0];
+    issued.depthwise_clear = (pass.layer == LAYER_MID_DW) && pass.first && (ky == 2'd0) && (kx == 2'd0) && (request == 3'd0);
+    issued.depthwise_set = (pass.layer == LAYER_MID_DW) && last_request && last_tap;
+    issued.depthwise_value = pass.last ? 7'h7f : 7'(pass_end >> 5);
+    issued.head = head;
+    issued.ky = ky;
+    issued.kx = kx;
+    issued.request = request;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_flight <= 1'b0;
-      fill_zero <= 1'b0;
-      fill_stem <= 1'b0;
-      fill_block <= '0;
-      fill_source <= '0;
-      fill_count <= '0;
-      fill_done <= 1'b0;
+      landing[0] <= '0;
+      landing[1] <= '0;
+      landing[2] <= '0;
     end else begin
-      in_flight <= issue_request;
-      if (issue_request) begin
-        fill_zero <= zero;
-        fill_stem <= stem_request;
-        fill_block <= block;
-        fill_source <= source;
-        fill_count <= count;
-        fill_done <= last_request;
-      end
+      landing[0] <= (issue_request && !refused) ? issued : '0;
+      landing[1] <= refused ? '0 : landing[0];
+      landing[2] <= refused ? '0 : landing[1];
     end
   end
 
-  assign fill_valid = in_flight;
+  assign fill_valid = landing[2].valid;
+  assign fill_zero = landing[2].zero;
+  assign fill_stem = landing[2].stem;
+  assign fill_block = landing[2].block;
+  assign fill_source = landing[2].source;
+  assign fill_count = landing[2].count;
+  assign fill_done = landing[2].done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -197,7 +256,12 @@ module cnn_fetch
       ky <= '0;
       kx <= '0;
       request <= '0;
-    end else if (accepted) begin
+    end else if (refused) begin
+      head <= landing[2].head;
+      ky <= landing[2].ky;
+      kx <= landing[2].kx;
+      request <= landing[2].request;
+    end else if (issue_request) begin
       if (!last_request) begin
         request <= request + 3'd1;
       end else begin
@@ -216,21 +280,37 @@ module cnn_fetch
     end
   end
 
-  assign stem_consume = accepted && fill_stem;
-  assign stem_consume_first = pass.first;
-  assign stem_consume_positions = slots[2:0];
+  always_comb begin
+    head_next = head[1:0];
+    if (refused) begin
+      head_next = landing[2].head[1:0];
+    end else if (issue_request && last_request && last_tap) begin
+      head_next = head[1:0] + 2'd1;
+    end
+  end
+
+  assign stem_consume = landing[2].valid && landing[2].stem;
+  assign stem_consume_first = landing[2].pass_first;
+  assign stem_consume_positions = landing[2].positions;
 
   // depthwise progress for the one-position-late writes
   always_ff @(posedge clk) begin
     if (reset) begin
       depthwise_fetched <= '0;
-    end else if (accepted && (pass.layer == LAYER_MID_DW)) begin
-      if (pass.first && (ky == 2'd0) && (kx == 2'd0) && (request == 3'd0)) begin
+    end else if (accepted) begin
+      if (landing[2].depthwise_clear) begin
         depthwise_fetched <= '0;
       end
-      if (last_request && last_tap) begin
-        depthwise_fetched <= pass.last ? 7'h7f : 7'(pass_end >> 5);
+      if (landing[2].depthwise_set) begin
+        depthwise_fetched <= landing[2].depthwise_value;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && refused) begin
+      refused_only_at_tap_start: assert (landing[2].request == 3'd0);
+      stem_never_refused: assert (!landing[2].stem);
     end
   end
 
@@ -248,11 +328,25 @@ module cnn_fetch
   logic       skip_last;
   logic [7:0] skip_address;
   logic       skip_request;
-  logic       skip_in_flight;
+  logic       skip_granted;
+  logic [2:0] skip_landing;
+  logic [2:0] skip_done_landing;
+  logic [1:0] skip_block_landing [3];
+  logic       skip_source_landing [3];
+  logic [1:0] skip_count_landing [3];
   logic [11:0] skip_bytes;
 
-  assign skip_pass = pass_queue[skip_head[1:0]];
-  assign skip_available = skip_head != queue_tail;
+  logic [2:0] skip_head_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skip_pass <= '0;
+    end else begin
+      skip_pass <= pass_queue[skip_head_next[1:0]];
+    end
+  end
+
+  assign skip_available = skip_head != tail;
   assign skip_needed = layer_has_skip(skip_pass.layer);
   assign skip_bytes = row_bytes(skip_pass.layer, skip_pass.w16);
   assign skip_first = 9'(skip_pass.f0 >> 3);
@@ -269,30 +363,38 @@ module cnn_fetch
     skip_last = 9'(skip_index) + 9'(skip_count) >= skip_blocks;
   end
 
-  assign skip_request = skip_available && skip_needed && !skip_valid && !skip_in_flight;
+  // reads of one pass may follow back to back, but the next pass waits
+  // until the last one has landed and its values are released
+  assign skip_request = skip_available && skip_needed && !skip_valid && (skip_done_landing == 3'd0);
+  assign skip_granted = skip_request && read_grant;
+  assign skip_head_next = ((skip_available && !skip_needed) || (skip_granted && skip_last)) ? skip_head + 3'd1 : skip_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       skip_head <= '0;
       skip_index <= '0;
-      skip_in_flight <= 1'b0;
-      skip_fill_block <= '0;
-      skip_fill_source <= 1'b0;
-      skip_fill_count <= '0;
-      skip_fill_done <= 1'b0;
-    end else begin
-      skip_in_flight <= skip_request && read_grant;
-      if (skip_available && !skip_needed) begin
-        skip_head <= skip_head + 3'd1;
+      skip_landing <= '0;
+      skip_done_landing <= '0;
+      for (int i = 0; i < 3; i++) begin
+        skip_block_landing[i] <= '0;
+        skip_source_landing[i] <= 1'b0;
+        skip_count_landing[i] <= '0;
       end
-      if (skip_request && read_grant) begin
-        skip_fill_block <= skip_index[1:0];
-        skip_fill_source <= skip_pairs && skip_flat[0];
-        skip_fill_count <= skip_count;
-        skip_fill_done <= skip_last;
+    end else begin
+      skip_head <= skip_head_next;
+      skip_landing <= {skip_landing[1:0], skip_granted};
+      skip_done_landing <= {skip_done_landing[1:0], skip_granted && skip_last};
+      skip_block_landing[0] <= skip_index[1:0];
+      skip_source_landing[0] <= skip_pairs && skip_flat[0];
+      skip_count_landing[0] <= skip_count;
+      for (int i = 1; i < 3; i++) begin
+        skip_block_landing[i] <= skip_block_landing[i-1];
+        skip_source_landing[i] <= skip_source_landing[i-1];
+        skip_count_landing[i] <= skip_count_landing[i-1];
+      end
+      if (skip_granted) begin
         if (skip_last) begin
           skip_index <= '0;
-          skip_head <= skip_head + 3'd1;
         end else begin
           skip_index <= skip_index + 3'(skip_count);
         end
@@ -300,7 +402,11 @@ module cnn_fetch
     end
   end
 
-  assign skip_fill_valid = skip_in_flight;
+  assign skip_fill_valid = skip_landing[2];
+  assign skip_fill_block = skip_block_landing[2];
+  assign skip_fill_source = skip_source_landing[2];
+  assign skip_fill_count = skip_count_landing[2];
+  assign skip_fill_done = skip_done_landing[2];
 
   // row store port
   always_comb begin

@@ -17,7 +17,7 @@ module cnn_memories
   input  logic [7:0]   row_write_address,
   input  logic [255:0] row_write_data,
 
-  // operand reads, data one cycle after the grant
+  // operand reads, data three cycles after the grant
   input  logic         row_read_valid,
   input  logic [3:0]   row_read_macro,
   input  logic [7:0]   row_read_address,
@@ -49,6 +49,9 @@ module cnn_memories
   logic [8:0] row_enable;
   logic [8:0] row_write;
   logic [7:0] row_address [9];
+  logic [8:0] row_enable_q;
+  logic [8:0] row_write_q;
+  logic [7:0] row_address_q [9];
 
   always_comb begin
     for (int m = 0; m < 9; m++) begin
@@ -64,6 +67,58 @@ module cnn_memories
       row_enable[m] = row_write_hit[m] || row_read_hit[m];
       row_write[m] = row_write_hit[m];
       row_address[m] = row_write_hit[m] ? row_write_address : row_read_address;
+    end
+  end
+
+  // one register stage in front of every row macro, so that each macro is
+  // driven from flops that can be placed beside it
+  logic [63:0]  l1a_write_data;
+  logic [63:0]  l1b_write_data;
+  logic [127:0] skipa_write_data;
+  logic [127:0] skipb_write_data;
+  logic [127:0] l2a_write_data;
+  logic [127:0] l2b_write_data;
+  logic [255:0] l3a_write_data;
+  logic [255:0] l3b_write_data;
+  logic [255:0] l3c_write_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_enable_q <= '0;
+      row_write_q <= '0;
+      for (int m = 0; m < 9; m++) begin
+        row_address_q[m] <= '0;
+      end
+    end else begin
+      row_enable_q <= row_enable;
+      row_write_q <= row_write;
+      for (int m = 0; m < 9; m++) begin
+        row_address_q[m] <= row_address[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l1a_write_data <= '0;
+      l1b_write_data <= '0;
+      skipa_write_data <= '0;
+      skipb_write_data <= '0;
+      l2a_write_data <= '0;
+      l2b_write_data <= '0;
+      l3a_write_data <= '0;
+      l3b_write_data <= '0;
+      l3c_write_data <= '0;
+    end else begin
+      l1a_write_data <= row_write_data[63:0];
+      l1b_write_data <= row_write_data[63:0];
+      skipa_write_data <= row_write_data[127:0];
+      skipb_write_data <= row_write_data[127:0];
+      l2a_write_data <= row_write_data[127:0];
+      l2b_write_data <= row_write_data[127:0];
+      l3a_write_data <= row_write_data;
+      l3b_write_data <= row_write_data;
+      l3c_write_data <= row_write_data;
     end
   end
 
@@ -91,108 +146,111 @@ module cnn_memories
 
   sram_256x64 u_l1a (
     .clk       (clk),
-    .enable    (row_enable[0]),
-    .write     (row_write[0]),
-    .address   (row_address[0]),
-    .write_data(row_write_data[63:0]),
+    .enable    (row_enable_q[0]),
+    .write     (row_write_q[0]),
+    .address   (row_address_q[0]),
+    .write_data(l1a_write_data),
     .read_data (l1a_read_data)
   );
 
   sram_256x64 u_l1b (
     .clk       (clk),
-    .enable    (row_enable[1]),
-    .write     (row_write[1]),
-    .address   (row_address[1]),
-    .write_data(row_write_data[63:0]),
+    .enable    (row_enable_q[1]),
+    .write     (row_write_q[1]),
+    .address   (row_address_q[1]),
+    .write_data(l1b_write_data),
     .read_data (l1b_read_data)
   );
 
   sram_256x128 u_skipa (
     .clk       (clk),
-    .enable    (row_enable[2]),
-    .write     (row_write[2]),
-    .address   (row_address[2]),
-    .write_data(row_write_data[127:0]),
+    .enable    (row_enable_q[2]),
+    .write     (row_write_q[2]),
+    .address   (row_address_q[2]),
+    .write_data(skipa_write_data),
     .read_data (skipa_read_data)
   );
 
   sram_256x128 u_skipb (
     .clk       (clk),
-    .enable    (row_enable[3]),
-    .write     (row_write[3]),
-    .address   (row_address[3]),
-    .write_data(row_write_data[127:0]),
+    .enable    (row_enable_q[3]),
+    .write     (row_write_q[3]),
+    .address   (row_address_q[3]),
+    .write_data(skipb_write_data),
     .read_data (skipb_read_data)
   );
 
   sram_256x128 u_l2a (
     .clk       (clk),
-    .enable    (row_enable[4]),
-    .write     (row_write[4]),
-    .address   (row_address[4]),
-    .write_data(row_write_data[127:0]),
+    .enable    (row_enable_q[4]),
+    .write     (row_write_q[4]),
+    .address   (row_address_q[4]),
+    .write_data(l2a_write_data),
     .read_data (l2a_read_data)
   );
 
   sram_256x128 u_l2b (
     .clk       (clk),
-    .enable    (row_enable[5]),
-    .write     (row_write[5]),
-    .address   (row_address[5]),
-    .write_data(row_write_data[127:0]),
+    .enable    (row_enable_q[5]),
+    .write     (row_write_q[5]),
+    .address   (row_address_q[5]),
+    .write_data(l2b_write_data),
     .read_data (l2b_read_data)
   );
 
   sram_64x256 u_l3a (
     .clk       (clk),
-    .enable    (row_enable[6]),
-    .write     (row_write[6]),
-    .address   (row_address[6][5:0]),
-    .write_data(row_write_data),
+    .enable    (row_enable_q[6]),
+    .write     (row_write_q[6]),
+    .address   (row_address_q[6][5:0]),
+    .write_data(l3a_write_data),
     .read_data (l3a_read_data)
   );
 
   sram_64x256 u_l3b (
     .clk       (clk),
-    .enable    (row_enable[7]),
-    .write     (row_write[7]),
-    .address   (row_address[7][5:0]),
-    .write_data(row_write_data),
+    .enable    (row_enable_q[7]),
+    .write     (row_write_q[7]),
+    .address   (row_address_q[7][5:0]),
+    .write_data(l3b_write_data),
     .read_data (l3b_read_data)
   );
 
   sram_64x256 u_l3c (
     .clk       (clk),
-    .enable    (row_enable[8]),
-    .write     (row_write[8]),
-    .address   (row_address[8][5:0]),
-    .write_data(row_write_data),
+    .enable    (row_enable_q[8]),
+    .write     (row_write_q[8]),
+    .address   (row_address_q[8][5:0]),
+    .write_data(l3c_write_data),
     .read_data (l3c_read_data)
   );
 
-  // operand read data
+  // operand read data, selected into its own register away from the window
   logic [3:0] read_macro_q;
+  logic [3:0] read_macro_qq;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_macro_q <= '0;
-    end else if (row_read_grant) begin
-      read_macro_q <= row_read_macro;
+      read_macro_qq <= '0;
+      row_read_data <= '0;
+    end else begin
+      if (row_read_grant) begin
+        read_macro_q <= row_read_macro;
+      end
+      read_macro_qq <= read_macro_q;
+      case (read_macro_qq)
+        MACRO_L1A: row_read_data <= {192'd0, l1a_read_data};
+        MACRO_L1B: row_read_data <= {192'd0, l1b_read_data};
+        MACRO_SKIPA: row_read_data <= {128'd0, skipa_read_data};
+        MACRO_SKIPB: row_read_data <= {128'd0, skipb_read_data};
+        MACRO_L2A: row_read_data <= {128'd0, l2a_read_data};
+        MACRO_L2B: row_read_data <= {128'd0, l2b_read_data};
+        MACRO_L3A: row_read_data <= l3a_read_data;
+        MACRO_L3B: row_read_data <= l3b_read_data;
+        default: row_read_data <= l3c_read_data;
+      endcase
     end
-  end
-
-  always_comb begin
-    case (read_macro_q)
-      MACRO_L1A: row_read_data = {192'd0, l1a_read_data};
-      MACRO_L1B: row_read_data = {192'd0, l1b_read_data};
-      MACRO_SKIPA: row_read_data = {128'd0, skipa_read_data};
-      MACRO_SKIPB: row_read_data = {128'd0, skipb_read_data};
-      MACRO_L2A: row_read_data = {128'd0, l2a_read_data};
-      MACRO_L2B: row_read_data = {128'd0, l2b_read_data};
-      MACRO_L3A: row_read_data = l3a_read_data;
-      MACRO_L3B: row_read_data = l3b_read_data;
-      default: row_read_data = l3c_read_data;
-    endcase
   end
 
   // weight store: logit writes, then logit reads, configuration writes and own reads

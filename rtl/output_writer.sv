@@ -239,6 +239,10 @@ module output_writer
   end
 
   // the write itself
+  logic                  write_next;
+  logic [3:0]            macro_next;
+  logic [7:0]            address_next;
+  logic [255:0]          data_next;
   logic [1:0]            shift;
   logic [7:0]            segment_block;
   logic [STEM_INDEX-1:0] stem_segment;
@@ -248,30 +252,49 @@ module output_writer
   assign stem_segment = segment_block[STEM_INDEX-1:0];
 
   always_comb begin
-    write_valid = take_stem || take_deep;
-    write_macro = store_macro(job.store);
-    write_address = store_base(job.store) + word;
-    write_data = '0;
+    write_next = take_stem || take_deep;
+    macro_next = store_macro(job.store);
+    address_next = store_base(job.store) + word;
+    data_next = '0;
     if (job.store >= STORE_LOGIT0) begin
-      write_macro = word[0] ? MACRO_WGTB : MACRO_WGTA;
-      write_address = store_base(job.store) + {1'b0, word[7:1]};
+      macro_next = word[0] ? MACRO_WGTB : MACRO_WGTA;
+      address_next = store_base(job.store) + {1'b0, word[7:1]};
     end
     if (take_stem) begin
-      write_data[63:0] = stem_block[stem_segment];
+      data_next[63:0] = stem_block[stem_segment];
       if (shift != 2'd0) begin
-        write_data[127:64] = stem_block[stem_segment + STEM_INDEX'(1)];
+        data_next[127:64] = stem_block[stem_segment + STEM_INDEX'(1)];
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (b < (1 << shift)) begin
-          write_data[64*b +: 64] = deep_block[3'(segment_block + 8'(b))];
+          data_next[64*b +: 64] = deep_block[3'(segment_block + 8'(b))];
         end
       end
     end
   end
 
-  assign stem_row_done = stem_done && stem_job[0].row_last;
-  assign deep_pass_done = pass_end && !stem_pass;
-  assign deep_queue_empty = deep_jobs == 2'd0;
+  // the write leaves one cycle after the choice to keep the queue logic away
+  // from the far macros. the status is delayed with it, so the sequencer
+  // never sees a row as written before it is
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      write_macro <= '0;
+      write_address <= '0;
+      write_data <= '0;
+      stem_row_done <= 1'b0;
+      deep_pass_done <= 1'b0;
+      deep_queue_empty <= 1'b1;
+    end else begin
+      write_valid <= write_next;
+      write_macro <= macro_next;
+      write_address <= address_next;
+      write_data <= data_next;
+      stem_row_done <= stem_done && stem_job[0].row_last;
+      deep_pass_done <= pass_end && !stem_pass;
+      deep_queue_empty <= deep_jobs == 2'd0;
+    end
+  end
 
 endmodule

@@ -33,11 +33,26 @@ module weight_stage
   logic       stage_load;
   logic       capture;
   pass_t      pass;
+  logic       last_word;
+  logic [1:0] head_next;
+  logic [2:0] tail;
 
-  assign pass = pass_queue[head[1:0]];
+  // head pass register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass <= '0;
+      tail <= '0;
+    end else begin
+      pass <= pass_queue[head_next];
+      tail <= queue_tail;
+    end
+  end
+
+  assign last_word = word_index == weight_words(pass.layer) - 7'd1;
+  assign head_next = (capture && last_word) ? head[1:0] + 2'd1 : head[1:0];
   assign stage_load = next_valid && (!stage_valid || word_end);
   assign capture = in_flight && (!next_valid || stage_load);
-  assign read_valid = (head != queue_tail) && !in_flight && (!next_valid || word_end_pending || !stage_valid);
+  assign read_valid = (head != tail) && !in_flight && (!next_valid || word_end_pending || !stage_valid);
   assign read_address = weight_base(pass.layer) + {1'b0, word_index};
 
   always_ff @(posedge clk) begin
@@ -48,7 +63,7 @@ module weight_stage
     end else begin
       in_flight <= read_valid && read_grant;
       if (capture) begin
-        if (word_index == weight_words(pass.layer) - 7'd1) begin
+        if (last_word) begin
           word_index <= '0;
           head <= head + 3'd1;
         end else begin

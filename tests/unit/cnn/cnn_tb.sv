@@ -133,10 +133,20 @@ module cnn_tb;
 
   int frame_positions [8];
 
+  // the writer registers its word, so the layer and width of a write are
+  // taken one cycle before the word leaves
+  logic [2:0] write_layer;
+  logic [1:0] write_shift;
+
+  always @(posedge clk) begin
+    write_layer <= u_cnn.u_writer.job.layer;
+    write_shift <= u_cnn.u_writer.shift;
+  end
+
   always @(posedge clk) begin
     if (!reset && check_data && u_cnn.row_write_valid) begin
-      automatic int layer = int'(u_cnn.u_writer.job.layer);
-      automatic int bytes = 8 << u_cnn.u_writer.shift;
+      automatic int layer = int'(write_layer);
+      automatic int bytes = 8 << write_shift;
       automatic int cout = layer_cout[layer];
       for (int i = 0; i < bytes / cout; i++) begin
         automatic int flat = position_count[layer];
