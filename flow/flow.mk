@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # the flow's run target pipes openroad into tee, so failures are read from the logs
 SDC_PROBLEMS = not found|unconstrained endpoint|missing set_input_delay|missing set_output_delay|no clock|unclocked|combinational loop
 
-.PHONY: synth outline floorplan place place_report check_floorplan floorplan_drawing
+.PHONY: synth outline floorplan place place_from_synth place_report check_floorplan floorplan_drawing
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,11 @@ floorplan:
 
 place:
 	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory -f flow/flow.mk place_report
+
+# floorplan and global placement again from the saved synthesis, without remaking it from the RTL
+place_from_synth:
+	$(ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory -f flow/flow.mk place_report
 
 place_report:

@@ -84,24 +84,28 @@ module requant_unit
     end
   end
 
-  // 32 x 16 product in three cycles: bytes, pairs, sum
-  logic [23:0]        partial0;
-  logic [23:0]        partial1;
-  logic [23:0]        partial2;
-  logic signed [23:0] partial3;
+  // 32 x 16 product in three cycles: byte products, byte pairs, sum
+  logic [15:0]        byte_product [3][2];
+  logic signed [15:0] top_product [2];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      partial0 <= '0;
-      partial1 <= '0;
-      partial2 <= '0;
-      partial3 <= '0;
+      for (int i = 0; i < 3; i++) begin
+        byte_product[i][0] <= '0;
+        byte_product[i][1] <= '0;
+      end
+      top_product[0] <= '0;
+      top_product[1] <= '0;
       shift[2] <= '0;
     end else begin
-      partial0 <= biased[7:0] * multiplier[1];
-      partial1 <= biased[15:8] * multiplier[1];
-      partial2 <= biased[23:16] * multiplier[1];
-      partial3 <= $signed(biased[31:24]) * $signed({1'b0, multiplier[1]});
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          byte_product[i][j] <= biased[8*i +: 8] * multiplier[1][8*j +: 8];
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        top_product[j] <= $signed(biased[31:24]) * $signed({1'b0, multiplier[1][8*j +: 8]});
+      end
       shift[2] <= shift[1];
     end
   end
@@ -115,8 +119,8 @@ module requant_unit
       high_pair <= '0;
       shift[3] <= '0;
     end else begin
-      low_pair <= 32'(partial0) + {partial1, 8'd0};
-      high_pair <= 32'(partial2) + {partial3, 8'd0};
+      low_pair <= 32'(byte_product[0][0]) + {8'd0, byte_product[0][1], 8'd0} + {8'd0, byte_product[1][0], 8'd0} + {byte_product[1][1], 16'd0};
+      high_pair <= 32'(byte_product[2][0]) + {8'd0, byte_product[2][1], 8'd0} + {{8{top_product[0][15]}}, top_product[0], 8'd0} + {top_product[1], 16'd0};
       shift[3] <= shift[2];
     end
   end
