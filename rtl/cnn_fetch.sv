@@ -84,87 +84,126 @@ module cnn_fetch
   assign slots = 4'(last_position - first_position + 9'd1);
   assign first_block = (shift == 3'd5) ? pass.f0[4:3] : 2'd0;
 
+  // the next request is planned one cycle ahead into flops, from the state
+  // that follows the next issue, so the grant only selects between held and
+  // planned values. a new pass or a refused landing costs one cycle to plan
+  // from the restored state
+  typedef struct packed {
+    logic       stem;
+    logic       zero;
+    logic [3:0] macro;
+    logic [7:0] address;
+    logic [2:0] block;
+    logic [1:0] source;
+    logic [2:0] count;
+    logic       last_request;
+    logic       last_tap;
+    logic       depthwise_clear;
+    logic       depthwise_set;
+  } plan_t;
+
+  plan_t      plan;
+  plan_t      planned;
+  logic       ready;
+  logic [1:0] plan_ky;
+  logic [1:0] plan_kx;
+  logic [2:0] plan_request;
+
+  always_comb begin
+    plan_ky = ky;
+    plan_kx = kx;
+    plan_request = request;
+    if (ready) begin
+      if (!planned.last_request) begin
+        plan_request = request + 3'd1;
+      end else begin
+        plan_request = '0;
+        if (kx == 2'd2) begin
+          plan_kx = '0;
+          plan_ky = ky + 2'd1;
+        end else begin
+          plan_kx = kx + 2'd1;
+        end
+      end
+    end
+  end
+
   logic [3:0]  store;
   logic        zero_row;
   logic signed [10:0] position;
-  logic        stem_request;
-  logic        zero;
-  logic [7:0]  address;
-  logic [2:0]  block;
-  logic [1:0]  source;
-  logic [2:0]  count;
   logic [2:0]  requests;
-  logic        last_request;
-  logic        last_tap;
 
   always_comb begin
     store = pass.in_store0;
     zero_row = pass.in_zero[0];
-    if (ky == 2'd1) begin
+    if (plan_ky == 2'd1) begin
       store = pass.in_store1;
       zero_row = pass.in_zero[1];
-    end else if (ky == 2'd2) begin
+    end else if (plan_ky == 2'd2) begin
       store = pass.in_store2;
       zero_row = pass.in_zero[2];
     end
-    stem_request = 1'b0;
-    position = 11'(first_position) + 11'(request);
-    block = 3'(request) << 2;
-    source = 2'd0;
-    count = 3'd4;
+    plan.stem = 1'b0;
+    position = 11'(first_position) + 11'(plan_request);
+    plan.block = 3'(plan_request) << 2;
+    plan.source = 2'd0;
+    plan.count = 3'd4;
     requests = slots[2:0];
-    last_tap = 1'b1;
+    plan.last_tap = 1'b1;
     case (pass.layer)
       LAYER_STEM: begin
-        stem_request = 1'b1;
+        plan.stem = 1'b1;
         requests = 3'd1;
       end
       LAYER_ENC2, LAYER_ENC3: begin
-        position = 11'({first_position, 1'b0}) + 11'({request, 1'b0}) - 11'sd1 + 11'(kx);
-        count = (pass.layer == LAYER_ENC2) ? 3'd1 : 3'd2;
-        last_tap = (ky == 2'd2) && (kx == 2'd2);
+        position = 11'({first_position, 1'b0}) + 11'({plan_request, 1'b0}) - 11'sd1 + 11'(plan_kx);
+        plan.count = (pass.layer == LAYER_ENC2) ? 3'd1 : 3'd2;
+        plan.last_tap = (plan_ky == 2'd2) && (plan_kx == 2'd2);
       end
       LAYER_MID_DW: begin
-        position = 11'(first_position) - 11'sd1 + 11'(kx) + 11'(request);
-        if (request == 3'd0) begin
-          block = 3'd0;
-          source = first_block;
-          count = (3'd4 - 3'(first_block) < 3'(BLOCKS)) ? 3'd4 - 3'(first_block) : 3'(BLOCKS);
+        position = 11'(first_position) - 11'sd1 + 11'(plan_kx) + 11'(plan_request);
+        if (plan_request == 3'd0) begin
+          plan.block = 3'd0;
+          plan.source = first_block;
+          plan.count = (3'd4 - 3'(first_block) < 3'(BLOCKS)) ? 3'd4 - 3'(first_block) : 3'(BLOCKS);
         end else begin
-          block = 3'd4 - 3'(first_block);
-          count = 3'(BLOCKS) - (3'd4 - 3'(first_block));
+          plan.block = 3'd4 - 3'(first_block);
+          plan.count = 3'(BLOCKS) - (3'd4 - 3'(first_block));
         end
         requests = (3'd4 - 3'(first_block) < 3'(BLOCKS)) ? 3'd2 : 3'd1;
-        last_tap = (ky == 2'd2) && (kx == 2'd2);
+        plan.last_tap = (plan_ky == 2'd2) && (plan_kx == 2'd2);
       end
       LAYER_DEC2: begin
-        position = 11'(first_position + 9'(request)) >>> 1;
+        position = 11'(first_position + 9'(plan_request)) >>> 1;
       end
       LAYER_DEC1: begin
-        position = 11'(first_position + 9'(request)) >>> 1;
-        block = 3'(request) << 1;
-        count = 3'd2;
+        position = 11'(first_position + 9'(plan_request)) >>> 1;
+        plan.block = 3'(plan_request) << 1;
+        plan.count = 3'd2;
       end
       LAYER_HEAD: begin
-        position = 11'(first_position) + 11'({request, 1'b0});
-        block = 3'(request) << 1;
-        count = 3'd2;
+        position = 11'(first_position) + 11'({plan_request, 1'b0});
+        plan.block = 3'(plan_request) << 1;
+        plan.count = 3'd2;
         requests = 3'((slots + 4'd1) >> 1);
       end
       default: begin
       end
     endcase
-    zero = zero_row || (position < 0) ||
-           ((pass.layer == LAYER_MID_DW) && (position >= 11'(row_positions(pass.layer, pass.w16))));
+    plan.zero = zero_row || (position < 0) ||
+                ((pass.layer == LAYER_MID_DW) && (position >= 11'(row_positions(pass.layer, pass.w16))));
+    plan.macro = store_macro(store);
     if (store_paired(store)) begin
-      address = store_base(store) + 8'(position >>> 1);
+      plan.address = store_base(store) + 8'(position >>> 1);
       if (pass.layer != LAYER_HEAD) begin
-        source = {1'b0, position[0]};
+        plan.source = {1'b0, position[0]};
       end
     end else begin
-      address = store_base(store) + 8'(position);
+      plan.address = store_base(store) + 8'(position);
     end
-    last_request = request == requests - 3'd1;
+    plan.last_request = plan_request == requests - 3'd1;
+    plan.depthwise_clear = (pass.layer == LAYER_MID_DW) && pass.first && (plan_ky == 2'd0) && (plan_kx == 2'd0) && (plan_request == 3'd0);
+    plan.depthwise_set = (pass.layer == LAYER_MID_DW) && plan.last_request && plan.last_tap;
   end
 
   // requests land in order three cycles after issue. only the first landing
@@ -200,29 +239,31 @@ module cnn_fetch
   logic     room;
   logic     accepted;
   logic     refused;
+  logic     pass_done;
 
   assign done_in_flight = (landing[0].valid && landing[0].done) ||
                           (landing[1].valid && landing[1].done) ||
                           (landing[2].valid && landing[2].done);
   assign empty_ahead = !next_valid && !done_in_flight;
-  assign room = stem_request ? empty_ahead : empty_ahead || !current_valid || tap_end_pending;
-  assign memory_request = available && room && !stem_request && !zero;
-  assign issue_request = available && room && (stem_request || zero || window_grant);
+  assign room = planned.stem ? empty_ahead : empty_ahead || !current_valid || tap_end_pending;
+  assign memory_request = available && ready && room && !planned.stem && !planned.zero;
+  assign issue_request = available && ready && room && (planned.stem || planned.zero || window_grant);
   assign accepted = landing[2].valid && fill_accept;
   assign refused = landing[2].valid && !fill_accept;
+  assign pass_done = planned.last_request && planned.last_tap;
 
   always_comb begin
     issued.valid = 1'b1;
-    issued.zero = zero;
-    issued.stem = stem_request;
-    issued.block = block;
-    issued.source = source;
-    issued.count = count;
-    issued.done = last_request;
+    issued.zero = planned.zero;
+    issued.stem = planned.stem;
+    issued.block = planned.block;
+    issued.source = planned.source;
+    issued.count = planned.count;
+    issued.done = planned.last_request;
     issued.pass_first = pass.first;
     issued.positions = slots[2:0];
-    issued.depthwise_clear = (pass.layer == LAYER_MID_DW) && pass.first && (ky == 2'd0) && (kx == 2'd0) && (request == 3'd0);
-    issued.depthwise_set = (pass.layer == LAYER_MID_DW) && last_request && last_tap;
+    issued.depthwise_clear = planned.depthwise_clear;
+    issued.depthwise_set = planned.depthwise_set;
     issued.depthwise_value = pass.last ? 7'h7f : 7'(pass_end >> 5);
     issued.head = head;
     issued.ky = ky;
@@ -256,27 +297,32 @@ module cnn_fetch
       ky <= '0;
       kx <= '0;
       request <= '0;
+      ready <= 1'b0;
+      planned <= '0;
     end else if (refused) begin
       head <= landing[2].head;
       ky <= landing[2].ky;
       kx <= landing[2].kx;
       request <= landing[2].request;
+      ready <= 1'b0;
     end else if (issue_request) begin
-      if (!last_request) begin
-        request <= request + 3'd1;
-      end else begin
+      if (pass_done) begin
+        head <= head + 3'd1;
+        ky <= '0;
+        kx <= '0;
         request <= '0;
-        if (last_tap) begin
-          ky <= '0;
-          kx <= '0;
-          head <= head + 3'd1;
-        end else if (kx == 2'd2) begin
-          kx <= '0;
-          ky <= ky + 2'd1;
-        end else begin
-          kx <= kx + 2'd1;
-        end
+        ready <= 1'b0;
+      end else begin
+        ky <= plan_ky;
+        kx <= plan_kx;
+        request <= plan_request;
+        planned <= plan;
       end
+    end else if (!ready) begin
+      // plan again every cycle until the head pass is available, because
+      // the pass register can still change before then
+      planned <= plan;
+      ready <= available;
     end
   end
 
@@ -284,7 +330,7 @@ module cnn_fetch
     head_next = head[1:0];
     if (refused) begin
       head_next = landing[2].head[1:0];
-    end else if (issue_request && last_request && last_tap) begin
+    end else if (issue_request && pass_done) begin
       head_next = head[1:0] + 2'd1;
     end
   end
@@ -415,8 +461,8 @@ module cnn_fetch
       read_macro = store_macro(skip_pass.skip_store);
       read_address = skip_address;
     end else begin
-      read_macro = store_macro(store);
-      read_address = address;
+      read_macro = planned.macro;
+      read_address = planned.address;
     end
   end
 
