@@ -37,3 +37,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 24,066
+   * - placement after the SRAM interface fixes, frozen outline
+     - :doc:`place`
+     - global placement
+     - -0.114
+     - -8.3
+     - -0.017
+     - \-
+     - \-
+     - 23,753

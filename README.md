@@ -6,35 +6,55 @@ a second, labels every pixel of a configured window as pupil, iris, glint or
 background with an INT8 encoder-decoder network on 16 MAC lanes, accumulates
 boundary and region statistics, fits the pupil ellipse in FP32 and sends one
 gaze packet per frame on AXI4-Stream. It is one flat ASAP7 block with twelve
-SRAM macros on a notched outline, timed at 1.0 GHz at SS, 0.63 V, 100 C.
+SRAM macros on an L-shaped outline (the northeast quarter is notched out for
+the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-The layout picture is added once the placed design of the current RTL has
-run (see Status).
+![placement](runs/place.png)
+
+The picture is the global placement of the run in
+[runs/place.rst](runs/place.rst): macros in blue, the MAC lanes dark orange,
+the rest of the CNN engine light orange, the statistics unit green, the
+solver purple.
 
 ## Targets and results
 
+Each figure names the commit it comes from. The design has not been
+through clock tree, routing or sign-off yet.
+
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | bench passes on RTL | 12 of 12 runs pass | `make function`, commit of this README |
-| throughput | one pixel per 16 core cycles | 16 (`bench_cycles_per_pixel`) | bench run `workload` |
-| gaze latency | at most 350,000 core cycles | 55,621 | bench run `workload`, 16 lanes |
-| size | about 50,000 cells | 161,386 cells at 16 lanes | [runs/sizing.rst](runs/sizing.rst) |
-| core clock | 1.0 GHz at SS with OCV | not measured yet | |
-| outline | 46% utilization, notched | not frozen | [doc/floorplan.rst](doc/floorplan.rst) |
-| SLVT share | at most 32% of cells | not measured yet | |
-| static IR drop | within 3% per rail | not measured yet | |
+| function | the bench passes on the RTL | 12 of 12 runs pass | bench runs at `54d6e9a`; `signoff run --only lock,design,bench` at `80f13a7` |
+| mutants | 26 of 30 and 14 of 20 caught | 25 of 30 and 17 of 20 | `signoff run --only mutants` at `8fc6acd` |
+| throughput | one pixel per 16 core cycles | 16 (`bench_cycles_per_pixel`) | bench run `workload`, `54d6e9a` |
+| gaze latency | at most 350,000 core cycles | 54,785 | bench run `workload`, `54d6e9a` |
+| size | about 50,000 cells | 161,386 cells at 16 lanes | [runs/sizing.rst](runs/sizing.rst), `35ce80a` |
+| outline | 46% utilization, notched | 311.04 x 388.80 um box, 45.9% | [doc/floorplan.rst](doc/floorplan.rst) |
+| core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -114 ps after global placement | [runs/place.rst](runs/place.rst), `80f13a7` |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/check_vt.tcl` on the synthesized netlist |
+| static IR drop | within 3% per rail | not measured | |
 
 ## Status
 
-Closed: the specification, the reference model and its vectors, the full RTL
-at 16 lanes, the self-checking testbench (all twelve runs pass on the RTL),
-constraints for the `func` and `shift` modes and the flow scripts through
-global placement.
+Closed: the specification ([doc/](doc/index.rst)), the bit-exact reference
+model and its vectors, the full RTL at 16 lanes, the self-checking testbench
+(all twelve runs pass on the RTL and on the RTL as Yosys reads it),
+constraints for the `func` and `shift` modes, the floorplan, power grid and
+scan stitching scripts, and the flow through global placement with its
+floorplan check and `signoff run --early` in CI.
 
-Open: placed timing of the real design, the global-route comparison of the
-two macro arrangements, mutant and coverage results, everything after
-global placement (clock tree, routing, GDS) and the whole sign-off run.
-The design is not signed off. Open sign-off items are listed in
+Open:
+
+- placed timing: WNS at global placement is -114 ps against the -50 ps
+  bound; the fetch fix of `54d6e9a` for the worst 107 endpoints has not been
+  placed yet ([runs/place.rst](runs/place.rst) lists the paths);
+- the cell count is three times the requirement's estimate
+  ([runs/sizing.rst](runs/sizing.rst));
+- mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`);
+- the global-route comparison of the two macro arrangements and the hold
+  buffers at the SRAM inputs;
+- coverage, clock tree, routing, GDS, the whole sign-off run and the ECOs.
+
+The design is not signed off. Open sign-off items stand in
 `signoff/pending`.
 
 ## Tools
@@ -42,7 +62,9 @@ The design is not signed off. Open sign-off items are listed in
 The project needs the machine's `signoff` command (the sign-off tool; only
 its `SIGNOFF PASS` signs the design off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with OpenROAD and Yosys (with its built-in slang reader),
-Verilator, Icarus Verilog and Python 3 with NumPy.
+Verilator, Icarus Verilog, KLayout's Python module and ImageMagick for the
+layout picture, and Python 3 with NumPy. `.ci/run` installs the Debian
+packages that CI needs.
 
 ## Use
 
@@ -51,10 +73,11 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ci` | the CI test: lint, vector check, bench and mutants through `signoff`, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make sim TEST=labels` | one bench run in Verilator |
 | `make vectors` | regenerates `tests/cases` from the model |
-| `make synth floorplan place` | the flow stages in `build/flow` |
+| `make synth`, `make outline`, `make place` | the flow stages in `build/flow` |
+| `make place_from_synth` | floorplan and global placement again from the saved synthesis |
 | `make signoff` | the whole sign-off run |
 
-## Layout of the repository
+## Repository
 
 | folder | content |
 |---|---|
@@ -63,7 +86,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | generated vectors (`cases/`), unit benches and the own checks' benches |
 | `flow/` | constraints by mode, the ORFS configuration and its Tcl hooks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, interface, floorplan, review and integration notes |
 | `runs/` | the run table and records |
