@@ -23,8 +23,8 @@ through clock tree, routing or sign-off yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | the bench passes on the RTL | 12 of 12 runs pass | bench runs at `54d6e9a`; `signoff run --only lock,design,bench` at `80f13a7` |
-| mutants | 26 of 30 and 14 of 20 caught | 25 of 30 and 17 of 20 | `signoff run --only mutants` at `8fc6acd` |
+| function | the bench passes on the RTL | 12 of 12 runs pass | `signoff run --only lock,design,bench,mutants` at `54d6e9a` |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants` at `54d6e9a` |
 | throughput | one pixel per 16 core cycles | 16 (`bench_cycles_per_pixel`) | bench run `workload`, `54d6e9a` |
 | gaze latency | at most 350,000 core cycles | 54,785 | bench run `workload`, `54d6e9a` |
 | size | about 50,000 cells | 161,386 cells at 16 lanes | [runs/sizing.rst](runs/sizing.rst), `35ce80a` |
@@ -49,13 +49,16 @@ Open:
   placed yet ([runs/place.rst](runs/place.rst) lists the paths);
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
-- mutants: 25 of 30 caught against a bar of 26 (`signoff/pending`);
+- mutant survivors: four of 30 and three of 20 survive (the requantization
+  multiply's low partial product, the parameter file's refresh during stem
+  passes, the glint compare register's clear value, the FP adder's sticky
+  bit, and three controls); the bars are met, and better tests are still due;
 - the global-route comparison of the two macro arrangements and the hold
   buffers at the SRAM inputs;
 - coverage, clock tree, routing, GDS, the whole sign-off run and the ECOs.
 
-The design is not signed off. Open sign-off items stand in
-`signoff/pending`.
+The design is not signed off. No sign-off item is listed as pending yet,
+because only the lock, design, bench and mutant checks have been run on it.
 
 ## Tools
 
