@@ -90,6 +90,6 @@ packages that CI needs.
 | `tests/` | generated vectors (`cases/`), unit benches and the own checks' benches |
 | `flow/` | constraints by mode, the ORFS configuration and its Tcl hooks |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | the specification, interface, floorplan, review and integration notes |
 | `runs/` | the run table and records |
