@@ -567,11 +567,10 @@ integer sums, the RTL's results must lie within these bounds.
    * - gaze
      - 1e-3 absolute or 1e-4 relative, whichever is larger
 
-The model in ``model/`` evaluates the formulas in FP32 and in double
-precision. Its FP32 elimination takes the factor from the lower triangle
-and updates the whole trailing block, so its FP32 words can differ from the
-solver's in the last bits. The testbench therefore compares words 1 to 9
-within these bounds.
+The model in ``model/`` evaluates the formulas in FP32, in the order of
+operations given above, and in double precision. The testbench compares
+words 1 to 9 bit for bit with the FP32 evaluation and holds them within
+these bounds of the double-precision evaluation.
 
 Throughput and row lifetimes
 ----------------------------

@@ -38,7 +38,8 @@ class Single:
         if np.isinf(value):
             self.saturated = True
             return np.float32(np.copysign(F32_MAX, value))
-        if value != 0 and abs(value) < F32_TINY:
+        # every zero result is +0
+        if abs(value) < F32_TINY:
             return np.float32(0.0)
         return value
 
@@ -128,16 +129,16 @@ def solve_ellipse(sums, context, ops, result):
     diagonal = [a[k][k] for k in range(5)]
     floor = ops.const(bits_f32(context.pivot_floor))
 
-    # elimination without pivoting, column order
+    # elimination without pivoting on the upper triangle, in the solver's order
+    limits = [ops.mul(floor, diagonal[k]) for k in range(5)]
     for k in range(5):
-        limit = ops.mul(floor, diagonal[k])
-        result.margins[f"pivot{k}"] = (float(a[k][k]), float(limit))
-        if not a[k][k] > limit:
+        result.margins[f"pivot{k}"] = (float(a[k][k]), float(limits[k]))
+        if not a[k][k] > limits[k]:
             result.failure = f"pivot {k}"
             return None
         for i in range(k + 1, 5):
-            factor = ops.div(a[i][k], a[k][k])
-            for j in range(k + 1, 5):
+            factor = ops.div(a[k][i], a[k][k])
+            for j in range(i, 5):
                 a[i][j] = ops.sub(a[i][j], ops.mul(factor, a[k][j]))
             q[i] = ops.sub(q[i], ops.mul(factor, q[k]))
 

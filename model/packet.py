@@ -26,6 +26,7 @@ class Packet:
     frame: object
     words: list
     masks: list
+    references: list
     index: int = 0
     cut: bool = False
     notes: list = field(default_factory=list)
@@ -57,6 +58,7 @@ def frame_packet(frame):
     status = 0
     words = [0] * PACKET_WORDS
     masks = [FULL] * PACKET_WORDS
+    references = [0] * PACKET_WORDS
     if frame.weights_invalid:
         status |= 1 << WEIGHTS_INVALID
     if frame.settings_stale:
@@ -83,7 +85,8 @@ def frame_packet(frame):
         if single.saturated:
             status |= 1 << FP_SATURATED
         for k in range(1, 10):
-            words[k] = f32_word(double.words[k])
+            words[k] = f32_word(single.words[k])
+            references[k] = f32_word(double.words[k])
         words[10] = (sums.glint_overflow << 16) | len(sums.glints)
         words[11] = (sums.boundary_rows << 18) | sums.pupil_count
 
@@ -92,23 +95,25 @@ def frame_packet(frame):
     elif frame.weights_changed:
         status |= 1 << WEIGHTS_CHANGED
     words[0] = (frame.number << 16) | status
-    return Packet(frame, words, masks)
+    return Packet(frame, words, masks, references)
+
+
+def horizon(frame, packet_index, stream):
+    # the frame's work ends within the latency bound, or once a wait has seen its packet start
+    end = frame.last_time + LATENCY_BOUND
+    for time, count, _ in stream.waits:
+        if count > packet_index and time >= frame.last_time:
+            return min(end, time)
+    return end
 
 
 def weights_changed(frame, packet_index, stream):
-    cover = None
-    for time, count, _ in stream.waits:
-        if count > packet_index and time >= frame.last_time:
-            cover = time
-            break
-    horizon = frame.last_time + LATENCY_BOUND
-    if cover is not None:
-        horizon = min(horizon, cover)
+    end = horizon(frame, packet_index, stream)
     sure = frame.last_time + tail_floor(frame.context.width) - WRITE_SLACK
     waits_after = [time for time, _, _ in stream.waits if time >= frame.last_time]
     if waits_after:
         sure = min(sure, waits_after[0])
-    writes = [time for time, _ in stream.weight_writes if frame.start_time <= time < horizon]
+    writes = [time for time, _ in stream.weight_writes if frame.start_time <= time < end]
     if not writes:
         return False
     if not frame.cut and min(writes) < sure:
@@ -145,8 +150,9 @@ def check_weights_stable(result):
     for frame in result.frames:
         if frame.store is None or frame.lost:
             continue
+        end = horizon(frame, frame.packet_index, result.stream)
         for time, word in result.stream.weight_writes:
-            if time >= frame.start_time and time < frame.last_time + LATENCY_BOUND:
+            if frame.start_time <= time < end:
                 assert (result.weight_store[word] == frame.store[word]).all(), \
                     f"frame {frame.number}: weight word {word} changes during its work"
     return True

@@ -152,3 +152,36 @@ def hand_set_layers():
 
 def weight_words():
     return pack_weights(hand_set_layers())
+
+
+# the probe passes the stem's centre pixel to the head unchanged and labels a
+# pixel pupil when its stem value is above PROBE_LEVEL, so that every label
+# follows the low bits of the stem and head requantization
+PROBE_LEVEL = 111
+
+
+def probe_layers():
+    layers = hand_set_layers()
+
+    # channel 0 is 128 - (pixel >> 2), exactly, through a shift of 10
+    weights = np.zeros((9, 8), dtype=np.int64)
+    weights[4, 0] = -1
+    multiplier = np.zeros(8, dtype=np.int64)
+    shift = np.zeros(8, dtype=np.int64)
+    multiplier[0], shift[0] = 1 << 10, 10
+    layers["stem"] = Layer("stem", weights, np.zeros(8, dtype=np.int64), multiplier, shift)
+
+    # a zero multiplier leaves dec1 equal to its stem skip
+    dec1 = layers["dec1"]
+    zeros = np.zeros(8, dtype=np.int64)
+    layers["dec1"] = Layer("dec1", dec1.weights, zeros, zeros, zeros)
+
+    # background 0, pupil saturates on either side of the level, iris and glint -1
+    weights = np.zeros((8, 4), dtype=np.int64)
+    weights[0, 1] = 1
+    layers["head"] = Layer("head", weights, [0, -PROBE_LEVEL, -1, -1], [0, 128, 1, 1], [0, 0, 0, 0])
+    return layers
+
+
+def probe_words():
+    return pack_weights(probe_layers())

@@ -3,7 +3,7 @@ module eye_tracker_tb;
   localparam int PACKET_WORDS = 12;
   localparam int MAX_PACKETS = 1024;
   localparam int STIMULUS_DEPTH = 1 << 20;
-  localparam int EXPECTED_DEPTH = 2 * PACKET_WORDS * MAX_PACKETS;
+  localparam int EXPECTED_DEPTH = 3 * PACKET_WORDS * MAX_PACKETS;
   localparam int FRAME_NUMBERS = 1 << 16;
   localparam int MAX_ERRORS = 10;
 
@@ -170,13 +170,17 @@ module eye_tracker_tb;
   longint latency_max = -1;
   bit core_reset_fell = 1'b0;
 
-  // expected words
+  // expected words: value, mask and double-precision reference
   function automatic logic [31:0] expected_word(int packet_index, int word);
-    return expected[2 * (PACKET_WORDS * packet_index + word)][31:0];
+    return expected[3 * (PACKET_WORDS * packet_index + word)][31:0];
   endfunction
 
   function automatic logic [31:0] expected_mask(int packet_index, int word);
-    return expected[2 * (PACKET_WORDS * packet_index + word) + 1][31:0];
+    return expected[3 * (PACKET_WORDS * packet_index + word) + 1][31:0];
+  endfunction
+
+  function automatic logic [31:0] expected_reference(int packet_index, int word);
+    return expected[3 * (PACKET_WORDS * packet_index + word) + 2][31:0];
   endfunction
 
   function automatic int expected_frame(int packet_index);
@@ -217,24 +221,29 @@ module eye_tracker_tb;
     return larger(0.05, 1.0e-4 * absolute(reference));
   endfunction
 
+  // words 1 to 9 are fixed bit for bit by the solver's order of operations, and
+  // must also lie within the accuracy bounds of the double-precision reference
   function automatic void compare_packet(int packet_index);
     logic [31:0] got;
     logic [31:0] want;
     logic [31:0] mask;
+    logic [31:0] reference;
     real got_value;
-    real want_value;
+    real reference_value;
     for (int word = 0; word < PACKET_WORDS; word++) begin
       got = packet[word];
       want = expected_word(packet_index, word);
       mask = expected_mask(packet_index, word);
+      reference = expected_reference(packet_index, word);
       if (word >= 1 && word <= 9 && mask == 32'hffffffff) begin
         got_value = fp32_value(got);
-        want_value = fp32_value(want);
-        if (absolute(got_value - want_value) > bound(word, want_value)) begin
-          fail($sformatf("packet %0d word %0d: %h (%g), expected %h (%g) within %g",
-                         packet_index, word, got, got_value, want, want_value, bound(word, want_value)));
+        reference_value = fp32_value(reference);
+        if (absolute(got_value - reference_value) > bound(word, reference_value)) begin
+          fail($sformatf("packet %0d word %0d: %h (%g), reference %h (%g) within %g",
+                         packet_index, word, got, got_value, reference, reference_value, bound(word, reference_value)));
         end
-      end else if (((got ^ want) & mask) != 32'd0) begin
+      end
+      if (((got ^ want) & mask) != 32'd0) begin
         fail($sformatf("packet %0d word %0d: %h, expected %h under mask %h",
                        packet_index, word, got, want, mask));
       end
@@ -568,7 +577,7 @@ module eye_tracker_tb;
     $readmemh({folder, "/stimulus.hex"}, stimulus);
     $readmemh({folder, "/expected.hex"}, expected);
     while (expected_count < MAX_PACKETS && expected_mask(expected_count, 0) != 32'd0
-           && expected[2 * PACKET_WORDS * expected_count + 2 * PACKET_WORDS - 1][35:32] == 4'd0) begin
+           && expected[3 * PACKET_WORDS * expected_count + 3 * PACKET_WORDS - 1][35:32] == 4'd0) begin
       expected_count++;
     end
   endfunction
