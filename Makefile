@@ -12,7 +12,7 @@ TEST ?= labels
 
 include flow/flow.mk
 
-.PHONY: all ci ci-place lint sim vectors vectors-check function early signoff
+.PHONY: all ci ci-place lint sim vectors vectors-check function early signoff final_checks
 
 all: place
 
@@ -43,10 +43,22 @@ vectors-check:
 	diff -r -q tests/cases build/vectors
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# the level from the RTL to GDS, the sign-off command and the project's own checks on the final layout;
+# both parts run, and the target fails if either fails
+signoff: layout
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) final_checks || status=1; \
+	exit $$status
+
+final_checks:
+	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v
+	ET_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_vt.tcl
+	$(MAKE) check_final
+	$(MAKE) clock_report ET_DB=$(FLOW_RESULTS)/6_final.odb ET_SDC=$(FLOW_RESULTS)/6_final.sdc

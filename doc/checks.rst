@@ -239,8 +239,8 @@ Once the chains are stitched, ``scan_out[i]`` shows the last flop of chain
 reset but loaded with unknown data once out of reset, so ``scan_out`` was X.
 The design's own chains can fail the same way wherever a chain ends on a
 register that loads SRAM data, because the SRAM models read X while not
-enabled. Either the chains must end on flops that stay known after reset,
-or ``scan_out`` must be held low outside ``shift``.
+enabled. The stitching therefore gates each ``scan_out`` with
+``scan_enable``, so the port stays low outside ``shift``.
 
 The bad inputs were built under ``build/checks/`` and are not kept. The
 scripts have not yet been run on the design's own stitched netlist or on a

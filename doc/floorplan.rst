@@ -386,7 +386,9 @@ vertical lanes (north in one lane, south in the next) and cuts the
 ``clk_core`` order into eight chains whose lengths differ by at most one.
 The ``clk_pixel`` flops form chain 8. Each chain enters at the end nearer its
 ``scan_in`` pin, and its last flop drives ``scan_out`` in place of the tie
-cell from the RTL. ``SDFH`` has only ``QN``, so the data inverts at every
+cell from the RTL, through an AND gate with ``scan_enable``. The gate holds
+``scan_out`` low outside shift, as the tie did, because the last flop of a
+chain can hold unreset data after reset. ``SDFH`` has only ``QN``, so the data inverts at every
 stage of a chain. The same step, ``flow/global_place_post.tcl``, then puts a
 port buffer on every ``scan_in``, ``scan_out``, ``scan_enable`` and
 ``test_mode`` port (the flow's own port buffering skips them, because they

@@ -849,6 +849,8 @@ Test ports
 Every flop except the reset and CDC synchronizer stages is a scan flop.
 Nine chains are stitched by the flow, each from ``scan_in[i]`` to
 ``scan_out[i]``. In the RTL, before stitching, ``scan_out`` is held at 0.
+After stitching, ``scan_out[i]`` is the last flop of chain ``i`` gated by
+``scan_enable``, so it stays 0 whenever ``scan_enable`` is low.
 
 .. list-table::
    :header-rows: 1

@@ -64,7 +64,22 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export ET_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export ET_SCAN_OUT_GATE = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# scan_enable is free in the flow from the resizer on (see resize_pre.tcl)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
+
+# clock tree: SRAM clock pins on the register tree, constraints sourced again before timing repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SKIP_LAST_GASP = 1
+
+# the final report's power-grid analysis needs M8 and M9 resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

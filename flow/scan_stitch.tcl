@@ -117,7 +117,20 @@ proc stitch {chain port_in port_out} {
   if {$old_net ne "NULL"} {
     remove_dead_drivers $old_net
   }
-  $out_term connect $previous
+
+  # the chain's last flop may hold an unreset value after reset: scan_out passes it only while
+  # scan_enable is high, so that in func mode the port stays low as the rtl's tie did
+  set last [$block findInst [lindex $chain end 0]]
+  set label [string map {[ _ ] {}} $port_out]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ET_SCAN_OUT_GATE)] "${label}_gate"]
+  set gated [odb::dbNet_create $block "${label}_gated"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_enable] getNet]
+  [$gate findITerm Y] connect $gated
+  set box [$last getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  $out_term connect $gated
 }
 
 proc remove_dead_drivers {net} {

@@ -519,7 +519,7 @@ if {$stitched == 0 && $stage eq "floorplan"} {
             set chain_ok 0
           }
           set next [$iterm getInst]
-        } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|AND2)} [[[$iterm getInst] getMaster] getName]]} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output eq "NULL"} {
             continue
@@ -536,7 +536,7 @@ if {$stitched == 0 && $stage eq "floorplan"} {
         }
       }
 
-      # port and repair buffers pass the chain on
+      # port and repair buffers, and the gate that holds scan_out low outside shift, pass the chain on
       if {$next eq "" && $through ne ""} {
         set net [[$through findITerm Y] getNet]
         continue

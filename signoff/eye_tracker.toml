@@ -1,4 +1,4 @@
-include = "signoff/eye_tracker.limits.toml"
+include = ["signoff/eye_tracker.limits.toml", "signoff/eye_tracker.feed.toml"]
 design = "design.json"
 patience = 4
 
