@@ -293,21 +293,32 @@ Clock plan
 
 ``clk_core`` enters at the south edge under the array, which holds most of
 the core registers, and ``clk_pixel`` at the south-west corner, nearest the
-input stage that it serves. The two clocks are asynchronous. The plan for
-the clock tree stage is as follows (it is not built by the floorplan and
-placement flow):
+input stage that it serves. The two clocks are asynchronous.
+
+The tree is built by the flow's clock tree step (``clock_tree_synthesis``
+with ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT) in the following way:
 
 * The unit clock gates (``clock_gate`` around ``ICGx1_ASAP7_75t_R``) are
-  placed with their units, and the tree is built below them.
-* The SRAM clock pins are taken off the tree before clock tree synthesis and
-  hung on the register tree afterwards, early against their data registers,
-  so that the 50 ps input hold of the SRAMs needs few hold buffers. The
-  number of hold buffers is a tracked figure.
-* Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``).
+  placed with their units, and a subtree is built below each one. The tool
+  puts the clock gates on a tree of their own from the root.
+* Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in
+  place of the platform's default, which is about 2.7 times as resistive.
+* The tool gives each tree's root and trunk nets a non-default rule with
+  double spacing (218 nets carried one on the first build).
+* The SRAM clock pins are taken off their net before the tree is built
+  (``flow/cts_pre.tcl``), so that the tool does not put them on the macro
+  tree with the clock gates. Afterwards (``flow/cts_macro_clocks.tcl``) each
+  SRAM gets a ``BUFx12f`` of its own beside its clock pin. The buffer is fed
+  from the register tree above the SRAM's nearest leaf, at the level whose
+  arrival comes nearest 20 ps ahead of the mean register arrival at the slow
+  corner (``ET_MACRO_CLOCK_LEAD``). A slightly early SRAM clock needs fewer
+  hold buffers at its 50 ps input hold and gives its read data more time.
 * The SDC is sourced again after the tree (``set clock_tree_built 1``), so
-  that the port budgets count from the mean clock arrival.
+  that the port budgets count from the mean clock arrival, and setup and
+  hold are then repaired with a hold margin of 10 ps.
 
 Timing modes
+------------Timing modes
 ------------
 
 .. list-table::
@@ -394,6 +405,19 @@ port buffer on every ``scan_in``, ``scan_out``, ``scan_enable`` and
 ``test_mode`` port (the flow's own port buffering skips them, because they
 were unconnected or under case analysis) and connects the supplies of every
 cell added during placement.
+
+After the clock tree, ``flow/scan_restitch.tcl`` reorders each chain. A
+chain keeps its flops and its first and last flop, and the flops between
+them are grouped by the clock leaf net on their ``CLK`` pin, in the order in
+which the placed chain first met each leaf. A shift path then crosses from
+one leaf to another only where the group changes (1,944 times over the nine
+chains of the first build), and only those paths see the skew between leaves
+that the hold repair must cover.
+
+From the resizer on, the flow leaves ``scan_enable`` free with its own paths
+false (``flow/resize_pre.tcl``), so that repair builds a buffer tree for its
+23,000 loads and the shift paths through ``SI`` get hold repair. Sign-off
+holds ``scan_enable`` constant in both modes.
 
 Flow
 ----

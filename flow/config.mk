@@ -46,7 +46,7 @@ export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan
-export ET_ARRANGEMENT ?= flank
+export ET_ARRANGEMENT ?= east
 export ET_CORE_UTILIZATION = 46
 export ET_CORE_MARGIN = 2.16
 
@@ -78,6 +78,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export ET_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export ET_MACRO_CLOCK_LEAD = 20
 export HOLD_SLACK_MARGIN = 10
 export SKIP_LAST_GASP = 1
 

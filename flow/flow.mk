@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-ET_ARRANGEMENT ?= flank
+ET_ARRANGEMENT ?= east
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_ARRANGEMENT)
@@ -44,11 +44,14 @@ place_from_synth:
 	$(ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory -f flow/flow.mk place_report
 
+# timing of the global placement, or with ET_PLACE_STAGE=3_place of the placement after repair and legalization
+ET_PLACE_STAGE ?= 3_3_place_gp
 place_report:
 	for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report_$$mode ET_MODE=$$mode; \
-	  grep -q "place report complete" $(FLOW_LOGS)/3_place_report_$$mode.log || exit 1; \
-	  if grep -E -i "$(SDC_PROBLEMS)" $(FLOW_LOGS)/3_place_report_$$mode.log; then exit 1; fi; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=$(ET_PLACE_STAGE)_report_$$mode \
+	    ET_MODE=$$mode ET_PLACE_STAGE=$(ET_PLACE_STAGE); \
+	  grep -q "place report complete" $(FLOW_LOGS)/$(ET_PLACE_STAGE)_report_$$mode.log || exit 1; \
+	  if grep -E -i "$(SDC_PROBLEMS)" $(FLOW_LOGS)/$(ET_PLACE_STAGE)_report_$$mode.log; then exit 1; fi; \
 	done
 
 check_floorplan:
@@ -70,12 +73,18 @@ floorplan_drawing:
 	  openroad -no_init -exit flow/draw_floorplan.tcl
 
 # later stages, each from the saved database of the one before, so that a changed hook reruns only its own stage
-.PHONY: cts_from_place grt_from_cts route_from_grt finish_from_route gds_from_final layout
+.PHONY: cts_from_place cts_resume grt_from_cts route_from_grt finish_from_route gds_from_final layout
 
 # the stock metrics of these stages take minutes at this size, and the tree's come before its timing repair,
 # so cts_post.tcl reports slack itself
 cts_from_place:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# the tree stage's repair alone, from its snapshot (run cts_from_place with FLOW_EXTRA=CTS_SNAPSHOTS=1)
+cts_resume:
+	$(ORFS) SKIP_REPORT_METRICS=1 run RUN_SCRIPT=$(CURDIR)/flow/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume
+	test -f $(FLOW_RESULTS)/4_1_cts.odb
+	cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb
 
 grt_from_cts:
 	$(ORFS) do-5_1_grt

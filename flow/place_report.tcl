@@ -1,7 +1,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set stage 3_3_place_gp
+if {[info exists ::env(ET_PLACE_STAGE)]} {
+  set stage $::env(ET_PLACE_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 set mode $::env(ET_MODE)
 read_sdc $::env(ET_FLOW_DIR)/eye_tracker_$mode.sdc
@@ -14,11 +18,14 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
   set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+
+  # with the port free, its own paths through the scan_out gates would be timed, which sign-off never does
+  set_false_path -from [get_ports scan_enable]
 }
 
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/3_place_timing_$mode.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing_$mode.rpt
 puts "timing after global placement, mode $mode, report in $report"
 
 check_setup -verbose

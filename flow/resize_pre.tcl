@@ -1,8 +1,5 @@
-# The flow leaves scan_enable free from here on, so that repair_design buffers its fanout to every
-# scan flop and the shift paths get hold repair; sign-off holds it by case analysis in each mode.
+# The flow leaves scan_enable free from here on, so that repair_design buffers its fanout to every scan flop
+# and the shift paths through SI get hold repair. Sign-off holds it constant by case analysis in both modes,
+# so its own paths are false here.
 unset_case_analysis [get_ports scan_enable]
-
-# The enable changes only in shift, whose clocks run at 10 ns, so its setup in the flow counts ten core cycles;
-# its hold stays on the launch edge.
-set_multicycle_path -setup 10 -from [get_ports scan_enable]
-set_multicycle_path -hold 9 -from [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable]

@@ -6,8 +6,8 @@ read_sdc $::env(ET_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 puts "clock report for $::env(ET_DB) with $::env(ET_SDC), parasitics estimated from placement"
 
-# the constraints written after the tree leave scan_enable free for timing repair, and it reaches every scan flop,
-# so the test controls are held at their functional value again before the port registers are traced
+# the constraints written after the tree leave scan_enable free for timing repair, which opens the scan-out gates
+# and makes the last flop of every chain a port register, so the test controls are held at 0 as sign-off holds them
 foreach port {scan_enable test_mode} {
   if {[llength [get_ports -quiet $port]]} {
     set_case_analysis 0 [get_ports $port]

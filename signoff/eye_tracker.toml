@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/eye_tracker/flank/1_2_yosys.v"
-odb = "build/flow/results/asap7/eye_tracker/flank/6_final.odb"
-gds = "build/flow/results/asap7/eye_tracker/flank/6_final.gds"
+synth = "build/flow/results/asap7/eye_tracker/east/1_2_yosys.v"
+odb = "build/flow/results/asap7/eye_tracker/east/6_final.odb"
+gds = "build/flow/results/asap7/eye_tracker/east/6_final.gds"
 
 [[mode]]
 name = "func"

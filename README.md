@@ -73,12 +73,16 @@ packages that CI needs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: lint, vector check, bench and mutants through `signoff`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the CI test: lint, vector check, bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make sim TEST=labels` | one bench run in Verilator |
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make outline`, `make place` | the flow stages in `build/flow` |
 | `make place_from_synth` | floorplan and global placement again from the saved synthesis |
-| `make signoff` | the whole sign-off run |
+| `make cts_from_place`, `make cts_resume`, `make grt_from_cts`, `make route_from_grt`, `make finish_from_route`, `make gds_from_final` | each later stage from the saved database of the one before |
+| `make place_report ET_PLACE_STAGE=3_place` | placement timing in both modes, after global placement or after repair and legalization |
+| `make clock_report` | clock insertion and skew at the port registers and SRAM clock pins, every corner |
+| `make feed_points` | rewrites `signoff/eye_tracker.feed.toml`, the sign-off power sources at the bumps |
+| `make signoff` | the level from the RTL to GDS, the whole sign-off run and the project's own checks on the final layout |
 
 ## Repository
 
