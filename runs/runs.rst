@@ -46,3 +46,48 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 23,753
+   * - ``flank`` at ``1f48890``, placement repaired and legalized
+     - :doc:`arrangements`
+     - placement
+     - -0.075
+     - -2.24
+     - -0.016
+     - \-
+     - \-
+     - 21,905 (global placement)
+   * - ``east`` at ``1f48890``, placement repaired and legalized
+     - :doc:`arrangements`
+     - placement
+     - -0.023
+     - -0.23
+     - -0.014
+     - \-
+     - \-
+     - 21,897 (global placement)
+   * - ``flank`` at ``1f48890``, first tree, global route before its repair
+     - :doc:`arrangements`
+     - global route
+     - -0.050
+     - -5.08
+     - -0.103 (after the tree)
+     - 0
+     - \-
+     - \-
+   * - ``east`` at ``1f48890``, first tree, global route before its repair
+     - :doc:`arrangements`
+     - global route
+     - -0.064
+     - -14.50
+     - -0.110 (after the tree)
+     - 0
+     - \-
+     - \-
+   * - ``east`` at ``1f48890``, second tree (chains by clock leaf), global route without repair
+     - :doc:`arrangements`
+     - global route
+     - -0.077
+     - -8.84
+     - -0.030
+     - 0
+     - \-
+     - 23,477

@@ -13,7 +13,7 @@ proc hold_chain {iterm} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![string match hold* [$driver getName]]} {
+    if {$driver eq "" || ![string match hold* [lindex [split [$driver getName] /] end]]} {
       break
     }
     incr count
@@ -52,7 +52,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set all_hold 0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
     incr all_hold
   }
 }

@@ -9,27 +9,27 @@ gaze packet per frame on AXI4-Stream. It is one flat ASAP7 block with twelve
 SRAM macros on an L-shaped outline (the northeast quarter is notched out for
 the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![placement](runs/place.png)
+![placement](runs/place_east.png)
 
-The picture is the global placement of the run in
-[runs/place.rst](runs/place.rst): macros in blue, the MAC lanes dark orange,
-the rest of the CNN engine light orange, the statistics unit green, the
-solver purple.
+The picture is the placement of the kept arrangement after repair and
+legalization, from the run in [runs/arrangements.rst](runs/arrangements.rst):
+macros in blue, the MAC lanes dark orange, the rest of the CNN engine light
+orange, the statistics unit green, the solver purple.
 
 ## Targets and results
 
-Each figure names the commit it comes from. The design has not been
-through clock tree, routing or sign-off yet.
+Each figure names the commit it comes from.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | the bench passes on the RTL | 12 of 12 runs pass | `signoff run --only lock,design,bench,mutants` at `54d6e9a` |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants` at `54d6e9a` |
-| throughput | one pixel per 16 core cycles | 16 (`bench_cycles_per_pixel`) | bench run `workload`, `54d6e9a` |
-| gaze latency | at most 350,000 core cycles | 54,785 | bench run `workload`, `54d6e9a` |
-| size | about 50,000 cells | 161,386 cells at 16 lanes | [runs/sizing.rst](runs/sizing.rst), `35ce80a` |
-| outline | 46% utilization, notched | 311.04 x 388.80 um box, 45.9% | [doc/floorplan.rst](doc/floorplan.rst) |
-| core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -114 ps after global placement | [runs/place.rst](runs/place.rst), `80f13a7` |
+| function | the bench passes on the RTL | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants` at `1f48890` |
+| coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | the same run |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | the same run |
+| throughput | one pixel per 16 core cycles | 16 (`bench_cycles_per_pixel`) | bench run `workload`, `1f48890` |
+| gaze latency | at most 350,000 core cycles | 54,785 | bench run `workload`, `1f48890` |
+| size | about 50,000 cells | 165,106 cells at 16 lanes | synthesis of `1f48890`; [runs/sizing.rst](runs/sizing.rst) |
+| outline | 46% utilization, notched | 311.04 x 388.80 um box in use; 315.36 x 388.80 um for 46.0% on the frozen netlist | `make outline` at `1f48890`; [doc/floorplan.rst](doc/floorplan.rst) |
+| core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -23.1 ps after placement repair (`east`) | [runs/arrangements.rst](runs/arrangements.rst), `1f48890` |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/check_vt.tcl` on the synthesized netlist |
 | static IR drop | within 3% per rail | not measured | |
 
@@ -37,28 +37,23 @@ through clock tree, routing or sign-off yet.
 
 Closed: the specification ([doc/](doc/index.rst)), the bit-exact reference
 model and its vectors, the full RTL at 16 lanes, the self-checking testbench
-(all twelve runs pass on the RTL and on the RTL as Yosys reads it),
-constraints for the `func` and `shift` modes, the floorplan, power grid and
-scan stitching scripts, and the flow through global placement with its
-floorplan check and `signoff run --early` in CI.
+(all twelve runs pass on the RTL and on the RTL as Yosys reads it, with
+coverage and mutants in CI), constraints for the `func` and `shift` modes,
+the floorplan, power grid and scan stitching scripts, the flow through
+global placement with its floorplan check and `signoff run --early` in CI,
+placed timing within the -50 ps bound, and the comparison of the two macro
+arrangements at global route (`east` is kept).
 
 Open:
 
-- placed timing: WNS at global placement is -114 ps against the -50 ps
-  bound; the fetch fix of `54d6e9a` for the worst 107 endpoints has not been
-  placed yet ([runs/place.rst](runs/place.rst) lists the paths);
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
-- mutant survivors: four of 30 and three of 20 survive (the requantization
-  multiply's low partial product, the parameter file's refresh during stem
-  passes, the glint compare register's clear value, the FP adder's sticky
-  bit, and three controls); the bars are met, and better tests are still due;
-- the global-route comparison of the two macro arrangements and the hold
-  buffers at the SRAM inputs;
-- coverage, clock tree, routing, GDS, the whole sign-off run and the ECOs.
+- mutant survivors: two of 30 and two of 20 survive, none of which changes
+  the ports in specified operation ([tb/README.rst](tb/README.rst), section
+  Status);
+- routing, GDS, the whole sign-off run and the ECOs.
 
-The design is not signed off. No sign-off item is listed as pending yet,
-because only the lock, design, bench and mutant checks have been run on it.
+The design is not signed off.
 
 ## Tools
 
