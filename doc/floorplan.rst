@@ -210,15 +210,11 @@ Ports are placed by ``flow/floorplan.tcl`` as 0.48 um stubs at a pitch of
      - west
      - centred on the south end of the first west-arm column, beside the
        input stage
-   * - gaze stream, first half
+   * - gaze stream
      - ``gaze_tvalid``, ``gaze_tlast``, ``gaze_tready``,
-       ``gaze_tdata[13:0]``
+       ``gaze_tdata[31:0]``
      - notch, south edge
      - from 2.16 um east of the inside corner
-   * - gaze stream, second half
-     - ``gaze_tdata[31:14]``
-     - notch, west edge
-     - from 2.16 um north of the inside corner
    * - core clock and controls
      - ``clk_core``, ``rst_core_n``, ``scan_enable``, ``test_mode``
      - south
@@ -233,8 +229,10 @@ Ports are placed by ``flow/floorplan.tcl`` as 0.48 um stubs at a pitch of
      - in pairs at the centres of eight equal spans of the south edge, moved
        6 um clear of the clock group
 
-Every gaze pin lies within 40 um of the inside corner. The supply pins are
-the M9 straps (``VDD`` and ``VSS``).
+Every gaze pin lies within 40 um of the inside corner. The notch's west edge
+carries no pin, because the detailed router found no access to M4 stubs there,
+whose ends abut the notch's obstruction (see ``runs/route.rst``). The supply
+pins are the M9 straps (``VDD`` and ``VSS``).
 
 Power grid
 ----------

@@ -260,11 +260,10 @@ set pixel_names [concat [ports pixel_*] [ports rst_pixel_n]]
 set pixel_y [expr {$column1_bottom - [llength $pixel_names] * $pin_pitch / 2}]
 west_pins $pixel_names [expr {$die_left + 0.24}] $pixel_y $pin_pitch
 
-# gaze stream split over the two notch edges, starting next to the inside corner
+# gaze stream on the notch's south edge, starting next to the inside corner. The router found no access to M4
+# stubs on the notch's west edge, where the notch's obstruction abuts their ends.
 set gaze_names [concat [ports gaze_tvalid] [ports gaze_tlast] [ports gaze_tready] [ports gaze_tdata*]]
-set half [expr {[llength $gaze_names] / 2}]
-south_pins [lrange $gaze_names 0 $half-1] [expr {$notch_x + 2.16}] [expr {$notch_y - 0.24}] $pin_pitch
-west_pins [lrange $gaze_names $half end] [expr {$notch_x - 0.24}] [expr {$notch_y + 2.16}] $pin_pitch
+south_pins $gaze_names [expr {$notch_x + 2.16}] [expr {$notch_y - 0.24}] $pin_pitch
 
 # core clock, core reset and test controls on the south edge below the array
 set south_y [expr {$die_bottom + 0.24}]
