@@ -53,7 +53,7 @@ early:
 signoff: layout
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) final_checks || status=1; \
+	$(MAKE) -k final_checks || status=1; \
 	exit $$status
 
 final_checks:

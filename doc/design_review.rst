@@ -128,7 +128,8 @@ First review
        comes before the outline. SRAM clocks are scheduled early, and the
        hold-buffer count is tracked.
      - packing drawing in :doc:`floorplan`, global-route comparison of the
-       two macro arrangements in ``runs/``
+       two macro arrangements with the SRAM input hold-buffer counts in
+       ``runs/arrangements.rst``
    * - R12
      - ``cells = 100000`` lets synthesis reach 150,000 cells, three times
        the required size.

@@ -2,9 +2,10 @@ First full pass to GDS
 ======================
 
 The RTL of commit ``54d6e9a`` (unchanged since, synthesized at ``1f48890``)
-was taken in arrangement ``east`` from its placement through the clock
-tree, global and detailed routing, fill and GDS, and the whole sign-off run
-was made on the result. The stages ran from each other's saved databases
+was taken in arrangement ``east`` from its placement through the clock tree
+and global route into detailed routing. Fill, GDS and the whole sign-off run
+are still to come (see the last section). The stages ran from each other's
+saved databases
 (``make cts_from_place``, ``cts_resume``, ``grt_from_cts``,
 ``route_from_grt``, ``finish_from_route``, ``gds_from_final``), with the
 flow scripts of commit ``0a75207`` and the pin change described below.
@@ -64,3 +65,40 @@ floorplan now puts every gaze pin on the south edge (35 pins within 34 um of
 the inside corner), and ``flow/move_gaze_pins.tcl`` moved the 18 pins of the
 tree database to those places before the global route was run again. A
 rebuild from the committed scripts places them so from the floorplan on.
+
+Detailed route, second attempt
+------------------------------
+
+The global route was run again on the tree database with the moved pins (no
+overflow, 1,475,857 um of wire). The detailed router then passed the point
+where the first attempt stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 35110 violations.
+   [INFO DRT-0199]   Number of violations = 53231.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 60% with 28198 violations.
+       elapsed time = 00:24:17, memory = 45822.19 (MB).
+
+Each of the first two iterations takes about 40 minutes on 14 threads, and
+the router holds 43 to 47 GB of the machine's 48 GB. The run had not
+finished when this record was written, so there is no routed database, GDS
+or sign-off run of this pass yet.
+
+Next
+----
+
+* Finish the detailed route and run ``make finish_from_route``,
+  ``make gds_from_final`` and then ``signoff run signoff/eye_tracker.toml``
+  with the project's own checks (``make -k final_checks``), recording each
+  failing check in ``signoff/pending``.
+* Close setup after the route. The global route read -76.8 ps inside the
+  argmax unit, behind a clock gate, so the gated subtrees need balancing
+  against the register tree (219 ps of skew at the slow corner) before
+  repair can close it.
+* Bring the 14 port registers within 50 ps of the mean, and feed the weight
+  macros' clocks from the register tree rather than the clock gates' tree.
+* The packing drawing ``doc/floorplan_packing.svg`` still shows arrangement
+  ``flank`` with the gaze pins on two notch edges.

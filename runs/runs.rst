@@ -91,3 +91,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - 23,477
+   * - ``east`` at ``1f48890``, second tree, gaze pins moved, detailed route in progress
+     - :doc:`route`
+     - detailed route, iteration 1
+     - \-
+     - \-
+     - \-
+     - 0
+     - 53,231 after iteration 0
+     - \-

@@ -53,3 +53,11 @@ sign-off size bar of 1.5 times the planned 100,000 cells.
 At 46% utilization over the L-shaped core, the 16-lane netlist needs a core of
 about 82,400 um\ :sup:`2`, a bounding box of about 332 um square with the
 northeast quarter notched, against the plan's 280 um.
+
+The frozen RTL (commit ``54d6e9a``, with the SRAM interface and fetch
+fixes) was synthesized at 16 lanes in the run of commit ``1f48890``: 165,106
+cells and 38,423 um\ :sup:`2` with the macros. ``make outline`` on that
+netlist gives a box of 315.36 x 388.80 um for 46.0% over an L-shaped core of
+88,936 um\ :sup:`2` (cells 20,799 um\ :sup:`2`, 1,754 um\ :sup:`2` of scan
+growth for 24,064 flops, macros 17,979 um\ :sup:`2`). The runs so far use
+the outline of 311.04 x 388.80 um, which gives about 46.6% on this netlist.

@@ -30,28 +30,43 @@ Each figure names the commit it comes from.
 | size | about 50,000 cells | 165,106 cells at 16 lanes | synthesis of `1f48890`; [runs/sizing.rst](runs/sizing.rst) |
 | outline | 46% utilization, notched | 311.04 x 388.80 um box in use; 315.36 x 388.80 um for 46.0% on the frozen netlist | `make outline` at `1f48890`; [doc/floorplan.rst](doc/floorplan.rst) |
 | core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -23.1 ps after placement repair (`east`) | [runs/arrangements.rst](runs/arrangements.rst), `1f48890` |
+| after the clock tree | setup and hold met | WNS -4.8 ps, TNS -5.9 ps, hold +7.7 ps (`func`, placement parasitics), 8,234 hold buffers | [runs/route.rst](runs/route.rst), `1f48890` with the flow of `0a75207` |
+| global route | no overflow | 0 overflow, 1,475,857 um of wire | [runs/route.rst](runs/route.rst), flow of `9feeb7b` |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/check_vt.tcl` on the synthesized netlist |
 | static IR drop | within 3% per rail | not measured | |
 
 ## Status
 
+The RTL is frozen at commit `54d6e9a`: every run since uses it unchanged,
+and changes of function from here on are ECOs.
+
 Closed: the specification ([doc/](doc/index.rst)), the bit-exact reference
 model and its vectors, the full RTL at 16 lanes, the self-checking testbench
 (all twelve runs pass on the RTL and on the RTL as Yosys reads it, with
 coverage and mutants in CI), constraints for the `func` and `shift` modes,
-the floorplan, power grid and scan stitching scripts, the flow through
-global placement with its floorplan check and `signoff run --early` in CI,
-placed timing within the -50 ps bound, and the comparison of the two macro
-arrangements at global route (`east` is kept).
+the floorplan, power grid and scan scripts, the flow through global
+placement with its floorplan check and `signoff run --early` in CI, placed
+timing within the -50 ps bound, the comparison of the two macro
+arrangements at global route (`east` is kept), the flow through the clock
+tree and global route, and the stage targets and `make signoff` for the
+rest (written, not yet run to the end).
 
 Open:
 
+- the first full pass: the clock tree and global route of `east` are done
+  (hold met after the tree, no overflow), and its detailed route was still
+  running when these files were written; GDS and the whole sign-off run are
+  still to come ([runs/route.rst](runs/route.rst)), so no sign-off item is
+  listed in `signoff/pending` yet;
+- clock skew: 219 ps over the `clk_core` registers and 14 port registers
+  more than 50 ps from the mean after the tree, and -76.8 ps of setup at
+  global route behind a clock gate in the argmax unit;
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
   the ports in specified operation ([tb/README.rst](tb/README.rst), section
   Status);
-- routing, GDS, the whole sign-off run and the ECOs.
+- the ECOs.
 
 The design is not signed off.
 
