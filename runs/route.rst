@@ -83,9 +83,9 @@ where the first attempt stopped:
        elapsed time = 00:24:17, memory = 45822.19 (MB).
 
 Each of the first two iterations takes about 40 minutes on 14 threads, and
-the router holds 43 to 47 GB of the machine's 48 GB. The run had not
-finished when this record was written, so there is no routed database, GDS
-or sign-off run of this pass yet.
+the router holds 43 to 47 GB of the machine's 48 GB. The run was stopped in
+iteration 1, because it could not end in the time left, so there is no
+routed database, GDS or sign-off run of this pass yet.
 
 Next
 ----

@@ -91,7 +91,7 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - 23,477
-   * - ``east`` at ``1f48890``, second tree, gaze pins moved, detailed route in progress
+   * - ``east`` at ``1f48890``, second tree, gaze pins moved, detailed route stopped unfinished
      - :doc:`route`
      - detailed route, iteration 1
      - \-

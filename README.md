@@ -54,9 +54,9 @@ rest (written, not yet run to the end).
 Open:
 
 - the first full pass: the clock tree and global route of `east` are done
-  (hold met after the tree, no overflow), and its detailed route was still
-  running when these files were written; GDS and the whole sign-off run are
-  still to come ([runs/route.rst](runs/route.rst)), so no sign-off item is
+  (hold met after the tree, no overflow), and its detailed route was
+  stopped in its second iteration, unfinished; GDS and the whole sign-off
+  run are still to come ([runs/route.rst](runs/route.rst)), so no sign-off item is
   listed in `signoff/pending` yet;
 - clock skew: 219 ps over the `clk_core` registers and 14 port registers
   more than 50 ps from the mean after the tree, and -76.8 ps of setup at
