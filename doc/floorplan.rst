@@ -74,7 +74,9 @@ Packing
 
 .. figure:: floorplan_packing.svg
 
-   Arrangement ``flank``. Macro pin edges are red,
+   Arrangement ``east``, the kept one, with all gaze pins on the notch's
+   south edge (drawn by ``make -f flow/flow.mk floorplan_drawing`` from the
+   floorplan database of the frozen netlist). Macro pin edges are red,
    channels with soft blockages blue with their width and vertical track
    count, ports green.
 
@@ -189,8 +191,10 @@ With ``ET_ARRANGEMENT=east`` both weight macros stand east of the array:
 ``u_wgta`` takes the second south-arm column (R0, with an 8.64 um channel for
 its 522 pins), and ``u_l3b`` and ``u_l3c`` take its place at the west edge
 (MY, stacked). The west arm and the first south-arm column are unchanged. The
-two arrangements are to be compared at global route on the full RTL, and the
-result is recorded under ``runs/``.
+two arrangements were compared through placement, the clock tree and global
+route on the full RTL (``runs/arrangements.rst``); ``east`` is kept and is the
+default of ``ET_ARRANGEMENT``. The description of ``flank`` above stays as the
+record of the first arrangement.
 
 Pin plan
 --------

@@ -1,9 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 ET_ARRANGEMENT ?= east
+# the run's folder: the arrangement's name, or a later variant of it (a timing ECO)
+ET_VARIANT ?= $(ET_ARRANGEMENT)
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 4
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_ARRANGEMENT)
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/eye_tracker/$(ET_ARRANGEMENT)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/eye_tracker/$(ET_VARIANT)
 
 # timing-driven global placement dominates the run time, and CI may switch it off
 FLOW_GPL_TIMING ?= 1
@@ -14,7 +16,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=$(ET_ARRANGEMENT) \
+	FLOW_VARIANT=$(ET_VARIANT) \
 	ET_ARRANGEMENT=$(ET_ARRANGEMENT) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -97,6 +99,24 @@ finish_from_route:
 
 gds_from_final:
 	$(ORFS) do-gds
+
+# timing ECO on the routed database (flow/eco_timing.tcl) with the sign-off run's parasitics, written as the
+# variant <arrangement>_eco and taken on through fill, the final report and GDS
+ET_ECO_SPEF ?= $(CURDIR)/build/signoff/eye_tracker/parasitics
+ET_ECO_FROM = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_ARRANGEMENT)
+.PHONY: eco_from_final
+eco_from_final:
+	test -f $(ET_ECO_FROM)/6_final.odb
+	test -d $(ET_ECO_SPEF)
+	$(MAKE) --no-print-directory -f flow/flow.mk eco_stage ET_VARIANT=$(ET_ARRANGEMENT)_eco
+
+.PHONY: eco_stage
+eco_stage:
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ET_ECO_IN=$(ET_ECO_FROM)/6_final.odb ET_ECO_SDC=$(ET_ECO_FROM)/6_final.sdc ET_ECO_SPEF=$(ET_ECO_SPEF)
+	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
+	$(ORFS) do-finish do-gds
 
 # the whole flow from the RTL to GDS, by the flow's own dependencies
 layout:

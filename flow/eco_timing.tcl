@@ -1,0 +1,139 @@
+# Timing ECO on the routed database: setup and hold repair against the
+# sign-off parasitics, then an incremental route of the nets whose pins were
+# added, resized or moved. Only new and resized cells may move.
+#
+# Inputs (environment):
+#   ET_ECO_IN    the routed database (6_final.odb of the routed variant)
+#   ET_ECO_SDC   its SDC (6_final.sdc)
+#   ET_ECO_SPEF  folder with the sign-off run's parasitics, one CORNER.spef
+#                for each corner that the flow loads (slow, fast)
+#   ET_ECO_HOLD_MARGIN, ET_ECO_SETUP_MARGIN  repair margins in ps
+# Output: 5_route.odb and 5_route.sdc in this variant's results folder, from
+# which the flow's finish and gds steps continue.
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach var {ET_ECO_IN ET_ECO_SDC ET_ECO_SPEF} {
+  if { ![info exists ::env($var)] || $::env($var) eq "" } {
+    error "eco_timing: $var is not set"
+  }
+}
+# the flow loads from its results folder: the inputs are linked there
+foreach {var name} {ET_ECO_IN eco_in.odb ET_ECO_SDC eco_in.sdc} {
+  file delete $::env(RESULTS_DIR)/$name
+  file link -symbolic $::env(RESULTS_DIR)/$name [file normalize $::env($var)]
+}
+load_design eco_in.odb eco_in.sdc
+source $::env(ET_FLOW_DIR)/layer_rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+proc eco_read_parasitics {} {
+  foreach name [sta::scenes] {
+    set file [file join $::env(ET_ECO_SPEF) $name.spef]
+    if { ![file exists $file] } {
+      error "eco_timing: no parasitics for corner $name ($file)"
+    }
+    read_spef -corner $name $file
+  }
+}
+
+proc eco_report {label} {
+  puts "eco_timing: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+eco_read_parasitics
+eco_report "before repair"
+
+# the state of every instance before the edits: master and placement
+# (filler cells aside, which are removed and placed again)
+array set before {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    continue
+  }
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+# the global routes of the routed database, so that repaired nets are estimated from them
+if { [info exists ::env(ET_ECO_GUIDES)] && $::env(ET_ECO_GUIDES) ne "" } {
+  read_guides $::env(ET_ECO_GUIDES)
+} else {
+  global_route -congestion_iterations 30 -allow_congestion
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+eco_read_parasitics
+
+set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_HOLD_MARGIN) : 5}]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+eco_report "after repair, new wires estimated from global routes"
+
+# legalize only what the repair added or resized: every other cell is locked
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins were added, resized or moved lose their wires and are routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [info exists before($name)] && $before($name) eq $now } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_timing: $changed instances added, resized or moved, $removed removed, [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# repair_timing only estimates the new wires, so slack is read again from extracted parasitics in the finish step
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco_timing: done"
