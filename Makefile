@@ -12,13 +12,13 @@ TEST ?= labels
 
 include flow/flow.mk
 
-.PHONY: all ci ci-place lint sim vectors vectors-check function early signoff final_checks
+.PHONY: all ci ci-place lint sim vectors vectors-check checks_selftest function early signoff final_checks
 
 all: place
 
 # continuous integration: function, vectors, flow through global placement and its checks;
 # CI places without the timing- and routability-driven passes, which take half an hour at this size
-ci: lint vectors-check function ci-place check_floorplan early
+ci: lint vectors-check checks_selftest function ci-place check_floorplan early
 
 ci-place:
 	$(MAKE) place FLOW_GPL_TIMING=0 FLOW_EXTRA="GPL_ROUTABILITY_DRIVEN=0"
@@ -36,11 +36,20 @@ sim:
 vectors:
 	$(PYTHON) -m model.generate
 
-# the committed vectors must be what the model writes now
+# the committed vectors must be what the model writes now (tests/cases/scan_flush holds the generator of the scan check's own cases)
 vectors-check:
 	rm -rf build/vectors
 	$(PYTHON) -m model.generate --out build/vectors
-	diff -r -q tests/cases build/vectors
+	diff -r -q -x scan_flush tests/cases build/vectors
+
+# the scan flush check on its own cases: a gated chain end passes, a gate not enabled by scan_enable fails
+checks_selftest:
+	rm -rf build/checks/selftest
+	$(PYTHON) tests/cases/scan_flush/make_cases.py build/checks/selftest/cases
+	$(PYTHON) scripts/scan_flush.py build/checks/selftest/cases/gated.v --out build/checks/selftest
+	status=0; $(PYTHON) scripts/scan_flush.py build/checks/selftest/cases/gate_not_scan_enable.v --out build/checks/selftest \
+	  > build/checks/selftest/fail.log 2>&1 || status=$$?; cat build/checks/selftest/fail.log; \
+	test $$status -eq 1 && grep -q "chain 3 is broken after c3_f1" build/checks/selftest/fail.log
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -56,9 +65,19 @@ signoff: layout
 	$(MAKE) -k final_checks || status=1; \
 	exit $$status
 
-final_checks:
+# each check is a target of its own, so that make -k runs the rest after a failure
+.PHONY: xcheck_final scan_flush_final vt_final clock_final
+final_checks: xcheck_final scan_flush_final vt_final check_final clock_final
+
+xcheck_final:
 	$(PYTHON) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v
-	$(PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v
+
+scan_flush_final:
+	$(PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v --segment 512
+
+vt_final:
 	ET_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_vt.tcl
-	$(MAKE) check_final
-	$(MAKE) clock_report ET_DB=$(FLOW_RESULTS)/6_final.odb ET_SDC=$(FLOW_RESULTS)/6_final.sdc
+
+clock_final:
+	$(MAKE) clock_report ET_DB=$(FLOW_RESULTS)/6_final.odb ET_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  ET_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker/parasitics

@@ -94,7 +94,9 @@ Scan flush
 
 ``scan_flush.py`` reads the flat netlist and follows each chain from
 ``scan_in[i]`` through buffers, inverters and lockup latches (``DHL``,
-``DLL``) from one ``SI`` pin to the next. A scan flop (``SDFH``, ``SDFL``)
+``DLL``) from one ``SI`` pin to the next, and through a two-input AND
+gate whose other input comes from ``scan_enable`` through buffers only: the
+flow's stitching gates each ``scan_out`` so, to hold it low outside shift. A scan flop (``SDFH``, ``SDFL``)
 counts as one stage, and since ASAP7's scan flops have only ``QN``, every
 stage inverts. The chain length and its polarity at ``scan_out[i]`` come
 from this trace, and the clock port behind the first flop is printed.
@@ -120,6 +122,15 @@ chain that is a flop longer or shorter, or that carries another chain's
 sequence, fails. After its length, the bench compares every bit at the
 chain's output for 64 more cycles.
 
+The kit's flop models switch ``QN`` in the same instant as the clock edge,
+and the clock tree's buffers carry the edge to each leaf one evaluation step
+after the other. Without a delay, a flop on a deeper leaf than its
+neighbour in the chain took the neighbour's new value. In the shift
+netlist every scan flop's ``QN`` is therefore delayed by 1 ns, a
+clock-to-output time, against the 10 ns shift period. Hold between chain
+neighbours is the sign-off timing's to judge (``shift`` mode), not this
+simulation's.
+
 Icarus needs about 3 µs per flop and cycle, and a whole-chain flush costs
 the number of flops times the length of the longest chain. With
 ``--segment N`` each chain is cut into segments of N flops that are
@@ -127,8 +138,58 @@ shifted at the same time. The bench then drives the ``SI`` pin of each
 segment's first flop and observes the net that fed that pin, so every
 connection is still simulated, but no bit travels a whole chain.
 
-Results
--------
+Self-test
+---------
+
+``make checks_selftest``, part of ``make ci``, writes two small netlists
+with ``tests/cases/scan_flush/make_cases.py`` into
+``build/checks/selftest/cases``. ``gated.v`` has nine chains of two flops,
+each ``scan_out`` behind an AND gate with a buffered ``scan_enable``, and
+in chain 0 the second flop's clock comes through twelve buffers more than
+the first's. It must pass. ``gate_not_scan_enable.v`` enables chain 3's
+gate with ``test_mode`` instead, and must fail with ``chain 3 is broken
+after c3_f1``. Without the ``QN`` delay, ``gated.v`` failed with 33 of 64
+bits wrong on chain 0; with two buffers more instead of twelve, the same
+run passed, so that smaller case would not have shown the fault.
+
+Results on the routed layout
+----------------------------
+
+``make -k final_checks`` on the routed layout of arrangement ``east``
+(``runs/route.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - result
+     - note
+   * - ``xcheck.py --netlist 6_final.v``
+     - pass: no unknown ``gaze_tvalid``, ``gaze_tlast`` or ``scan_out``
+       sample in either run (338 and 330 samples)
+     -
+   * - ``scan_flush.py 6_final.v --segment 512``
+     - pass: nine chains of 2,950 (seven), 2,951 and 252 flops, 49
+       segments, every bit right
+     - before the AND gate and the ``QN`` delay were handled, it failed at
+       chain 0's gate, and then in 5 of 49 segments (294 of 4,371 bits)
+   * - ``check_vt.tcl``
+     - pass, 0.00% SLVT
+     -
+   * - ``check_floorplan.tcl`` (final)
+     - pass, 0 violations; 47.3% utilization of the L-shaped core
+       (87,695 um\ :sup:`2`) without fill and decap, 97.8% with them
+     - its chain trace first took a repair buffer on a functional load
+       for the chain's path and lost five chains; it now searches every
+       buffer and AND path for the one ``SI`` or ``scan_out`` that follows
+   * - ``clock_report.tcl`` on ``6_final.odb``
+     - runs to its end; placement parasitics, so its figures equal those
+       after the tree
+     - see ``runs/route.rst``
+
+Earlier results
+---------------
 
 These runs were made on this machine with one core. No stitched or routed
 netlist of the design existed yet. The netlist runs therefore used a plain

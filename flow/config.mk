@@ -85,3 +85,7 @@ export SKIP_LAST_GASP = 1
 
 # the final report's power-grid analysis needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# the RVT cells that the RTL instantiates (clock gates, port drivers) need RVT fillers beside them:
+# the placer fills each gap with cells of its neighbours' threshold (DPL-0050 without them)
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))

@@ -94,8 +94,12 @@ grt_from_cts:
 route_from_grt:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the stock final step stops on the notch's obstructions (flow/final_report.tcl), so fill and the SDC copy
+# come from the flow and the rest from the own script
 finish_from_route:
-	$(ORFS) do-finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	grep -q "final_report: done" $(FLOW_LOGS)/6_report.log
 
 gds_from_final:
 	$(ORFS) do-gds
@@ -116,12 +120,12 @@ eco_stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ET_ECO_IN=$(ET_ECO_FROM)/6_final.odb ET_ECO_SDC=$(ET_ECO_FROM)/6_final.sdc ET_ECO_SPEF=$(ET_ECO_SPEF)
 	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
-	$(ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk finish_from_route gds_from_final
 
 # the whole flow from the RTL to GDS, by the flow's own dependencies
 layout:
-	$(ORFS) finish
-	$(ORFS) gds
+	$(ORFS) route
+	$(MAKE) --no-print-directory -f flow/flow.mk finish_from_route gds_from_final
 
 # the sign-off power sources at the bumps, from the floorplan's M9 straps
 .PHONY: feed_points
@@ -135,7 +139,14 @@ feed_points:
 .PHONY: clock_report
 clock_report: ET_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
 clock_report: ET_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
+clock_report: ET_SPEF_DIR ?=
 clock_report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report ET_DB=$(ET_DB) ET_SDC=$(ET_SDC)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report ET_DB=$(ET_DB) ET_SDC=$(ET_SDC) \
+	  ET_SPEF_DIR=$(ET_SPEF_DIR)
 	grep -q "clock report complete" $(FLOW_LOGS)/clock_report.log
 	if grep -E "^\[ERROR|^Error:" $(FLOW_LOGS)/clock_report.log; then exit 1; fi
+
+# the routed GDS as a picture of its routing layers (scripts/gds_picture.py), for runs/route.png
+.PHONY: route_picture
+route_picture:
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(FLOW_RESULTS)/6_final.gds runs/route.png 700

@@ -76,13 +76,17 @@ set core_area [expr {abs($core_area) / 2}]
 set corner_x [expr {$notch_x - $margin}]
 set corner_y [expr {$notch_y - $margin}]
 
+# fill and decap cells, placed after routing, are counted apart
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -93,7 +97,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set summary [format "utilization at the floorplan %.1f%% (cells %.0f, macros %.0f over the L-shaped core %.0f um2), target %s +- %.0f" \
   $utilization $cell_area $macro_area $core_area $target $tolerance]
 if {$stage ne "floorplan"} {
-  puts "info  [string map {"at the floorplan" "after placement"} $summary]"
+  puts "info  [string map {"at the floorplan" "at this stage, fill and decap aside,"} $summary]"
+  if {$fill_area > 0} {
+    puts [format "info  fill and decap cells %.0f um2, %.1f%% of the core; with them %.1f%%" \
+      $fill_area [expr {100.0 * $fill_area / $core_area}] [expr {100.0 * ($cell_area + $macro_area + $fill_area) / $core_area}]]
+  }
 } elseif {abs($utilization - $target) <= $tolerance} {
   pass $summary
 } else {
@@ -491,6 +499,31 @@ if {[llength $plain_flops] == 0 && [dict size $scan_flops] > 0} {
   fail "[llength $plain_flops] plain flops left beside [dict size $scan_flops] scan flops, for example [lrange $plain_flops 0 2]"
 }
 
+# the SI pins (their instances) and "port" for scan_out[chain] that a net reaches through BUF and AND2
+# cells, at most 16 cells deep
+proc chain_stops {net chain depth} {
+  set stops {}
+  if {"scan_out\[$chain\]" in [lmap term [$net getBTerms] {$term getName}]} {
+    lappend stops port
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {$pin eq "SI"} {
+      lappend stops $inst
+    } elseif {$depth < 16 && $pin in {A B} && [regexp {^(BUF|AND2)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend stops {*}[chain_stops $output $chain [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $stops
+}
+
 if {$stitched == 0 && $stage eq "floorplan"} {
   pass "chains are not stitched yet at the floorplan"
 } elseif {$stitched == 0} {
@@ -509,41 +542,23 @@ if {$stitched == 0 && $stage eq "floorplan"} {
         set ended 1
         break
       }
-      set next ""
-      set through ""
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-          if {$next ne ""} {
-            fail "chain $chain forks at net [$net getName]"
-            set chain_ok 0
-          }
-          set next [$iterm getInst]
-        } elseif {$pin eq "A" && [regexp {^(BUF|AND2)} [[[$iterm getInst] getMaster] getName]]} {
-          set output [[[$iterm getInst] findITerm Y] getNet]
-          if {$output eq "NULL"} {
-            continue
-          }
-          set carries [expr {"scan_out\[$chain\]" in [lmap term [$output getBTerms] {$term getName}]}]
-          foreach load [$output getITerms] {
-            if {[[$load getMTerm] getName] in {SI A}} {
-              set carries 1
-            }
-          }
-          if {$carries} {
-            set through [$iterm getInst]
-          }
-        }
-      }
-
-      # port and repair buffers, and the gate that holds scan_out low outside shift, pass the chain on
-      if {$next eq "" && $through ne ""} {
-        set net [[$through findITerm Y] getNet]
-        continue
-      }
-      if {$next eq ""} {
+      # the scan inputs and the scan_out port that the net reaches through buffers and the gate
+      # that holds scan_out low outside shift (repair buffers on functional loads lead nowhere)
+      set stops [chain_stops $net $chain 0]
+      if {[llength $stops] > 1} {
+        fail "chain $chain forks at net [$net getName]: [lrange $stops 0 3]"
+        set chain_ok 0
         break
       }
+      if {[llength $stops] == 0} {
+        break
+      }
+      set stop [lindex $stops 0]
+      if {$stop eq "port"} {
+        set ended 1
+        break
+      }
+      set next $stop
       set name [$next getName]
       if {[dict exists $seen $name]} {
         fail "chain $chain reaches $name a second time"

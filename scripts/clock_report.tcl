@@ -4,7 +4,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ET_DB)
 read_sdc $::env(ET_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-puts "clock report for $::env(ET_DB) with $::env(ET_SDC), parasitics estimated from placement"
+# with ET_SPEF_DIR, the extracted parasitics of each corner (CORNER.spef, as the sign-off run writes them);
+# without it, estimates from placement
+set spef_dir [expr {[info exists ::env(ET_SPEF_DIR)] ? $::env(ET_SPEF_DIR) : ""}]
+if {$spef_dir eq ""} {
+  puts "clock report for $::env(ET_DB) with $::env(ET_SDC), parasitics estimated from placement"
+} else {
+  puts "clock report for $::env(ET_DB) with $::env(ET_SDC), parasitics extracted ($spef_dir)"
+}
 
 # the constraints written after the tree leave scan_enable free for timing repair, which opens the scan-out gates
 # and makes the last flop of every chain a port register, so the test controls are held at 0 as sign-off holds them
@@ -17,7 +24,17 @@ foreach port {scan_enable test_mode} {
 # clock wires on M5, as in the clock tree step
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$spef_dir eq ""} {
+  estimate_parasitics -placement
+} else {
+  foreach scene [sta::scenes] {
+    set file [file join $spef_dir $scene.spef]
+    if {![file exists $file]} {
+      utl::error FLW 62 "no parasitics for corner $scene: $file"
+    }
+    read_spef -corner $scene $file
+  }
+}
 
 # the path iterators below read arrivals only after a full timing update
 report_worst_slack -max -digits 1

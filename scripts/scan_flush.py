@@ -231,6 +231,8 @@ def cell_kinds():
                 kinds[name] = "inverter"
             elif name.startswith("ICG"):
                 kinds[name] = "gate"
+            elif sorted(inputs) == ["A", "B"] and gates == ["and"]:
+                kinds[name] = "and2"
             else:
                 kinds[name] = "logic"
     return pins, kinds
@@ -292,7 +294,31 @@ class Chains:
                 if output is not None and instance not in passed:
                     passed.add(instance)
                     stops += self.next_stops(output, inverted ^ (kind == "inverter"), passed)
+            elif kind == "and2" and self.port_behind(self.output_net(instance, "B" if pin == "A" else "A")) \
+                    == "scan_enable":
+                # the flow gates each scan_out with scan_enable, which is high while shifting
+                output = self.output_net(instance, "Y")
+                if output is not None and instance not in passed:
+                    passed.add(instance)
+                    stops += self.next_stops(output, inverted, passed)
         return stops
+
+    def port_behind(self, net):
+        # the input port that drives a net through buffers only, else None
+        for _ in range(200):
+            if net is None:
+                return None
+            ports = [name for name, direction in self.netlist.directions.items()
+                     if direction == "input" and self.netlist.root(name) == net]
+            if ports:
+                return ports[0]
+            if net not in self.drivers:
+                return None
+            instance, _ = self.drivers[net]
+            if self.kind(instance) != "buffer":
+                return None
+            net = self.output_net(instance, "A")
+        return None
 
     def clock_of(self, flop):
         # back from a clock pin through buffers, inverters and clock gates to a port
@@ -383,7 +409,7 @@ def shift_netlist(netlist, chains, top, output, cuts, observed):
                 nets.append(chains.output_net(instance, pin))
 
     segments = max(1, len(observed))
-    lines = [f"module {top} ({', '.join(netlist.directions)}, segment_in, segment_out);"]
+    lines = ["`timescale 1ns/1ps", f"module {top} ({', '.join(netlist.directions)}, segment_in, segment_out);"]
     for name, direction in netlist.directions.items():
         width = f"[{netlist.ranges[name][0]}:{netlist.ranges[name][1]}] " if name in netlist.ranges else ""
         lines.append(f"  {direction} {width}{name};")
@@ -391,6 +417,8 @@ def shift_netlist(netlist, chains, top, output, cuts, observed):
     lines.append(f"  output [{segments - 1}:0] segment_out;")
     internal = {written(net) for net in seen if not written(net).startswith("1'b") and netlist.root(net) not in ports}
     lines += [f"  wire {net};" for net in sorted(internal)]
+    lines += [f"  wire \\{instance}__qn ;" for instance in sorted(kept) if chains.kind(instance) == "scan"]
+    delayed = []
     for instance in sorted(kept):
         cell, connections = netlist.instances[instance]
         kind = chains.kind(instance)
@@ -399,11 +427,18 @@ def shift_netlist(netlist, chains, top, output, cuts, observed):
             bits = netlist.bits(expression)
             if (kind == "scan" and pin == "D") or (kind == "gate" and pin == "ENA"):
                 pins.append(f".{pin}(1'bx)")
+            elif kind == "scan" and pin == "QN" and len(bits) == 1:
+                # the kit's models switch QN in the same instant as the clock edge, and the tree's
+                # buffers reach flops one evaluation step apart, so a flop on a deeper leaf would
+                # take its neighbour's new value: QN is delayed by 1 ns, as by a clock-to-output time
+                pins.append(f".{pin}(\\{instance}__qn )")
+                delayed.append(f"  assign #1 {written(bits[0])} = \\{instance}__qn ;")
             elif kind == "scan" and pin == "SI" and instance in cuts:
                 pins.append(f".{pin}(segment_in[{cuts[instance]}])")
             elif len(bits) == 1:
                 pins.append(f".{pin}({written(bits[0])})")
         lines.append(f"  {cell} \\{instance}  ({', '.join(pins)});")
+    lines += delayed
     for bit in netlist.bits(["scan_out"]):
         if ports.get(netlist.root(bit)) != bit:
             lines.append(f"  assign {bit} = {written(bit)};")
