@@ -182,11 +182,14 @@ Results on the routed layout
        (87,695 um\ :sup:`2`) without fill and decap, 97.8% with them
      - its chain trace first took a repair buffer on a functional load
        for the chain's path and lost five chains; it now searches every
-       buffer and AND path for the one ``SI`` or ``scan_out`` that follows
+       buffer and AND path for the one ``SI`` or ``scan_out`` that follows;
+       on a copy of the CI placement with one flop's ``SI`` disconnected it
+       fails (chain 0 ends after 524 flops, 3 violations)
    * - ``clock_report.tcl`` on ``6_final.odb``
-     - runs to its end; placement parasitics, so its figures equal those
-       after the tree
-     - see ``runs/route.rst``
+     - runs to its end with the sign-off run's SPEF of each corner
+       (``ET_SPEF_DIR``); port registers within 26 ps of the mean
+     - with placement estimates its figures had equalled those after the
+       tree; see ``runs/route.rst``
 
 Earlier results
 ---------------

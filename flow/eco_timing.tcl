@@ -1,12 +1,12 @@
-# Timing ECO on the routed database: setup and hold repair against the
+# Timing ECO on the routed database: slew, setup and hold repair against the
 # sign-off parasitics, then an incremental route of the nets whose pins were
 # added, resized or moved. Only new and resized cells may move.
 #
 # Inputs (environment):
 #   ET_ECO_IN    the routed database (6_final.odb of the routed variant)
 #   ET_ECO_SDC   its SDC (6_final.sdc)
-#   ET_ECO_SPEF  folder with the sign-off run's parasitics, one CORNER.spef
-#                for each corner that the flow loads (slow, fast)
+#   ET_ECO_SPEF  folder with the sign-off run's parasitics, SS.spef and FF.spef
+#                for the flow's corners slow and fast
 #   ET_ECO_HOLD_MARGIN, ET_ECO_SETUP_MARGIN  repair margins in ps
 # Output: 5_route.odb and 5_route.sdc in this variant's results folder, from
 # which the flow's finish and gds steps continue.
@@ -29,8 +29,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc eco_read_parasitics {} {
+  # the flow's corners slow and fast are the sign-off run's SS and FF
+  set names {slow SS fast FF}
   foreach name [sta::scenes] {
-    set file [file join $::env(ET_ECO_SPEF) $name.spef]
+    set spef [expr {[dict exists $names $name] ? [dict get $names $name] : $name}]
+    set file [file join $::env(ET_ECO_SPEF) $spef.spef]
     if { ![file exists $file] } {
       error "eco_timing: no parasitics for corner $name ($file)"
     }
@@ -71,6 +74,8 @@ eco_read_parasitics
 
 set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_HOLD_MARGIN) : 5}]
+# slew and capacitance first (sign-off found pins over the 320 ps slew limit), then setup, then hold
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 eco_report "after repair, new wires estimated from global routes"

@@ -100,3 +100,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - 53,231 after iteration 0
      - \-
+   * - ``east`` at ``1f48890``, third detailed route, fill, GDS and the whole sign-off run (flow of ``8263f78``)
+     - :doc:`route`
+     - sign-off on routed GDS
+     - -0.033
+     - -2.18
+     - -0.029 (SS), -0.014 (FF)
+     - 0
+     - 0 (router); 5 sign-off DRC markers
+     - 23,145

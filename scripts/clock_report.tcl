@@ -27,8 +27,10 @@ set_propagated_clock [all_clocks]
 if {$spef_dir eq ""} {
   estimate_parasitics -placement
 } else {
+  # the flow's corners slow and fast are the sign-off run's SS and FF
+  set names {slow SS fast FF}
   foreach scene [sta::scenes] {
-    set file [file join $spef_dir $scene.spef]
+    set file [file join $spef_dir [expr {[dict exists $names $scene] ? [dict get $names $scene] : $scene}].spef]
     if {![file exists $file]} {
       utl::error FLW 62 "no parasitics for corner $scene: $file"
     }

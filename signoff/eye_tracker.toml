@@ -94,3 +94,28 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
+
+# clock-domain crossings: the pixel FIFO between clk_pixel and clk_core, and the two reset synchronizers
+# (doc/integration.rst: every crossing goes through the FIFO's Gray pointers or a two-flop synchronizer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.write_binary[4]", "u_fifo.read_binary[4]", "u_fifo.pixel_request", "u_fifo.pixel_ack", "u_fifo.core_request", "u_fifo.core_ack", "u_fifo.overflow_flag", "u_fifo.overflow_ack"]
+reason = "async_fifo: Gray write and read pointers (synthesis merges each pointer's top bit with the binary count's, so write_binary[4] and read_binary[4] carry Gray bit 4), the reset handshake's request and acknowledge levels and the overflow flag's four-phase handshake, each through a two-stage sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory"]
+to = ["u_fifo.read_word"]
+reason = "async_fifo words: the core side loads read_word only from a word that the synchronized write pointer shows as written (read_empty from write_gray_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.reset", "u_core_reset_sync.stage1"]
+reason = "rst_core_n is asynchronous (doc/interface.rst); reset_sync asserts at once and releases after two clk_core edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pixel_n"]
+to = ["u_pixel_reset_sync.reset", "u_pixel_reset_sync.stage1"]
+reason = "rst_pixel_n is asynchronous (doc/interface.rst); reset_sync asserts at once and releases after two clk_pixel edges"

@@ -9,12 +9,12 @@ gaze packet per frame on AXI4-Stream. It is one flat ASAP7 block with twelve
 SRAM macros on an L-shaped outline (the northeast quarter is notched out for
 the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![placement](runs/place_east.png)
+![routed layout](runs/route.png)
 
-The picture is the placement of the kept arrangement after repair and
-legalization, from the run in [runs/arrangements.rst](runs/arrangements.rst):
-macros in blue, the MAC lanes dark orange, the rest of the CNN engine light
-orange, the statistics unit green, the solver purple.
+The picture is the routed GDS of the kept arrangement (`east`), signal
+routing layers M2 to M7, drawn by `make route_picture` from the layout of
+the first full pass ([runs/route.rst](runs/route.rst)); the placement by
+unit is in [runs/place_east.png](runs/place_east.png).
 
 ## Targets and results
 
@@ -22,18 +22,20 @@ Each figure names the commit it comes from.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | the bench passes on the RTL | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants` at `1f48890` |
-| coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | the same run |
+| function | the bench passes on the RTL and the netlists | 12 of 12 runs pass on the RTL; 24 of 24 gate-level runs on the synthesized and the routed netlist | the whole `signoff run` on the routed layout (RTL of `1f48890`, flow of `8263f78`) |
+| coverage | 90% of lines and branches | 97.9% of lines, 96.4% of branches | the same run |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | the same run |
 | throughput | one pixel per 16 core cycles | 16 (`bench_cycles_per_pixel`) | bench run `workload`, `1f48890` |
 | gaze latency | at most 350,000 core cycles | 54,785 | bench run `workload`, `1f48890` |
 | size | about 50,000 cells | 165,106 cells at 16 lanes | synthesis of `1f48890`; [runs/sizing.rst](runs/sizing.rst) |
-| outline | 46% utilization, notched | 311.04 x 388.80 um box in use; 315.36 x 388.80 um for 46.0% on the frozen netlist | `make outline` at `1f48890`; [doc/floorplan.rst](doc/floorplan.rst) |
+| outline | 46% utilization, notched | 311.04 x 388.80 um box in use: 47.3% of the L-shaped core without fill on the routed layout; 315.36 x 388.80 um for 46.0% on the frozen netlist | `make outline` at `1f48890`; `scripts/check_floorplan.tcl` on the routed layout; [doc/floorplan.rst](doc/floorplan.rst) |
 | core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -23.1 ps after placement repair (`east`) | [runs/arrangements.rst](runs/arrangements.rst), `1f48890` |
 | after the clock tree | setup and hold met | WNS -4.8 ps, TNS -5.9 ps, hold +7.7 ps (`func`, placement parasitics), 8,234 hold buffers | [runs/route.rst](runs/route.rst), `1f48890` with the flow of `0a75207` |
+| routed layout | setup and hold met at SS, TT, FF | setup -32.9 ps (161 endpoints, TNS -2.18 ns), hold -29.3 ps at SS, -14.3 ps at FF; 0 router violations, 1,186,347 um of wire | whole `signoff run` on the GDS of `1f48890` with the flow of `8263f78`; [runs/route.rst](runs/route.rst) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`) | the same run |
 | global route | no overflow | 0 overflow, 1,475,857 um of wire | [runs/route.rst](runs/route.rst), flow of `9feeb7b` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/check_vt.tcl` on the synthesized netlist |
-| static IR drop | within 3% per rail | not measured | |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
+| static IR drop | within 3% per rail | 8.10% VSS, 5.29% VDD | the sign-off run above, feed points at the bumps |
 
 ## Status
 
@@ -42,25 +44,31 @@ and changes of function from here on are ECOs.
 
 Closed: the specification ([doc/](doc/index.rst)), the bit-exact reference
 model and its vectors, the full RTL at 16 lanes, the self-checking testbench
-(all twelve runs pass on the RTL and on the RTL as Yosys reads it, with
-coverage and mutants in CI), constraints for the `func` and `shift` modes,
-the floorplan, power grid and scan scripts, the flow through global
-placement with its floorplan check and `signoff run --early` in CI, placed
-timing within the -50 ps bound, the comparison of the two macro
-arrangements at global route (`east` is kept), the flow through the clock
-tree and global route, and the stage targets and `make signoff` for the
-rest (written, not yet run to the end).
+(all twelve runs pass on the RTL, and on the synthesized and routed
+netlists in the sign-off gate-level runs, with coverage and mutants in CI),
+constraints for the `func` and `shift` modes, the floorplan, power grid and
+scan scripts, the comparison of the two macro arrangements (`east` is
+kept), and the first full pass: scan, clock tree, global and detailed
+route (no overflow, 0 router violations), fill, GDS, the whole sign-off run
+in both modes at SS, TT and FF ([runs/route.rst](runs/route.rst)), and the
+project's own checks on the routed layout (four-state reset, scan flush of
+all nine chains, SLVT share, utilization of the L-shaped core and pin
+sides: all pass).
 
-Open:
+Open, each failing sign-off item with its figure in `signoff/pending`:
 
-- the first full pass: the clock tree and global route of `east` are done
-  (hold met after the tree, no overflow), and its detailed route was
-  stopped in its second iteration, unfinished; GDS and the whole sign-off
-  run are still to come ([runs/route.rst](runs/route.rst)), so no sign-off item is
-  listed in `signoff/pending` yet;
-- clock skew: 219 ps over the `clk_core` registers and 14 port registers
-  more than 50 ps from the mean after the tree, and -76.8 ps of setup at
-  global route behind a clock gate in the argmax unit;
+- timing: setup -32.9 ps at SS (argmax unit, behind a clock gate; 192 ps of
+  register skew), hold -29.3 ps at SS from the weight macros (clocked
+  187 ps early) and -14.3 ps at FF, 64 data pins and 2 clock pins over
+  their slew limits; the scripted timing ECO (`make eco_from_final`) has
+  run only on the flow's small `gcd` example, not yet on this block;
+- power grid: static IR drop 8.1% (VSS) and 5.3% (VDD) against 3%, and
+  five DRC markers (M6.W.2) on the M6 pads of the SRAM grid's via stacks;
+- crossings: the configuration had no `[[crossing]]` entries in the
+  recorded run; they were added after it;
+- the sign-off tool reports core area and utilization over the core's
+  bounding box, notch included (35.2%); the project's floorplan check gives
+  47.3% over the L;
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
@@ -93,6 +101,10 @@ packages that CI needs.
 | `make clock_report` | clock insertion and skew at the port registers and SRAM clock pins, every corner |
 | `make feed_points` | rewrites `signoff/eye_tracker.feed.toml`, the sign-off power sources at the bumps |
 | `make signoff` | the level from the RTL to GDS, the whole sign-off run and the project's own checks on the final layout |
+| `make final_checks` | the project's own checks on the final layout: four-state reset, scan flush, SLVT share, floorplan check, clock report |
+| `make eco_from_final` | timing ECO on the routed layout against the sign-off run's parasitics, then fill, final step and GDS as variant `east_eco` |
+| `make route_picture` | `runs/route.png` from the routed GDS |
+| `make checks_selftest` | the scan flush check on its generated passing and failing cases |
 
 ## Repository
 
