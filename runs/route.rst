@@ -183,7 +183,21 @@ The verdict line:
    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``signoff/pending`` did not exist during the run, so the verdict is FAIL
-rather than OPEN; it now holds a row for each failing item with its figure.
+rather than OPEN; it now holds a row for each failing item with its figure,
+crossings aside. For crossings, entries were added to
+``signoff/eye_tracker.toml`` after the run (the FIFO's synchronizers, its
+words as ``qualified``, both reset synchronizers), and
+``signoff run --only crossings`` on the same layout then passed every
+crossing item; it failed only on the pending row written for the recorded
+run (``nothing fails under the pending row ...: remove the row``), so that
+row was removed, and the same run then passed (``PASS  crossings  6 of 6
+items passed``). The earlier run's lines:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 173 s
+           fail pending/unlisted/func: nothing fails under the pending row eye_tracker:crossings:unlisted/func: remove the row
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
 The run took about two hours on 12 jobs (the last check, routing, ended
 7,127 s after the start). It passed lock, design, bench, coverage, mutants (28 of 30
 and 18 of 20), gatesim (24 of 24 runs on the synthesized and the final
@@ -291,7 +305,8 @@ Diagnosis
   carries its cells' current for up to 12.5 um on 18 nm of M2.
 * **Crossings**: the configuration had no ``[[crossing]]`` entry. Entries
   for the FIFO's synchronizers, its words and both reset synchronizers
-  were added after the run (``signoff/eye_tracker.toml``).
+  were added after the run (``signoff/eye_tracker.toml``), and the check
+  alone then passed them.
 
 Next
 ----
@@ -307,4 +322,4 @@ Next
   stay under 0.64 um, and add intermediate straps (M3 or M5 in the core)
   or denser M7 straps for the drop; then check IR at placement with
   ``signoff run --only ir`` before routing.
-* A whole sign-off run after the crossing entries, to remove that row.
+* A whole sign-off run after the crossing entries and the ECO.

@@ -32,7 +32,7 @@ Each figure names the commit it comes from.
 | core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -23.1 ps after placement repair (`east`) | [runs/arrangements.rst](runs/arrangements.rst), `1f48890` |
 | after the clock tree | setup and hold met | WNS -4.8 ps, TNS -5.9 ps, hold +7.7 ps (`func`, placement parasitics), 8,234 hold buffers | [runs/route.rst](runs/route.rst), `1f48890` with the flow of `0a75207` |
 | routed layout | setup and hold met at SS, TT, FF | setup -32.9 ps (161 endpoints, TNS -2.18 ns), hold -29.3 ps at SS, -14.3 ps at FF; 0 router violations, 1,186,347 um of wire | whole `signoff run` on the GDS of `1f48890` with the flow of `8263f78`; [runs/route.rst](runs/route.rst) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`) | the same run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow | 0 overflow, 1,475,857 um of wire | [runs/route.rst](runs/route.rst), flow of `9feeb7b` |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
 | static IR drop | within 3% per rail | 8.10% VSS, 5.29% VDD | the sign-off run above, feed points at the bumps |
@@ -65,7 +65,9 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - power grid: static IR drop 8.1% (VSS) and 5.3% (VDD) against 3%, and
   five DRC markers (M6.W.2) on the M6 pads of the SRAM grid's via stacks;
 - crossings: the configuration had no `[[crossing]]` entries in the
-  recorded run; they were added after it;
+  recorded run; they were added after it, and `signoff run --only
+  crossings` on the same layout passes them (a whole run is still to
+  show it);
 - the sign-off tool reports core area and utilization over the core's
   bounding box, notch included (35.2%); the project's floorplan check gives
   47.3% over the L;
