@@ -71,6 +71,9 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - the sign-off tool reports core area and utilization over the core's
   bounding box, notch included (35.2%); the project's floorplan check gives
   47.3% over the L;
+- `make signoff` (the level from a clean checkout to GDS, then the
+  sign-off run and the own checks) has not been run end to end: the pass in
+  runs/ ran the same stages one by one from saved databases;
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
