@@ -61,7 +61,7 @@ early:
 # both parts run, and the target fails if either fails
 signoff: layout
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -D variant=$(ET_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k final_checks || status=1; \
 	exit $$status
 

@@ -61,6 +61,64 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# clock sinks far from their leaf buffer (sign-off's clock slew misses at TT come from one register
+# 105 um from its leaf) move to the nearest leaf buffer of the same clock root: only leaves whose net
+# names end in the same root name are candidates, so no sink changes clock or clock gate
+set leaf_reach [expr {[info exists ::env(ET_ECO_LEAF_REACH_UM)] ? $::env(ET_ECO_LEAF_REACH_UM) : 40}]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_nets {}
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if { ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict lappend leaf_drivers $root [list $net [$iterm getInst]]
+    }
+  }
+}
+set regrouped_nets {}
+set moved_sinks 0
+foreach {root drivers} $leaf_drivers {
+  foreach entry $drivers {
+    lassign $entry net driver
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sx sy
+      set reach [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]
+      if { $reach <= $leaf_reach } {
+        continue
+      }
+      set best_net NULL
+      set best $reach
+      foreach other $drivers {
+        lassign $other other_net other_driver
+        lassign [$other_driver getLocation] ox oy
+        set d [expr {(abs($sx - $ox) + abs($sy - $oy)) / double($dbu)}]
+        if { $d < $best } {
+          set best $d
+          set best_net $other_net
+        }
+      }
+      if { $best_net eq "NULL" } {
+        continue
+      }
+      puts [format "eco_timing: clock sink %s moved from %s (%.1f um) to %s (%.1f um)" \
+        [[$iterm getInst] getName] [$net getName] $reach [$best_net getName] $best]
+      $iterm disconnect
+      $iterm connect $best_net
+      dict set regrouped_nets [$net getName] $net
+      dict set regrouped_nets [$best_net getName] $best_net
+      incr moved_sinks
+    }
+  }
+}
+puts "eco_timing: $moved_sinks clock sinks moved to a nearer leaf of their clock"
+
 remove_fillers
 # the global routes of the routed database, so that repaired nets are estimated from them
 if { [info exists ::env(ET_ECO_GUIDES)] && $::env(ET_ECO_GUIDES) ne "" } {
@@ -75,7 +133,7 @@ eco_read_parasitics
 set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_HOLD_MARGIN) : 5}]
 # slew and capacitance first (sign-off found pins over the 320 ps slew limit), then setup, then hold
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 eco_report "after repair, new wires estimated from global routes"
@@ -120,6 +178,8 @@ foreach name [array names before] {
     incr removed
   }
 }
+# the leaf nets that gained or lost a sink are routed again too
+set touched [dict merge $touched $regrouped_nets]
 foreach {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {

@@ -121,6 +121,8 @@ eco_stage:
 	  ET_ECO_IN=$(ET_ECO_FROM)/6_final.odb ET_ECO_SDC=$(ET_ECO_FROM)/6_final.sdc ET_ECO_SPEF=$(ET_ECO_SPEF)
 	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
 	$(MAKE) --no-print-directory -f flow/flow.mk finish_from_route gds_from_final
+	# the sign-off configuration reads the synthesized netlist beside the variant's layout
+	cp $(ET_ECO_FROM)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v
 
 # the whole flow from the RTL to GDS, by the flow's own dependencies
 layout:

@@ -2,10 +2,15 @@ include = ["signoff/eye_tracker.limits.toml", "signoff/eye_tracker.feed.toml"]
 design = "design.json"
 patience = 4
 
+# the layout judged: the kept arrangement's flow results, or a later variant of them
+# (signoff run signoff/eye_tracker.toml -D variant=east_eco for the timing ECO)
+[vars]
+variant = "east"
+
 [files]
-synth = "build/flow/results/asap7/eye_tracker/east/1_2_yosys.v"
-odb = "build/flow/results/asap7/eye_tracker/east/6_final.odb"
-gds = "build/flow/results/asap7/eye_tracker/east/6_final.gds"
+synth = "build/flow/results/asap7/eye_tracker/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/eye_tracker/$variant/6_final.odb"
+gds = "build/flow/results/asap7/eye_tracker/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
