@@ -61,9 +61,22 @@ foreach inst [$block getInsts] {
   set pin [$iterm getBBox]
   set best ""
   set best_distance 1e18
+  # leaves of the register tree only (nets named *_regs), where the tree builder split one off: the
+  # clock gates' tree of the same root arrives about 200 ps earlier, and a macro hung on it misses hold
+  set register_tree 0
+  foreach candidate $leaves {
+    lassign $candidate leaf above
+    if {$root in $above && [string match *_regs [lindex $above 0]]} {
+      set register_tree 1
+      break
+    }
+  }
   foreach candidate $leaves {
     lassign $candidate leaf above
     if {$root ni $above} {
+      continue
+    }
+    if {$register_tree && ![string match *_regs [lindex $above 0]]} {
       continue
     }
     set box [$leaf getBBox]

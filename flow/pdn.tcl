@@ -13,8 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 
-# an M8 strap lies along whole rails of the other net, so the rails climb to thin M7 straps under the M9 straps instead
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 11.956 -pitch 25.0 -offset 5.528
+# an M8 strap lies along whole rails of the other net, so the rails climb to thin M7 straps instead, every
+# 6.25 um by turns: at 25 um the rail ends cut off by a macro reached 25 um to the next strap of their net
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -offset 5.528
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
@@ -26,4 +27,5 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1
   -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x256}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.264 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+# two rows of cuts keep the M6 pads of the via stacks within the M6 width rule (M6.W.2)
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
