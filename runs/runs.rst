@@ -109,3 +109,21 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - 0 (router); 5 sign-off DRC markers
      - 23,145
+   * - ``east``, second pass from a clean checkout (flow of ``c90afa7`` and ``fe83bba``), after the tree's repair
+     - :doc:`pass2`
+     - clock tree
+     - -0.029
+     - -1.52
+     - +0.010 (placement parasitics, both corners)
+     - \-
+     - \-
+     - \-
+   * - ``east``, second pass, global route without repair and detailed route
+     - :doc:`pass2`
+     - GDS (final step's own extraction)
+     - -0.084
+     - -28.07
+     - -0.022
+     - 0
+     - 0 (router)
+     - \-

@@ -32,6 +32,7 @@ Each figure names the commit it comes from.
 | core clock | 1.0 GHz at SS with OCV, WNS >= -50 ps after placement | -23.1 ps after placement repair (`east`) | [runs/arrangements.rst](runs/arrangements.rst), `1f48890` |
 | after the clock tree | setup and hold met | WNS -4.8 ps, TNS -5.9 ps, hold +7.7 ps (`func`, placement parasitics), 8,234 hold buffers | [runs/route.rst](runs/route.rst), `1f48890` with the flow of `0a75207` |
 | routed layout | setup and hold met at SS, TT, FF | setup -32.9 ps (161 endpoints, TNS -2.18 ns), hold -29.3 ps at SS, -14.3 ps at FF; 0 router violations, 1,186,347 um of wire | whole `signoff run` on the GDS of `1f48890` with the flow of `8263f78`; [runs/route.rst](runs/route.rst) |
+| second pass, routed | setup and hold met at SS, TT, FF | WNS -83.7 ps, TNS -28.07 ns, hold -21.6 ps (final step's own extraction, no repair after the tree's); 0 router violations, 1,208,442 um of wire | `make layout` from a clean checkout, RTL of `54d6e9a`, flow of `fe83bba`; [runs/pass2.rst](runs/pass2.rst) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow | 0 overflow, 1,475,857 um of wire | [runs/route.rst](runs/route.rst), flow of `9feeb7b` |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
@@ -60,10 +61,27 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - timing: setup -32.9 ps at SS (argmax unit, behind a clock gate; 192 ps of
   register skew), hold -29.3 ps at SS from the weight macros (clocked
   187 ps early) and -14.3 ps at FF, 64 data pins and 2 clock pins over
-  their slew limits; the scripted timing ECO (`make eco_from_final`) has
-  run only on the flow's small `gcd` example, not yet on this block;
+  their slew limits. The scripted timing ECO (`make eco_from_final`) ran
+  on that layout as far as its detailed route (+0.8 ps setup and +5.0 ps
+  hold estimated from global routes, flow of `64b766d`,
+  [runs/pass2.rst](runs/pass2.rst)), which was cut off; no ECO result is
+  signed;
 - power grid: static IR drop 8.1% (VSS) and 5.3% (VDD) against 3%, and
-  five DRC markers (M6.W.2) on the M6 pads of the SRAM grid's via stacks;
+  five DRC markers (M6.W.2) on the M6 pads of the SRAM grid's via stacks.
+  The grid now has M7 straps every 12.5 um per net and at most two cut rows
+  in those stacks (`flow/pdn.tcl`, commit `c90afa7`); neither the IR drop
+  nor the DRC of the new grid has been measured by the sign-off tool yet;
+- the second pass ([runs/pass2.rst](runs/pass2.rst)): `make layout`, the
+  first part of `make signoff`, ran from a clean checkout with the new grid
+  and the weight macros on register-tree leaves (now 522 and 540 ps
+  against a target of 535 ps). After the tree its repair ended at WNS
+  -28.5 ps: the register tree's leaves spread from 553 to 687 ps at SS and
+  every gated subtree arrives 20 to 100 ps before the register tree's mean.
+  It reached GDS with 0 router violations, and the project's own checks
+  on it pass (four-state reset, scan flush, SLVT share, floorplan check);
+  the final step's own extraction gives WNS -83.7 ps, TNS -28.07 ns, hold
+  -21.6 ps and 347 pins over the slew limit, with no repair after the
+  tree's (picture [runs/route_pass2.png](runs/route_pass2.png)). The sign-off part of `make signoff` has not run on it;
 - crossings: the configuration had no `[[crossing]]` entries in the
   recorded run; they were added after it, and `signoff run --only
   crossings` on the same layout passes them (a whole run is still to
@@ -71,9 +89,8 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - the sign-off tool reports core area and utilization over the core's
   bounding box, notch included (35.2%); the project's floorplan check gives
   47.3% over the L;
-- `make signoff` (the level from a clean checkout to GDS, then the
-  sign-off run and the own checks) has not been run end to end: the pass in
-  runs/ ran the same stages one by one from saved databases;
+- the flow's repair after global route is off (`SKIP_INCREMENTAL_REPAIR`):
+  its incremental route stopped on `GRT-0116` after 14 buffers;
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
