@@ -144,41 +144,78 @@ an average over that run and not over a full frame.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each revision that has a routed
-database into ``build/handoff/REVISION/``, where ``REVISION`` is ``base``,
-``eco1`` or ``eco2``. The ECO revisions are not built yet.
+The block is handed over in three revisions: the base layout (flow variant
+``east``) and the two functional ECO layouts (``east_eco1`` and
+``east_eco2``). ``make views`` writes the views of one variant
+(``ET_VARIANT``, by default ``east``) into ``build/views/VARIANT/``, and
+``make views_all`` does so for all three. Every view is made from the
+variant's routed database ``6_final.odb`` or copied from its results, and the
+target fails when a step does not finish, a check in it fails, or a file is
+missing or empty.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - content
+     - made by
    * - GDS
      - ``eye_tracker.gds``
-     - layout with the standard cells merged
+     - copy of the flow's ``6_final.gds``
    * - LEF
      - ``eye_tracker.lef``
-     - abstract with pins and obstructions
-   * - Liberty
-     - ``eye_tracker_slow.lib``, ``eye_tracker_fast.lib``
-     - timing at SS 0.63 V 100 C and at FF 0.77 V 0 C
+     - ``write_abstract_lef -bloat_occupied_layers``, with every obstruction
+       cut back to the L-shaped outline
    * - netlist
      - ``eye_tracker.v``
-     - final netlist with scan, for the chip's timing and simulation
+     - ``write_verilog`` without physical-only cells, for timing and
+       simulation
+   * - netlist for LVS
+     - ``eye_tracker_physical.v``
+     - ``write_verilog -include_pwr_gnd`` with taps, fillers and decaps
    * - SPEF
-     - ``eye_tracker.spef``
-     - parasitics from the kit's one set of extraction rules
+     - ``eye_tracker_SS.spef``, ``eye_tracker_TT.spef``,
+       ``eye_tracker_FF.spef``
+     - one OpenRCX extraction with the kit's ``rcx_patterns.rules``
    * - SDC
      - ``eye_tracker_func.sdc``, ``eye_tracker_shift.sdc``
-     - the block's constraints for both modes
+     - the mode's constraints read on the routed layout with propagated
+       clocks and written back by ``write_sdc``
+   * - Liberty
+     - ``eye_tracker_SS.lib``, ``eye_tracker_TT.lib``,
+       ``eye_tracker_FF.lib``
+     - ``write_timing_model`` in a session that loads only its own corner,
+       from the ``func`` constraints without input driving cells
 
-Each Liberty view is written in a session that loads only its own corner,
-and from the ``func`` constraints without input driving cells. With both
-corners loaded, the fast view would take the slow clock-to-output, and a
-driving cell would be counted into every arc. The kit has no layout for the
-SRAM macros, so the GDS holds them as empty cells under their macro names,
-and the chip must treat them the same way.
+The Liberty views are written at the SS, TT and FF corners of the kit, as
+libraries ``eye_tracker_SS``, ``eye_tracker_TT`` and ``eye_tracker_FF``
+with one cell ``eye_tracker``. Each is written in an
+OpenROAD session of its own, because with several corners loaded the fast
+view takes the slow clock-to-output. The ``set_driving_cell`` line is left
+out of the constraints for them, because ``write_timing_model`` would count
+the driving cell into every arc, the clock input's included. The SRAM
+macros have only a typical view, which every corner uses with the 10%
+derate of the constraints, so every arc through an SRAM is an estimate.
+
+The mode constraints time the gaze and scan ports against the mean clock
+arrival at the block's registers. The written SDC names the register whose
+arrival is nearest that mean across the three corners as the ``-reference_pin``
+of each such port delay, and holds plain numbers for everything else. It
+refers to no procedure outside the file, and it must be read with the
+netlist of the same revision, because the reference pin can differ between
+revisions. Each mode is read in an OpenROAD session of its own.
+
+The kit has one set of extraction rules, so the three SPEF files are the
+same extraction under three names.
+
+The abstract's ``SIZE`` is the bounding box of the outline, and it has one
+``PIN`` for each port of the block. Both are checked when the view is
+written. OpenROAD keeps obstructions over the notch, and the
+abstract bloats every occupied layer to the bounding box. The obstructions
+are therefore cut back to the outline, which leaves the notch free on every
+layer, although the macro's bounding box still covers it. The kit has
+no GDS for the SRAM macros, so their layout must be supplied or waived at
+the chip level.
 
 Scan
 ----

@@ -164,6 +164,18 @@ clock_report:
 	grep -q "clock report complete" $(FLOW_LOGS)/clock_report.log
 	if grep -E "^\[ERROR|^Error:" $(FLOW_LOGS)/clock_report.log; then exit 1; fi
 
+# room, slack and clock leaves around the two ECO regions of the routed base, at SS with the sign-off run's
+# parasitics; the rounding step must keep 60 ps of setup slack (ET_ROUNDING_SLACK)
+.PHONY: eco_readiness
+eco_readiness: ET_DB ?= $(FLOW_RESULTS)/6_final.odb
+eco_readiness: ET_SPEF ?= $(CURDIR)/build/signoff/eye_tracker/parasitics/SS.spef
+eco_readiness: ET_ROUNDING_SLACK ?= 60.0
+eco_readiness:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_readiness.tcl RUN_LOG_NAME_STEM=eco_readiness ET_DB=$(ET_DB) \
+	  ET_SDC=$(CURDIR)/flow/eye_tracker_func.sdc ET_SPEF=$(ET_SPEF) ET_ROUNDING_SLACK=$(ET_ROUNDING_SLACK)
+	grep -q "eco_readiness: done" $(FLOW_LOGS)/eco_readiness.log
+	! grep -E "eco_readiness: FAIL|^\[ERROR|^Error:" $(FLOW_LOGS)/eco_readiness.log
+
 # the routed GDS as a picture of its routing layers (scripts/gds_picture.py), for runs/route.png
 .PHONY: route_picture
 route_picture:
@@ -214,3 +226,4 @@ eco_functional_stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_eco_functional ET_ECO_NAME=$(ET_ECO) \
 	  ET_ECO_BASE_NETLIST=$(FLOW_RESULTS)/5_eco_base.blif ET_ECO_NETLIST=$(FLOW_RESULTS)/5_eco_new.blif
 	grep -q "eco_functional: done" $(FLOW_LOGS)/5_eco_functional.log
+include flow/views.mk

@@ -1,0 +1,110 @@
+Hand-off views and ECO readiness scripts
+========================================
+
+Both scripts were written before the base layout of the fixed outline was
+routed, so they were tried on other layouts. Neither has yet run on the
+base that sign-off judges.
+
+Hand-off views
+--------------
+
+``make views`` (``flow/views.mk``, ``flow/views_physical.tcl``,
+``flow/views_sdc.tcl``, ``flow/views_timing.tcl``) was run on the flow's own
+ASAP7 ``gcd`` example, routed at 2 threads in about 4 minutes, with the
+constraints in ``tests/cases/views/`` (written for the trial in the style of
+the block's, with ``at_mean_arrival`` and a driving cell). The target was
+pointed at it with ``ET_VIEW_DESIGN=gcd``, ``ET_VIEW_RESULTS``,
+``ET_VIEW_OUT`` and ``ET_VIEW_SDCS``, and the RVT libraries of ``gcd`` in
+``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` through ``FLOW_EXTRA``. It wrote
+all twelve files in 50 s, with the largest openroad session under 1 GB:
+
+.. code-block:: text
+
+   views: LEF size 8.574 by 8.574 um
+   views: LEF pins 56, block ports 56
+   views: SPEF nets 431
+   views: gcd_func.sdc 179 lines, 104 port delays with a reference pin
+
+.. list-table:: clock to output of ``resp_val`` at the smallest load, from the written Liberty
+   :header-rows: 1
+
+   * - view
+     - conditions
+     - delay
+   * - ``gcd_SS.lib``
+     - 0.63 V, 100 C
+     - 346 ps
+   * - ``gcd_TT.lib``
+     - 0.70 V, 25 C
+     - 234 ps
+   * - ``gcd_FF.lib``
+     - 0.77 V, 0 C
+     - 169 ps
+
+The same target was then run 17 times with one bad input each, and failed
+every time (make exit 2), while a control run with the same wrappers
+passed. The bad inputs were a missing ``6_final.odb``, a die box that
+differs from the LEF's ``SIZE``, a wrong design name, a LEF pin renamed, a
+LEF without ``SIZE``, a polygon in the LEF's obstructions, a SPEF without
+nets, a netlist not written, an SDC without ``create_clock``, an SDC that
+still sources the sign-off helper, a port name that matches nothing, a
+Liberty view with a pin missing, with a wrong library name and with a wrong
+cell name, a short FF library list, and a ``set_driving_cell`` that shares
+its line with another command. Two of the lines:
+
+.. code-block:: text
+
+   Error: views_physical.tcl, 40 views: gcd.lef is 8.574 by 8.574 um, the ET_VIEW_DIE_BOX 8.574 by 9.0 um
+   Error: fault.tcl, 54 views: gcd.lef has 56 pins for 56 ports (missing: resp_val)
+
+Open points:
+
+* The cut of the LEF's obstructions back to the L-shaped outline was
+  checked on an L-shaped floorplan of ``gcd`` only, where the notch
+  rectangle went and a 0.084 um strip inside the die stayed. It has not run
+  on a routed polygonal block. The LEF's ``SIZE`` is still the bounding box.
+* The constraints session loads all three corners, so its reference pins
+  are the registers nearest the mean arrival over the three. It suppresses
+  STA-1111 (an arc found in one corner's library and not another's), which
+  appeared 28 times on ``gcd``.
+* The memory of these sessions on the block is not measured. ``make
+  views_all`` needs both ECO layouts, which do not exist yet.
+
+ECO readiness
+-------------
+
+``make eco_readiness`` (``scripts/eco_readiness.tcl``) reads a routed layout
+at SS with the sign-off run's parasitics and reports, for the boundary unit
+and the rounding step of each requantization unit, the free row area within
+10 um of the region (filler and decap counted as free), the worst setup
+slack through the region's cell outputs, and the clock leaves of the
+registers in that window that have fewer sinks than the tree's fullest
+leaf. It fails when a rounding step has less than 60 ps of setup slack, a
+region has less free area than twice its ECO's cells at the region's mean
+cell area, no leaf has room, or a region matches no instance.
+
+It was tried on the second pass's layout (old outline) with that layout's
+TT extraction from the sign-off ``ir`` run, since no SS extraction of it was
+kept. The figures exercise the script only:
+
+.. code-block:: text
+
+   eco_readiness: fullest clock leaf 25 sinks
+   eco_readiness: boundary free 3456.8 um2 of 8576.7 um2 within 10.0 um, twice the ECO's 84 cells need 23.7 um2
+   eco_readiness: boundary worst setup slack 184.2 ps at u_stats/u_boundary/place18357/Y
+   eco_readiness: rounding_0 worst setup slack 538.3 ps at u_cnn/g_requant[0].u_requant/u_round/_34_/Y
+   eco_readiness: rounding_1 worst setup slack 524.3 ps at u_cnn/g_requant[1].u_requant/u_round/_34_/Y
+   eco_readiness: pass
+
+With the slack bar raised to 600 ps (``ET_ROUNDING_SLACK=600``) the same run
+failed as it should:
+
+.. code-block:: text
+
+   eco_readiness: FAIL rounding_0: setup slack 538.3 ps under 600 ps
+   eco_readiness: FAIL rounding_1: setup slack 524.3 ps under 600 ps
+   make: *** [flow/flow.mk:176: eco_readiness] Error 1
+
+The first try matched no rounding instance, because the database keeps the
+generate index's brackets escaped (``g_requant\[0\]``). Names are now
+matched with the escapes removed.

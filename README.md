@@ -134,6 +134,8 @@ packages that CI needs.
 | `make signoff` | the level from the RTL to GDS, the whole sign-off run and the project's own checks on the final layout |
 | `make final_checks` | the project's own checks on the final layout: four-state reset, scan flush, SLVT share, floorplan check, clock report |
 | `make eco_from_final` | timing ECO on the routed layout against the sign-off run's parasitics, then fill, final step and GDS as variant `east_eco` |
+| `make views`, `make views_all` | the hand-off views of one routed variant (`ET_VARIANT`, default `east`) or of all three revisions in `build/views/` ([runs/views.rst](runs/views.rst)) |
+| `make eco_readiness` | free room, setup slack at SS and clock-leaf headroom around the two ECO regions of the routed base; fails under 60 ps at the rounding step |
 | `make route_picture` | `runs/route.png` from the routed GDS |
 | `make checks_selftest` | the scan flush check on its generated passing and failing cases |
 
