@@ -36,11 +36,11 @@ sim:
 vectors:
 	$(PYTHON) -m model.generate
 
-# the committed vectors must be what the model writes now (tests/cases/scan_flush holds the generator of the scan check's own cases)
+# the committed vectors must be what the model writes now (tests/cases/scan_flush and tests/cases/views hold cases of other checks)
 vectors-check:
 	rm -rf build/vectors
 	$(PYTHON) -m model.generate --out build/vectors
-	diff -r -q -x scan_flush tests/cases build/vectors
+	diff -r -q -x scan_flush -x views tests/cases build/vectors
 
 # the scan flush check on its own cases: a gated chain end passes, a gate not enabled by scan_enable fails
 checks_selftest:
