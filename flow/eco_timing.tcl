@@ -1,15 +1,3 @@
-# Timing ECO on the routed database: slew, setup and hold repair against the
-# sign-off parasitics, then an incremental route of the nets whose pins were
-# added, resized or moved. Only new and resized cells may move.
-#
-# Inputs (environment):
-#   ET_ECO_IN    the routed database (6_final.odb of the routed variant)
-#   ET_ECO_SDC   its SDC (6_final.sdc)
-#   ET_ECO_SPEF  folder with the sign-off run's parasitics, SS.spef and FF.spef
-#                for the flow's corners slow and fast
-#   ET_ECO_HOLD_MARGIN, ET_ECO_SETUP_MARGIN  repair margins in ps
-# Output: 5_route.odb and 5_route.sdc in this variant's results folder, from
-# which the flow's finish and gds steps continue.
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach var {ET_ECO_IN ET_ECO_SDC ET_ECO_SPEF} {
   if { ![info exists ::env($var)] || $::env($var) eq "" } {

@@ -176,6 +176,21 @@ eco_readiness:
 	grep -q "eco_readiness: done" $(FLOW_LOGS)/eco_readiness.log
 	! grep -E "eco_readiness: FAIL|^\[ERROR|^Error:" $(FLOW_LOGS)/eco_readiness.log
 
+# the signal pins of the routed layout by port, edge and layer, for doc/integration.rst
+.PHONY: pin_list
+pin_list:
+	ET_DB=$(FLOW_RESULTS)/6_final.odb ET_PIN_LIST=$(CURDIR)/doc/pins.inc openroad -no_init -exit scripts/pin_list.tcl \
+	  > $(FLOW_LOGS)/pin_list.log 2>&1
+	grep -q "pin_list: done" $(FLOW_LOGS)/pin_list.log
+
+# the routed database with cells coloured by unit, macros and signal pins, for the README (runs/layout.png)
+.PHONY: layout_picture
+layout_picture:
+	mkdir -p $(FLOW_LOGS)
+	ET_DB=$(FLOW_RESULTS)/6_final.odb ET_SVG=$(FLOW_LOGS)/layout.svg openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(FLOW_LOGS)/layout_picture.log 2>&1
+	convert $(FLOW_LOGS)/layout.svg -resize 720x -colors 128 -strip PNG8:runs/layout.png
+
 # the routed GDS as a picture of its routing layers (scripts/gds_picture.py), for runs/route.png
 .PHONY: route_picture
 route_picture:
