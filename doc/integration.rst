@@ -10,6 +10,15 @@ the west edge, the gaze pins on the two notch edges near the inside corner,
 and the test pins on the south edge. Port behaviour and port timing are in
 :doc:`interface`.
 
+Pins
+----
+
+Every signal pin is a 0.48 um stub on the die edge, on M4 on vertical edges
+and on M5 on horizontal ones. The table is written from the routed base
+layout by ``make pin_list``. The ECO revisions keep every pin where it is.
+
+.. include:: pins.inc
+
 Clocks
 ------
 
@@ -140,6 +149,45 @@ macro.
 The table is filled from the first sign-off run on the routed block. The
 workload's frames are shorter than a full 400-line frame, so its figure is
 an average over that run and not over a full frame.
+
+Revisions
+---------
+
+The block is delivered in three revisions. The base is built from the
+frozen RTL, and each ECO revision is built from the base's routed database,
+so either ECO can ship without the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - flow variant
+     - function
+     - rebuilt by
+     - sign-off configuration
+   * - base
+     - ``east``
+     - the frozen RTL (commit ``54d6e9a``)
+     - ``make layout``
+     - ``signoff/eye_tracker.toml``
+   * - ECO 1
+     - ``east_eco1``
+     - a pupil boundary point with a glint pixel one or two pixels away on
+       its own row is dropped from the ellipse sums
+     - ``make -f flow/flow.mk eco1_from_base`` on the routed base
+     - ``signoff/eye_tracker_eco1.toml``
+   * - ECO 2
+     - ``east_eco2``
+     - requantization rounds half to even in place of half up
+     - ``make -f flow/flow.mk eco2_from_base`` on the routed base
+     - ``signoff/eye_tracker_eco2.toml``
+
+The exact rules of both changes, with their edge cases, are in
+``eco/README.rst`` and go into the specification with each ECO's patch.
+Ports, pins, the outline, the macros, the power grid and the clock tree are
+the same in all three revisions, so the chip's floorplan and power plan do
+not change between them. The netlists and timing views differ, and the
+chip must read the views of the revision that it builds.
 
 Hand-off views
 --------------

@@ -11,9 +11,25 @@ source_step_tcl PRE FINAL_REPORT
 
 set_propagated_clock [all_clocks]
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 
+# The clock plan names each inserted buffer and its output net alike. In the SPEF an internal node such as
+# clk_balance_381:8 then reads as a pin of the buffer, and the net loses its parasitics (STA-1652), so such
+# nets are renamed before anything is written.
 set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "final_report: ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final_report: renamed $renamed nets that share a name with an instance"
+
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 set deleted 0
 set kept 0
 foreach obstruction [$block getObstructions] {

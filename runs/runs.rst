@@ -226,3 +226,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``east`` rebuilt with the committed flow, detailed route at 10 threads, fill, final step and GDS (flow of ``afb4faf``, final step renames clashing nets)
+     - :doc:`pass3`
+     - GDS
+     - -0.018 (final step, one extraction)
+     - -0.22
+     - -0.011 (final step, one extraction)
+     - 0
+     - 0 (router)
+     - \-

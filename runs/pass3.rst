@@ -1,0 +1,131 @@
+Third pass: the fixed outline to GDS
+====================================
+
+The layout of the fixed 315.36 x 388.80 um outline, with the project's own
+clock distribution and the grid of M7, M8 and M9 straps, was built from the
+floorplan with the committed flow (RTL of ``54d6e9a``, flow of ``afb4faf``).
+Its tree and global route are recorded in :doc:`clock` (skew 50.2 ps at SS,
+0 overflow, setup -38.8 ps at global route). This record covers the
+detailed route, fill, the final step and GDS, which ran as
+``make -f flow/flow.mk route_from_grt finish_from_route gds_from_final``
+with the router at ``FLOW_ROUTE_CORES=10``.
+
+Detailed route
+--------------
+
+.. list-table:: the router's iterations (``5_2_route.log``)
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed
+     - peak memory
+   * - pin access and track assignment
+     - \-
+     - 0:14
+     - 5.2 GB
+   * - 0
+     - 55,770
+     - 1:15
+     - 46.6 GB
+   * - 1
+     - 7,070
+     - 1:28
+     - 47.1 GB
+   * - 2
+     - 4,608
+     - 0:57
+     - 47.1 GB
+   * - 3
+     - 126
+     - 0:27
+     - 47.1 GB
+   * - 4
+     - 0
+     - 0:03
+     - 47.1 GB
+
+The router took 4 h 10 min, and the whole command 4 h 32 min with a
+resident peak of 48.3 GB (``/usr/bin/time``). At 10 threads the router's
+memory reached the machine's 47 GB, and up to 1.5 GB went to swap from the
+first iteration on. The first two iterations ran about 40% longer than on
+the second pass at 14 threads. It ended with 0 violations, 1,212,537 um of
+wire and 1,768,835 vias, against 1,208,442 um on the second pass. The first
+iteration's markers are again mostly on M2 (19,398 end-of-line keep-outs,
+10,770 rechecks and 4,589 shorts of 55,770), from pin access, as on the
+second pass (:doc:`pass2`).
+
+A trial global route with an M2 layer adjustment of 0.5, which ended with
+no message after pin access in the last session, ran beside other jobs.
+With the router alone at 46 to 47 GB here, that end was most likely the
+memory limit, which the log cannot show.
+
+Net names in the parasitics
+---------------------------
+
+The final step's first reading of its own extraction gave WNS -70.3 ps and
+hold -42.0 ps, with over 1,000 warnings of this kind:
+
+.. code-block:: text
+
+   [WARNING STA-1652] .../6_final.spef line 624079, pin clk_balance_381:8 not found.
+
+``flow/clock_plan.tcl`` and ``flow/clock_balance.tcl`` give each buffer that
+they insert and its output net one name (``clk_core_se_1``,
+``clk_core_pad_21``, ``clk_balance_381``). In the SPEF an internal node of
+such a net, ``clk_balance_381:8``, then reads as pin ``8`` of the buffer, so
+those clock nets lost their parasitics. The sign-off run's own extraction
+showed the same warnings. The final step (``flow/final_report.tcl``) now
+renames every net that shares its name with an instance before anything is
+written, and fails if the new name is taken. On this layout it renamed
+640 nets, and the warnings went.
+
+Final step
+----------
+
+The flow's final step reads one extraction for both of its corners, so
+its figures are a first reading, not sign-off's:
+
+.. code-block:: text
+
+   final_report: renamed 640 nets that share a name with an instance
+   final_report: deleted 0 routing obstructions, kept 30 of the notch
+   worst slack max -18.1
+   worst slack min -10.6
+   tns max -215.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - final step, names clashing
+     - final step, nets renamed
+   * - setup WNS
+     - -38.8 ps
+     - -70.3 ps
+     - -18.1 ps
+   * - setup TNS
+     - \-
+     - -2.99 ns
+     - -0.22 ns
+   * - hold
+     - +7.4 ps
+     - -42.0 ps
+     - -10.6 ps
+
+Its slew report lists 56 pins over the 320 ps limit, the worst 378.8 ps on
+``u_settings/_12568_/C``, all in ``u_settings``, ``u_fit/u_regfile``,
+``u_cnn/u_parameters``, ``u_cnn/u_window`` and ``u_cnn/u_weight``.
+The final database holds 459,188 instances, of which 285,884 are filler and decap
+cells. ``runs/layout.png`` (``make layout_picture``) shows the layout by
+unit with its pins.
+
+Not run
+-------
+
+The whole sign-off run on this layout, ``make final_checks``, the hand-off
+views and the ECO layouts' detailed route had not run when this record was
+written. The sign-off run of slack, clocks and electrical that started on
+the layout before the rename was stopped, since its timing read the same
+broken parasitics.

@@ -9,12 +9,12 @@ gaze packet per frame on AXI4-Stream. It is one flat ASAP7 block with twelve
 SRAM macros on an L-shaped outline (the northeast quarter is notched out for
 the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
-![routed layout](runs/route.png)
+![layout by unit](runs/layout.png)
 
-The picture is the routed GDS of the kept arrangement (`east`), signal
-routing layers M2 to M7, drawn by `make route_picture` from the layout of
-the first full pass ([runs/route.rst](runs/route.rst)); the placement by
-unit is in [runs/place_east.png](runs/place_east.png).
+The picture is the routed database of the fixed outline (arrangement
+`east`), each standard cell coloured by its unit, the SRAM macros in blue and
+the signal pins marked on the edges, drawn by `make layout_picture` from the
+layout of [runs/pass3.rst](runs/pass3.rst) (flow of `afb4faf`).
 
 ## Targets and results
 
@@ -34,6 +34,7 @@ Each figure names the commit it comes from.
 | after the clock tree | setup and hold met; skew at most 60 ps, about 400 ps of insertion, under 2,000 hold buffers | own clock plan on the fixed outline and the new grid: 50.2 ps of register skew and 504.5 ps mean insertion at SS, port registers within 10.0 ps of the mean, every SRAM clock within 26.2 ps, 3,722 hold buffers; WNS -21.3 ps, TNS -0.14 ns, hold +5.8 ps (`func`, placement parasitics). The stock tree of the second pass had 216.8 ps of skew and 9,079 hold buffers | `make clock_report` on the tree of the flow of `09b1a8f`, rebuilt from the floorplan; [runs/clock.rst](runs/clock.rst) |
 | routed layout | setup and hold met at SS, TT, FF | setup -32.9 ps (161 endpoints, TNS -2.18 ns), hold -29.3 ps at SS, -14.3 ps at FF; 0 router violations, 1,186,347 um of wire | whole `signoff run` on the GDS of `1f48890` with the flow of `8263f78`; [runs/route.rst](runs/route.rst) |
 | second pass, routed | setup and hold met at SS, TT, FF | WNS -83.7 ps, TNS -28.07 ns, hold -21.6 ps (final step's own extraction, no repair after the tree's); 0 router violations, 1,208,442 um of wire | `make layout` from a clean checkout, RTL of `54d6e9a`, flow of `fe83bba`; [runs/pass2.rst](runs/pass2.rst) |
+| third pass, routed (fixed outline, own clock plan, new grid) | setup and hold met at SS, TT, FF | WNS -18.1 ps, TNS -0.22 ns, hold -10.6 ps (final step's own extraction, read for both corners); 0 router violations, 1,212,537 um of wire; detailed route 4 h 10 min at 10 threads, 47.1 GB peak | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `afb4faf` with the net renaming of the final step; [runs/pass3.rst](runs/pass3.rst) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow, setup and hold near met | the layout rebuilt with the committed flow, repair after global route on: 0 overflow, 1,498,011 um of wire, setup -38.8 ps (42 endpoints in `u_stats/u_pupil`), hold +7.4 ps (global-route parasitics) | `make grt_from_cts` on the tree of the flow of `09b1a8f`; [runs/clock.rst](runs/clock.rst) |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
@@ -56,55 +57,51 @@ and the function side of both ECOs: the rules, the model behind switches,
 vectors, patches and their bench, coverage and mutant runs
 ([eco/README.rst](eco/README.rst)).
 
-Done since the second pass, not yet through a detailed route:
+Done since the second pass:
 
 - the outline is the fixed 315.36 x 388.80 um box, held by the floorplan
   check (box, notch and 46 +- 0.5% at the floorplan);
 - the clock distribution of `clk_core` is the project's own
   ([runs/clock.rst](runs/clock.rst)): register skew at SS fell from
-  216.8 to 50.2 ps and the tree stage's hold buffers from 9,079 to 3,722,
-  on a layout rebuilt from the floorplan with the fixed outline and the new
-  grid, which has also been routed globally (0 overflow) and starts the
-  next detailed route;
+  216.8 to 50.2 ps and the tree stage's hold buffers from 9,079 to 3,722;
 - the power grid was derived again ([runs/ir.rst](runs/ir.rst)): the
   sign-off `ir` check gives 1.89% (VSS) and 1.76% (VDD) on a trial layout,
   and the drc check alone cleared M6.W.2 on the second pass;
 - slew repair after the tree with 30% and 20% margins
-  ([runs/fanout.rst](runs/fanout.rst));
-- the repair after global route is on again: its incremental route had
-  moved a clock trunk off its layers, and the clock tree cells are now
-  fixed before it (`flow/grt_pre.tcl`). On the second pass's tree it ran
-  through without overflow, setup -91.9 to -50.2 ps and hold at FF -11.2 to
-  +1.2 ps with global-route parasitics
+  ([runs/fanout.rst](runs/fanout.rst)), and the repair after global route
   ([runs/grt_repair.rst](runs/grt_repair.rst));
-- the detailed router's first-iteration markers of the second pass are
-  73% on M2, from wires crowding the pin access
-  ([runs/pass2.rst](runs/pass2.rst)); the planned fix has not been run.
+- a third pass with all of these from the floorplan to GDS
+  ([runs/pass3.rst](runs/pass3.rst)): 0 router violations, and WNS
+  -18.1 ps, hold -10.6 ps with the final step's own extraction, after the
+  final step renamed 640 clock nets whose names clashed with their buffers'
+  and hid their parasitics;
+- scripts for the hand-off views (`make views`), the pin list, the layout
+  picture and the ECO readiness report, each tried on another layout
+  ([runs/views.rst](runs/views.rst)).
 
 Open, each failing sign-off item with its figure in `signoff/pending`:
 
-- no layout of the fixed outline, the new grid and the new clock plan has
-  been routed, so every layout item (setup, hold, slew, clock slew at TT,
-  IR drop, die area) still carries the figure of an earlier pass;
+- no sign-off run has read the third pass yet, so every layout item in
+  `signoff/pending` (setup, hold, slew, clock slew at TT, IR drop, die
+  area) still carries the figure of an earlier pass; the third pass's own
+  final step shows setup and hold misses of 18.1 and 10.6 ps and 56 pins
+  over the slew limit, which the timing ECO stage (`make eco_from_final`)
+  is meant to repair on the routed database;
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
   south-edge port is about 390 um of trunk from the north-west taps, and
   the tree stage leaves 3,722 hold buffers against the 2,000 aimed at;
-- at global route on the fixed outline, with the repair after global
-  route on, setup misses by 38.8 ps in the statistics unit's square-root
-  stages (`u_stats/u_pupil`, 42 endpoints);
-- the detailed router held about 40 GB at 14 threads besides its
-  per-thread peak, and runs at 10 threads now (not yet timed), so a pass
-  to GDS needs more than one session;
-- the ECO layouts: the scripts that put each patch into the routed base are
-  being written, and no ECO database exists;
-- the ECO readiness figures on the routed base (slack of the rounding step,
-  free sites near the boundary-to-accumulator path);
+- the detailed router needs 47 GB at 10 threads and 4 h 10 min on this
+  machine, so a pass to GDS and its sign-off run take more than one
+  session; its first-iteration markers are still mostly on M2;
+- the ECO layouts: the functional ECO stage ran on the third pass up to the
+  incremental global route, and neither ECO has been detail-routed;
+- the ECO readiness figures and the hand-off views on the routed base;
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
   the ports in specified operation ([tb/README.rst](tb/README.rst), section
   Status);
-- the hand-off views and the release.
+- the release.
 
 The design is not signed off.
 
