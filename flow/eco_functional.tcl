@@ -535,7 +535,13 @@ foreach name $new_registers {
   set best_distance 0
   foreach net [$block getNets] {
     set net_name [$net getName]
-    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $net_name -> leaf_root] || [plain $leaf_root] ne [plain $root_name]} {
+    # the clock plan copies a gate for each tap region and names the copy's output after the gate's, with a suffix
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $net_name -> leaf_root]} {
+      continue
+    }
+    set leaf_root [plain $leaf_root]
+    set gate_root [plain $root_name]
+    if {$leaf_root ne $gate_root && ![string equal -length [string length ${gate_root}_] ${gate_root}_ $leaf_root]} {
       continue
     }
     if {[llength [$net getITerms]] - 1 >= $leaf_limit} {

@@ -23,10 +23,10 @@ reason = "the ECO starts from the routed base database and leaves its ports, pin
 figure = "cells_added"
 max = 300
 
-# 176,705 instances in the base's 6_final.odb besides filler and decap cells (taps and macros counted)
+# 173,304 instances in the base's 6_final.odb besides filler and decap cells (taps and macros counted)
 [[goal]]
 figure = "cells_moved_pct"
-value = "100.0 * cells_moved / 176705"
+value = "100.0 * cells_moved / 173304"
 max = 2.0
 
 # the bench holds twelve runs, so this base run leaves design.json for the ECO's own run
