@@ -1,5 +1,5 @@
-Functional ECOs on the second pass's layout
-============================================
+Functional ECO stages on the routed layouts
+===========================================
 
 Both functional ECOs (``eco/README.rst``) were applied by
 ``flow/eco_functional.tcl`` to the routed database of the second pass
@@ -212,6 +212,46 @@ holds its nets with escaped brackets, so both nets were written out under
 one Verilog name. New nets now take the database's escaping and the ECO's
 prefix.
 
+On the third pass
+-----------------
+
+Both stages ran again with ``ET_ECO_BASE`` at the routed third pass
+(``east/6_final.odb`` of :doc:`pass3`, after its net renaming), at
+``FLOW_CORES=2``, up to the incremental global route.
+
+.. list-table:: edits of the stage on the third pass (``5_eco_functional.rpt``)
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+     - ECO 2
+   * - cells added (limit 300)
+     - 60
+     - 182
+   * - cells removed
+     - 17
+     - 6
+   * - cells resized, cells moved
+     - 0, 0
+     - 0, 0
+   * - nets routed again
+     - 118
+     - 268
+   * - new registers and their clock leaves
+     - none
+     - ``sticky`` of each unit, 1.3 and 1.9 um from the leaf driver
+
+ECO 2 first stopped on FLW-0092 (no leaf with room for ``sticky``). The
+clock plan copies each clock gate for each tap region, and the tree
+builder names the leaves below a copy ``clknet_4_13_0_...gated_clk_sw_10_1``
+or ``clknet_3_7__leaf_...``, which the stage's pattern
+(``clknet_leaf_N_ROOT``) did not take. A leaf is now any tree net of one of
+those three forms that drives a register, under the gate's net or one of
+its copies. The stage's estimate of the changed paths, with the global
+routes of the base, gave 157.5 ps of setup slack at ``rounded_q[0]`` of
+unit 0 and 454.7 ps at ``sticky`` of unit 1. Detailed route and every
+sign-off check of both ECOs are still open.
+
 Open points
 -----------
 
@@ -220,12 +260,7 @@ Open points
   closing notes expect the detailed router to stop on DRT-1231 for pins
   without an access point. Its remedy (removing those nets' wires too) is not
   in the stage.
-* The base is the second pass's layout on the old outline. The sign-off
-  configurations name ``east/6_final.odb`` as the ``[frozen]`` start, and
-  the stage must run again once that base is routed.
-* A clock gate that the clock plan copied (one copy for each tap region)
-  has leaves under more than one root net. The stage searches only the
-  leaves of the gate that the netlist names, which holds for the
-  requantization units.
+* The base must be the one that sign-off passes. If the timing ECO stage
+  changes the third pass, both stages run again on its result.
 * The 56 buffers of ECO 2 come from the synthesized netlist as they are.
   Leaving them out would bring the count to 126, with fanout left to repair.

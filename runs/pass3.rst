@@ -121,11 +121,53 @@ The final database holds 459,188 instances, of which 285,884 are filler and deca
 cells. ``runs/layout.png`` (``make layout_picture``) shows the layout by
 unit with its pins.
 
+Sign-off reading
+----------------
+
+``signoff run signoff/eye_tracker.toml --only slack,clocks,electrical -j 12``
+on the renamed layout at commit ``67fda3e`` (signoff 1.6d). ``slack`` and
+``electrical`` each took about 22 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1325 s
+           fail slew/func/SS: 56 pins over; worst u_settings/_12568_/C 0.3788 ns (at most 0.32)
+           fail slew/func/TT: 37 pins over; worst u_settings/_12568_/C 0.3451 ns (at most 0.32)
+           fail slew/func/FF: 37 pins over; worst u_settings/_12568_/C 0.3443 ns (at most 0.32)
+   FAIL  slack        39 of 44 items passed, 1328 s
+           fail pending/hold/*/SS: nothing fails under the pending row eye_tracker:slack:hold/*/SS: remove the row
+           fail pending/hold/*/TT: nothing fails under the pending row eye_tracker:slack:hold/*/TT: remove the row
+           fail setup/func/SS: -0.01813 ns (at least 0), u_fit/state[1]$_SDFFE_PP0P_/QN to
+             u_fit/operand_a[27]$_SDFFE_PP0P_/D; 28 of 49981 endpoints miss, by 0.2154 ns in all
+           fail hold/func/FF: -0.006988 ns (at least 0), u_config/weight_write_data[243]$_SDFF_PP0_/QN to
+             u_cnn/u_memories/u_wgta/u_macro/wd_in[243]; 85 of 49964 endpoints miss, by 0.1572 ns in all
+
+The two hold rows of ``signoff/pending`` were removed, and the others now
+carry these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first pass (signed, ``8263f78``)
+     - third pass
+   * - setup, func, SS
+     - -32.9 ps, 161 endpoints, -2.18 ns
+     - -18.1 ps, 28 endpoints, -0.22 ns
+   * - hold, SS / TT / FF
+     - -29.3 / -1.7 / -14.3 ps
+     - met / met / -7.0 ps (85 endpoints)
+   * - slew over 320 ps, SS / TT / FF
+     - 64 / 42 / 68 pins
+     - 56 / 37 / 37 pins
+
 Not run
 -------
 
-The whole sign-off run on this layout, ``make final_checks``, the hand-off
-views and the ECO layouts' detailed route had not run when this record was
-written. The sign-off run of slack, clocks and electrical that started on
-the layout before the rename was stopped, since its timing read the same
+The whole sign-off run on this layout (``ir``, ``drc``, ``lvs``, ``equiv``,
+the gate-level runs and the rest), ``make final_checks``, the hand-off
+views, the ECO readiness report and the ECO layouts' detailed route had not
+run when this record was written. The ``clocks`` check of the same run had
+not ended when it was written. A first run of slack, clocks and electrical
+on the layout before the rename was stopped, since its timing read the same
 broken parasitics.
