@@ -126,7 +126,8 @@ Sign-off reading
 
 ``signoff run signoff/eye_tracker.toml --only slack,clocks,electrical -j 12``
 on the renamed layout at commit ``67fda3e`` (signoff 1.6d). ``slack`` and
-``electrical`` each took about 22 minutes:
+``electrical`` each took about 22 minutes and ``clocks`` 32. Every clock
+skew and port-register item passed:
 
 .. code-block:: text
 
@@ -141,6 +142,10 @@ on the renamed layout at commit ``67fda3e`` (signoff 1.6d). ``slack`` and
              u_fit/operand_a[27]$_SDFFE_PP0P_/D; 28 of 49981 endpoints miss, by 0.2154 ns in all
            fail hold/func/FF: -0.006988 ns (at least 0), u_config/weight_write_data[243]$_SDFF_PP0_/QN to
              u_cnn/u_memories/u_wgta/u_macro/wd_in[243]; 85 of 49964 endpoints miss, by 0.1572 ns in all
+
+   OPEN  clocks       14 of 16 items passed, 1907 s
+           fail slew/func/TT: 80.623 ps (at most 60), u_cnn/u_parameters/deep_entry[0][263]$_DFFE_PP_/CLK;
+             13 of 23889 pins over
 
 The two hold rows of ``signoff/pending`` were removed, and the others now
 carry these figures.
@@ -160,14 +165,31 @@ carry these figures.
    * - slew over 320 ps, SS / TT / FF
      - 64 / 42 / 68 pins
      - 56 / 37 / 37 pins
+   * - clock slew at TT over 60 ps
+     - 2 pins, worst 74.5 ps
+     - 13 pins, worst 80.6 ps
+
+ECO readiness
+-------------
+
+``make eco_readiness`` with the sign-off run's SS extraction passed:
+
+.. code-block:: text
+
+   eco_readiness: fullest clock leaf 32 sinks
+   eco_readiness: boundary free 2921.0 um2 of 6957.9 um2 within 10.0 um, twice the ECO's 84 cells need 23.6 um2
+   eco_readiness: boundary worst setup slack 152.4 ps at u_stats/u_boundary/_402_/Y
+   eco_readiness: rounding_0 worst setup slack 565.5 ps at u_cnn/g_requant[0].u_requant/u_round/_43_/Y
+   eco_readiness: rounding_1 worst setup slack 584.3 ps at u_cnn/g_requant[1].u_requant/u_round/_43_/Y
+   eco_readiness: rounding_0 27 clock leaves in the window, 27 with fewer than 32 sinks
+   eco_readiness: pass
 
 Not run
 -------
 
 The whole sign-off run on this layout (``ir``, ``drc``, ``lvs``, ``equiv``,
 the gate-level runs and the rest), ``make final_checks``, the hand-off
-views, the ECO readiness report and the ECO layouts' detailed route had not
-run when this record was written. The ``clocks`` check of the same run had
-not ended when it was written. A first run of slack, clocks and electrical
+views and the ECO layouts' detailed route had not run when this record was
+written. A first run of slack, clocks and electrical
 on the layout before the rename was stopped, since its timing read the same
 broken parasitics.

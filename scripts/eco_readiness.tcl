@@ -29,15 +29,28 @@ proc is_filler {master} {
   return [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
 }
 
+# a leaf is a tree net (clknet_leaf_N_ROOT, clknet_L_N__leaf_ROOT or clknet_L_N_M_ROOT) that drives a register
+proc is_leaf {net} {
+  if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf|[0-9]+(?:_[0-9]+)+)_.+$} [$net getName]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # the tree's fullest register leaf bounds what a new flop may add to a leaf
 set leaf_limit 0
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[is_leaf $net]} {
     set leaf_limit [expr {max($leaf_limit, [llength [$net getITerms]] - 1)}]
   }
 }
 if {$leaf_limit == 0} {
-  fail "no clock leaf nets (clknet_leaf_*) in the database"
+  fail "no clock leaf nets in the database"
 }
 puts [format "eco_readiness: fullest clock leaf %d sinks" $leaf_limit]
 
@@ -154,7 +167,7 @@ foreach {region pattern added min_slack margin} $regions {
       continue
     }
     set net [$clock getNet]
-    if {[string match clknet_leaf_* [$net getName]]} {
+    if {[is_leaf $net]} {
       dict set leaves [$net getName] [expr {[llength [$net getITerms]] - 1}]
     }
   }

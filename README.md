@@ -35,7 +35,7 @@ Each figure names the commit it comes from.
 | routed layout | setup and hold met at SS, TT, FF | setup -32.9 ps (161 endpoints, TNS -2.18 ns), hold -29.3 ps at SS, -14.3 ps at FF; 0 router violations, 1,186,347 um of wire | whole `signoff run` on the GDS of `1f48890` with the flow of `8263f78`; [runs/route.rst](runs/route.rst) |
 | second pass, routed | setup and hold met at SS, TT, FF | WNS -83.7 ps, TNS -28.07 ns, hold -21.6 ps (final step's own extraction, no repair after the tree's); 0 router violations, 1,208,442 um of wire | `make layout` from a clean checkout, RTL of `54d6e9a`, flow of `fe83bba`; [runs/pass2.rst](runs/pass2.rst) |
 | third pass, routed (fixed outline, own clock plan, new grid) | setup and hold met at SS, TT, FF | WNS -18.1 ps, TNS -0.22 ns, hold -10.6 ps (final step's own extraction, read for both corners); 0 router violations, 1,212,537 um of wire; detailed route 4 h 10 min at 10 threads, 47.1 GB peak | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `afb4faf` with the net renaming of the final step; [runs/pass3.rst](runs/pass3.rst) |
-| sign-off reading of the third pass | setup and hold met, slew at most 320 ps | `slack`: setup -18.1 ps at SS (28 endpoints, -0.215 ns, in `u_fit`), hold met at SS and TT, -7.0 ps at FF (85 endpoints, into the weight macro's write data); `electrical`: 56 / 37 / 37 pins over 320 ps (SS / TT / FF), worst 378.8 ps | `signoff run --only slack,clocks,electrical` on the third pass at `67fda3e`; [runs/pass3.rst](runs/pass3.rst) |
+| sign-off reading of the third pass | setup and hold met, slew at most 320 ps | `slack`: setup -18.1 ps at SS (28 endpoints, -0.215 ns, in `u_fit`), hold met at SS and TT, -7.0 ps at FF (85 endpoints, into the weight macro's write data); `electrical`: 56 / 37 / 37 pins over 320 ps (SS / TT / FF), worst 378.8 ps; `clocks`: skew and port registers pass, clock slew at TT 80.6 ps on 13 pins (limit 60) | `signoff run --only slack,clocks,electrical` on the third pass at `67fda3e`; [runs/pass3.rst](runs/pass3.rst) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow, setup and hold near met | the layout rebuilt with the committed flow, repair after global route on: 0 overflow, 1,498,011 um of wire, setup -38.8 ps (42 endpoints in `u_stats/u_pupil`), hold +7.4 ps (global-route parasitics) | `make grt_from_cts` on the tree of the flow of `09b1a8f`; [runs/clock.rst](runs/clock.rst) |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
@@ -85,7 +85,8 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - sign-off's `slack` and `electrical` checks on the third pass: setup
   misses by 18.1 ps at SS and hold by 7.0 ps at FF, and 56 pins at SS
   exceed the slew limit; the timing ECO stage (`make eco_from_final`) is
-  meant to repair them on the routed database and has not run on it;
+  meant to repair them on the routed database and has not run on it; 13
+  clock pins exceed 60 ps of slew at TT (worst 80.6 ps);
   IR drop, DRC, clock slew at TT and the rest of the whole run have not
   read the third pass;
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
@@ -97,7 +98,8 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - the ECO layouts: the functional ECO stage ran on the third pass up to the
   incremental global route (ECO 1: 60 cells added, ECO 2: 182, none moved;
   [runs/eco.rst](runs/eco.rst)), and neither ECO has been detail-routed;
-- the ECO readiness figures and the hand-off views on the routed base;
+- the hand-off views on the routed base (the ECO readiness report passes
+  on it: 565.5 and 584.3 ps of setup slack at the two rounding steps);
 - the cell count is three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
