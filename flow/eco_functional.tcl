@@ -512,9 +512,22 @@ foreach inst $locked {
 
 # a new register joins the nearest leaf of its own clock gate that has fewer sinks than the fullest leaf
 # of the tree, so no leaf driver takes more load than the tree builder gave any
+# the tree builder names a leaf clknet_leaf_N_ROOT or, below a level of its own, clknet_L_N__leaf_ROOT or
+# clknet_L_N_M_ROOT, so a leaf is told by the registers that it drives
+proc leaf_root {net} {
+  if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf|[0-9]+(?:_[0-9]+)+)_(.+)$} [$net getName] -> root]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+      return $root
+    }
+  }
+  return ""
+}
 set leaf_limit 0
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[leaf_root $net] ne ""} {
     set leaf_limit [expr {max($leaf_limit, [llength [$net getITerms]] - 1)}]
   }
 }
@@ -536,7 +549,8 @@ foreach name $new_registers {
   foreach net [$block getNets] {
     set net_name [$net getName]
     # the clock plan copies a gate for each tap region and names the copy's output after the gate's, with a suffix
-    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $net_name -> leaf_root]} {
+    set leaf_root [leaf_root $net]
+    if {$leaf_root eq ""} {
       continue
     }
     set leaf_root [plain $leaf_root]
