@@ -51,13 +51,24 @@ foreach inst [$block getInsts] {
 
 # clock sinks far from their leaf buffer (sign-off's clock slew misses at TT come from one register
 # 105 um from its leaf) move to the nearest leaf buffer of the same clock root: only leaves whose net
-# names end in the same root name are candidates, so no sink changes clock or clock gate
+# names end in the same root name are candidates, so no sink changes clock or clock gate copy
 set leaf_reach [expr {[info exists ::env(ET_ECO_LEAF_REACH_UM)] ? $::env(ET_ECO_LEAF_REACH_UM) : 40}]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_nets {}
 set leaf_drivers {}
 foreach net [$block getNets] {
-  if { ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root] } {
+  # the tree builder's three leaf namings; below a gate copy the leaves are clknet_L_N_M_ROOT or clknet_L_N__leaf_ROOT
+  if { ![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf|[0-9]+(?:_[0-9]+)+)_(.+)$} [$net getName] -> root] } {
+    continue
+  }
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      set drives_register 1
+      break
+    }
+  }
+  if { !$drives_register } {
     continue
   }
   foreach iterm [$net getITerms] {
