@@ -55,15 +55,42 @@ function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(CONFIG) -D variant=$(ET_ARRANGEMENT) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# the level from the RTL to GDS, the sign-off command and the project's own checks on the final layout;
-# both parts run, and the target fails if either fails
-signoff: layout
+# The three revisions from the RTL to GDS: the layout, its sign-off extraction and the timing ECO stage on it
+# make the base revision (<arrangement>_base), and each functional ECO starts from that routed base.
+# Each stage target runs its stage again; a stage whose inputs are unchanged can be skipped by hand.
+.PHONY: base revisions eco_signoff release
+base: layout
+	signoff run $(CONFIG) -D variant=$(ET_ARRANGEMENT) -j $(SIGNOFF_CORES) --only slack --out build/signoff/layout_slack; \
+	  test -s build/signoff/layout_slack/parasitics/SS.spef
+	$(MAKE) --no-print-directory -f flow/flow.mk eco_from_final ET_ECO_SPEF=$(CURDIR)/build/signoff/layout_slack/parasitics
+
+revisions: base
+	$(MAKE) --no-print-directory -f flow/flow.mk eco1_from_base
+	$(MAKE) --no-print-directory -f flow/flow.mk eco2_from_base
+
+# the sign-off command on each revision (SIGNOFF_FLAGS=--release for the release bars), the project's own
+# checks on each final layout, and the hand-off views; every part runs, and the target fails if any fails
+SIGNOFF_FLAGS ?=
+signoff: revisions
 	status=0; \
-	signoff run $(CONFIG) -D variant=$(ET_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k final_checks || status=1; \
+	$(MAKE) --no-print-directory judge_revisions || status=1; \
 	exit $$status
+
+.PHONY: judge_revisions
+judge_revisions:
+	status=0; \
+	signoff run $(CONFIG) -D variant=$(ET_BASE_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/eye_tracker || status=1; \
+	$(MAKE) -k final_checks ET_VARIANT=$(ET_BASE_VARIANT) FINAL_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker/parasitics \
+	  || status=1; \
+	for eco in eco1 eco2; do $(MAKE) --no-print-directory eco_signoff ECO=$$eco || status=1; done; \
+	$(MAKE) --no-print-directory views_all || status=1; \
+	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # each check is a target of its own, so that make -k runs the rest after a failure
 .PHONY: xcheck_final scan_flush_final vt_final clock_final
@@ -78,7 +105,9 @@ scan_flush_final:
 vt_final:
 	ET_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_vt.tcl
 
+# the sign-off run's extraction of the same layout
+FINAL_SPEF_DIR ?= $(CURDIR)/build/signoff/eye_tracker/parasitics
 clock_final:
 	$(MAKE) clock_report ET_DB=$(FLOW_RESULTS)/6_final.odb ET_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	  ET_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker/parasitics
+	  ET_SPEF_DIR=$(FINAL_SPEF_DIR)
 include eco/eco.mk

@@ -2,7 +2,8 @@ Functional ECOs
 ===============
 
 The base RTL is frozen at commit ``54d6e9a``, and its routed database is
-``build/flow/results/asap7/eye_tracker/east/6_final.odb``. Two changes of
+``build/flow/results/asap7/eye_tracker/east_base/6_final.odb`` (the routed
+layout ``east`` after the timing ECO stage, ``make base``). Two changes of
 function follow it as ECOs on that database. Each starts from the base, so
 either can ship without the other. An ECO is a patch on a copy of the
 project, which changes the RTL, the specification, the default of the

@@ -19,7 +19,7 @@ define eco_copy
 	ln -s $(CURDIR)/build/flow $(1)/build/flow
 endef
 
-.PHONY: eco_tree eco_function eco_base_fails
+.PHONY: eco_tree eco_function eco_base_fails eco_signoff
 
 eco_tree:
 	test -f $(ECO_PATCH)
@@ -48,3 +48,13 @@ eco_base_fails: eco_tree
 	  --out $(CURDIR)/build/signoff/$(ECO)_base_fails; echo "signoff exit $$?"; }
 	$(PYTHON) eco/base_fails.py check build/signoff/$(ECO)_base_fails/report.json \
 	  design.json $(ECO_TREE)/design.json $(if $(ECO_RUNS),--runs $(ECO_RUNS))
+
+# the sign-off command on the ECO's revision, from the root of its copy (whose design.json and RTL carry
+# the patch), then the project's own checks on its final layout from the project's root
+eco_signoff: eco_tree
+	status=0; \
+	(cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(CURDIR)/build/signoff/eye_tracker_$(ECO)) || status=1; \
+	$(MAKE) -k final_checks ET_VARIANT=$(ET_ARRANGEMENT)_$(ECO) \
+	  FINAL_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker_$(ECO)/parasitics || status=1; \
+	exit $$status

@@ -117,6 +117,56 @@ foreach {root drivers} $leaf_drivers {
   }
 }
 puts "eco_timing: $moved_sinks clock sinks moved to a nearer leaf of their clock"
+# a leaf left without sinks loses its buffer, and the net above it is routed again (the router stops
+# with DRT-0222 on a net that has only its driver); a tree net emptied so in turn goes the same way
+set emptied 0
+set worklist [dict keys $regrouped_nets]
+while { [llength $worklist] > 0 } {
+  set name [lindex $worklist 0]
+  set worklist [lrange $worklist 1 end]
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads > 0 || $driver eq "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      set above [$iterm getNet]
+      dict set regrouped_nets [$above getName] $above
+      lappend worklist [$above getName]
+    }
+  }
+  puts "eco_timing: clock net $name has no sink left: its buffer [$driver getName] is removed"
+  dict unset regrouped_nets $name
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr emptied
+}
+puts "eco_timing: $emptied emptied clock buffers removed"
+
+# useful skew: a register leaf at failing setup endpoints gets a clock buffer where the paths out of its
+# registers and the hold paths into them have the room (flow/eco_skew.tcl); ET_ECO_SKEW=0 leaves it out.
+# It comes before the fillers are removed: insert_buffer's legalizer then stopped on SIGFPE (pointOffMacro).
+source $::env(ET_FLOW_DIR)/eco_skew.tcl
+if { ![info exists ::env(ET_ECO_SKEW)] || $::env(ET_ECO_SKEW) } {
+  set skew_margin [expr {[info exists ::env(ET_ECO_SKEW_MARGIN)] ? $::env(ET_ECO_SKEW_MARGIN) : 5}]
+  # the hold repair below mends up to 25 ps at the delayed registers' inputs, where their short paths have setup room
+  set skew_hold_margin [expr {[info exists ::env(ET_ECO_SKEW_HOLD_MARGIN)] ? $::env(ET_ECO_SKEW_HOLD_MARGIN) : -25}]
+  set skewed [eco_useful_skew $skew_margin $skew_hold_margin BUFx12f_ASAP7_75t_L]
+  set regrouped_nets [dict merge $regrouped_nets $skewed]
+  eco_report "after useful skew, new wires not yet estimated"
+}
 
 remove_fillers
 # the global routes of the routed database, so that repaired nets are estimated from them

@@ -121,16 +121,19 @@ gds_from_final:
 	$(ORFS) do-gds
 
 # timing ECO on the routed database (flow/eco_timing.tcl) with the sign-off run's parasitics, written as the
-# variant <arrangement>_eco and taken on through fill, the final report and GDS
-ET_ECO_SPEF ?= $(CURDIR)/build/signoff/eye_tracker/parasitics
+# variant <arrangement>_base, the base revision, and taken on through fill, the final report and GDS
+ET_BASE_VARIANT = $(ET_ARRANGEMENT)_base
+ET_ECO_SPEF ?= $(CURDIR)/build/signoff/layout_slack/parasitics
 ET_ECO_FROM = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_ARRANGEMENT)
 .PHONY: eco_from_final
 eco_from_final:
 	test -f $(ET_ECO_FROM)/6_final.odb
 	test -d $(ET_ECO_SPEF)
-	$(MAKE) --no-print-directory -f flow/flow.mk eco_stage ET_VARIANT=$(ET_ARRANGEMENT)_eco
+	$(MAKE) --no-print-directory -f flow/flow.mk eco_stage ET_VARIANT=$(ET_BASE_VARIANT)
 
 .PHONY: eco_stage
+# its detailed route dominates the stage, and runs at the router's pinned count
+eco_stage: ORFS_CORES = $(FLOW_ROUTE_CORES)
 eco_stage:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
@@ -201,7 +204,7 @@ route_picture:
 # cones go into a copy of the base's database, which is taken on through detailed route, fill, the final
 # report and GDS (ET_ECO_BASE names another routed variant as the base)
 ET_ECO ?= eco2
-ET_ECO_BASE ?= $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_ARRANGEMENT)
+ET_ECO_BASE ?= $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_BASE_VARIANT)
 ET_ECO_RTL = $(CURDIR)/build/eco/$(ET_ECO)/src/rtl
 ET_ECO_SOURCES = $(ET_ECO_RTL)/et_pkg.sv $(filter-out %/et_pkg.sv,$(sort $(wildcard $(ET_ECO_RTL)/*.sv)))
 

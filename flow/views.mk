@@ -6,7 +6,7 @@ ET_VIEW_WORK ?= $(FLOW_WORK)/objects/asap7/eye_tracker/$(ET_VARIANT)/views
 ET_VIEW_SDCS ?= $(CURDIR)/flow/eye_tracker_func.sdc $(CURDIR)/flow/eye_tracker_shift.sdc
 ET_VIEW_FUNC_SDC ?= $(firstword $(ET_VIEW_SDCS))
 ET_VIEW_DIE_BOX ?=
-ET_VIEW_VARIANTS ?= $(ET_ARRANGEMENT) $(ET_ARRANGEMENT)_eco1 $(ET_ARRANGEMENT)_eco2
+ET_VIEW_VARIANTS ?= $(ET_BASE_VARIANT) $(ET_ARRANGEMENT)_eco1 $(ET_ARRANGEMENT)_eco2
 ET_VIEW_CORNERS = SS TT FF
 
 ET_VIEW_FILES = $(addprefix $(ET_VIEW_OUT)/$(ET_VIEW_DESIGN),.gds .lef .v _physical.v \

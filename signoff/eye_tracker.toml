@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 # the layout judged: the kept arrangement's flow results, or a later variant of them
-# (signoff run signoff/eye_tracker.toml -D variant=east_eco for the timing ECO)
+# (the base revision is the timing ECO stage on the routed arrangement east)
 [vars]
-variant = "east"
+variant = "east_base"
 
 [files]
 synth = "build/flow/results/asap7/eye_tracker/$variant/1_2_yosys.v"

@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/eye_tracker/$variant/6_final.gds"
 
 # the glint filter adds gates in front of boundary_point and no register, so the tree has no new sink
 [frozen]
-start = "build/flow/results/asap7/eye_tracker/east/6_final.odb"
+start = "build/flow/results/asap7/eye_tracker/east_base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO starts from the routed base database and leaves its ports, pins, outline and clock tree as they are"
 

@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/eye_tracker/$variant/6_final.gds"
 
 # the sticky bit adds one register in each requantization unit, on the unit's own clock gate
 [frozen]
-start = "build/flow/results/asap7/eye_tracker/east/6_final.odb"
+start = "build/flow/results/asap7/eye_tracker/east_base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_cnn/g_requant*u_requant/sticky*"]
 reason = "the ECO starts from the routed base database and leaves its ports, pins, outline and clock tree as they are, except for the new sticky registers, which join clock leaves of their own unit"

@@ -132,10 +132,12 @@ packages that CI needs.
 | `make place_report ET_PLACE_STAGE=3_place` | placement timing in both modes, after global placement or after repair and legalization |
 | `make clock_report` | clock insertion and skew at the port registers and SRAM clock pins, every corner |
 | `make feed_points` | rewrites `signoff/eye_tracker.feed.toml`, the sign-off power sources at the bumps |
-| `make signoff` | the level from the RTL to GDS, the whole sign-off run and the project's own checks on the final layout |
+| `make base`, `make revisions` | the base revision (`east_base`: the routed layout `east`, sign-off's extraction of it and the timing ECO stage), then both functional ECOs from it (`east_eco1`, `east_eco2`) |
+| `make signoff` | the three revisions from the RTL to GDS, the whole sign-off run and the project's own checks on each, and the hand-off views (`make release` applies the release bars) |
+| `make judge_revisions`, `make eco_signoff ECO=eco1` | the judging part of `make signoff` alone, on the revisions already built; one ECO revision alone |
 | `make final_checks` | the project's own checks on the final layout: four-state reset, scan flush, SLVT share, floorplan check, clock report |
-| `make eco_from_final` | timing ECO on the routed layout against the sign-off run's parasitics, then fill, final step and GDS as variant `east_eco` |
-| `make views`, `make views_all` | the hand-off views of one routed variant (`ET_VARIANT`, default `east`) or of all three revisions in `build/views/` ([runs/views.rst](runs/views.rst)) |
+| `make eco_from_final` | timing ECO on the routed layout `east` against the sign-off run's parasitics (`ET_ECO_SPEF`), then fill, final step and GDS as the base revision's variant `east_base` |
+| `make views`, `make views_all` | the hand-off views of one routed variant (`ET_VARIANT`, default `east`; the base revision is `east_base`) or of all three revisions in `build/views/` ([runs/views.rst](runs/views.rst)) |
 | `make eco_readiness` | free room, setup slack at SS and clock-leaf headroom around the two ECO regions of the routed base; fails under 60 ps at the rounding step |
 | `make route_picture` | `runs/route.png` from the routed GDS |
 | `make checks_selftest` | the scan flush check on its generated passing and failing cases |
