@@ -169,14 +169,10 @@ if { ![info exists ::env(ET_ECO_SKEW)] || $::env(ET_ECO_SKEW) } {
 }
 
 remove_fillers
-# the global routes of the routed database, so that repaired nets are estimated from them
-if { [info exists ::env(ET_ECO_GUIDES)] && $::env(ET_ECO_GUIDES) ne "" } {
-  read_guides $::env(ET_ECO_GUIDES)
-} else {
-  global_route -congestion_iterations 30 -allow_congestion
-}
 global_route -start_incremental
-estimate_parasitics -global_routing
+# nets that the repair changes are estimated from placement; every other net keeps sign-off's extraction.
+# (Estimates from a fresh global route stopped repair_design with RSZ-0074, a route that reached one pin of two.)
+estimate_parasitics -placement
 eco_read_parasitics
 
 set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 0}]
@@ -185,7 +181,7 @@ set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_H
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-eco_report "after repair, new wires estimated from global routes"
+eco_report "after repair, new wires estimated from placement"
 
 # legalize only what the repair added or resized: every other cell is locked
 set unchanged {}

@@ -235,3 +235,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - 0 (router)
      - \-
+   * - ``east_base``: timing ECO stage on the routed third pass with the sign-off run's parasitics (flow of ``45ab1eb`` with repairs estimated from placement), cut off in the detailed route by the machine's replacement
+     - :doc:`eco_timing`
+     - repair (the stage's estimate), detailed route not finished
+     - +0.0001 (estimate)
+     - 0.0
+     - +0.005 (estimate)
+     - \-
+     - \-
+     - \-

@@ -84,16 +84,24 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 
 - sign-off's `slack` and `electrical` checks on the third pass: setup
   misses by 18.1 ps at SS and hold by 7.0 ps at FF, and 56 pins at SS
-  exceed the slew limit; the timing ECO stage (`make eco_from_final`) is
-  meant to repair them on the routed database and has not run on it; 13
-  clock pins exceed 60 ps of slew at TT (worst 80.6 ps);
+  exceed the slew limit; 13 clock pins exceed 60 ps of slew at TT (worst
+  80.6 ps);
+- the base revision `east_base`: the timing ECO stage (`make
+  eco_from_final`) ran on the third pass up to its detailed route, where
+  the machine was replaced ([runs/eco_timing.rst](runs/eco_timing.rst)).
+  Its own estimate after useful skew on ten leaves and hold repair was
+  setup +0.1 ps, hold +5.0 ps and TNS 0, none of it extracted or read by
+  the sign-off tool. The databases of the third pass were lost with the
+  machine, so the layout is being built again from the RTL by `make base`;
   IR drop, DRC, clock slew at TT and the rest of the whole run have not
   read the third pass;
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
   south-edge port is about 390 um of trunk from the north-west taps, and
   the tree stage leaves 3,722 hold buffers against the 2,000 aimed at;
 - the detailed router needs 47 GB at 10 threads and 4 h 10 min on this
-  machine, so a pass to GDS and its sign-off run take more than one
+  machine, and on the third pass it peaked at 48.3 GB resident with
+  1.5 GB in swap, so it does not fit the machine's 47 GB without swap at
+  that count; a pass to GDS and its sign-off run take more than one
   session; its first-iteration markers are still mostly on M2;
 - the ECO layouts: the functional ECO stage ran on the third pass up to the
   incremental global route (ECO 1: 60 cells added, ECO 2: 182, none moved;
