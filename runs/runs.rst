@@ -244,3 +244,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - ``east`` rebuilt from the RTL on a new machine at the pinned counts (flow of ``a201de0``), to the tree and ``make clock_report``: the same figures as the tree of :doc:`clock` (skew 50.2 ps and mean insertion 504.5 ps at SS, 3,722 hold buffers), so the rebuild repeats exactly so far
+     - :doc:`clock`
+     - clock tree
+     - -0.021 (tree's repair)
+     - \-
+     - +0.006 (tree's repair)
+     - \-
+     - \-
+     - \-
