@@ -7,9 +7,9 @@ FLOW_CORES ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/eye_tracker/$(ET_VARIANT)
 
-# The detailed router held 39 to 41 GB at 14 threads on the second pass and peaked 6.3 GB above that,
-# about 0.45 GB a thread, which took it past the 47 GB of memory. At 10 threads the peak should stay
-# near 45.9 GB. Every other step runs at FLOW_CORES.
+# The detailed router peaked at 48.9 GB at 14 threads and 48.3 GB plus 1.5 GB of swap at 10, past the 47 GB without
+# swap. It holds every finished worker of a batch until the batch ends, so the count of threads is not
+# what sets the peak (runs/pass3.rst, Router memory). Every other step runs at FLOW_CORES.
 FLOW_ROUTE_CORES ?= 10
 ORFS_CORES = $(FLOW_CORES)
 

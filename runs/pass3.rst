@@ -60,6 +60,30 @@ no message after pin access in the last session, ran beside other jobs.
 With the router alone at 46 to 47 GB here, that end was most likely the
 memory limit, which the log cannot show.
 
+Router memory
+-------------
+
+The machine now has no swap, and at 10 threads the router needed about
+49.8 GB (48.3 GB resident and 1.5 GB in swap), so the pinned count does not
+fit its 47 GB. Fewer threads will not fix this. The peak hardly changed
+between 14 threads (second pass) and 10 (this pass), and the router's
+source explains why. The source read is the OpenROAD repository's
+``src/drt`` as indexed publicly (``FlexDR.cpp`` at ``00a9ade8``,
+``FlexDR_init.cpp`` at ``42ec9575``), not the installed 26Q2 build, and
+nothing was measured. ``FlexDR::optimizationFlow`` builds every worker of
+an iteration first and runs them in batches of up to 1,024 (``BATCHSIZE``,
+a constant). A worker frees its routing grid when it ends, but keeps its
+design-rule checker, its nets and its best markers until the whole batch
+has been written back (``endWorkersBatch``). The held memory therefore
+grows with the number of 7 x 7 gcell workers in a batch, and the thread
+count only sets the part that is freed. Neither ``-droute_end_iter``,
+``-min_access_points`` nor the layer range changes the batches. The
+option left is a smaller first-iteration worker through
+``-single_step_dr`` and ``drt::step_dr``, which has not been tried. The
+markers themselves are small beside the held workers. Until a smaller
+worker is tried on a global-route database, ``FLOW_ROUTE_CORES`` stays at
+10.
+
 Net names in the parasitics
 ---------------------------
 

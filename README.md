@@ -92,7 +92,10 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
   Its own estimate after useful skew on ten leaves and hold repair was
   setup +0.1 ps, hold +5.0 ps and TNS 0, none of it extracted or read by
   the sign-off tool. The databases of the third pass were lost with the
-  machine, so the layout is being built again from the RTL by `make base`;
+  machine. The layout built again from the RTL on the new machine repeats
+  the third pass's tree exactly (skew 50.2 ps, 3,722 hold buffers, WNS
+  -21.3 ps); its global route, detailed route and everything after have
+  not run again;
   IR drop, DRC, clock slew at TT and the rest of the whole run have not
   read the third pass;
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
@@ -101,7 +104,9 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
 - the detailed router needs 47 GB at 10 threads and 4 h 10 min on this
   machine, and on the third pass it peaked at 48.3 GB resident with
   1.5 GB in swap, so it does not fit the machine's 47 GB without swap at
-  that count; a pass to GDS and its sign-off run take more than one
+  that count, nor at fewer threads, since the router holds every finished
+  worker of a batch ([runs/pass3.rst](runs/pass3.rst), Router memory);
+  a pass to GDS and its sign-off run take more than one
   session; its first-iteration markers are still mostly on M2;
 - the ECO layouts: the functional ECO stage ran on the third pass up to the
   incremental global route (ECO 1: 60 cells added, ECO 2: 182, none moved;
