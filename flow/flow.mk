@@ -11,6 +11,8 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/eye_tracker/$(ET_VARIANT)
 # swap. It holds every finished worker of a batch until the batch ends, so the count of threads is not
 # what sets the peak (runs/pass3.rst, Router memory). Every other step runs at FLOW_CORES.
 FLOW_ROUTE_CORES ?= 10
+# gcells a side of the router's workers in the iterations that route every worker (the stock size is 7)
+FLOW_ROUTE_FIRST_SIZE ?= 5
 ORFS_CORES = $(FLOW_CORES)
 
 # timing-driven global placement dominates the run time, and CI may switch it off
@@ -106,9 +108,13 @@ cts_resume:
 grt_from_cts:
 	$(ORFS) do-5_1_grt
 
+# the detailed route runs one iteration at a time (flow/route.tcl), with smaller workers in the first
+# iterations, which route every worker and set the memory peak
 route_from_grt: ORFS_CORES = $(FLOW_ROUTE_CORES)
 route_from_grt:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route ET_ROUTE_FIRST_SIZE=$(FLOW_ROUTE_FIRST_SIZE)
+	grep -q "route: done" $(FLOW_LOGS)/5_2_route.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the stock final step stops on the notch's obstructions (flow/final_report.tcl), so fill and the SDC copy
 # come from the flow and the rest from the own script
