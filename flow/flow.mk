@@ -13,6 +13,12 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/eye_tracker/$(ET_VARIANT)
 FLOW_ROUTE_CORES ?= 10
 # gcells a side of the router's workers in the iterations that route every worker (the stock size is 7)
 FLOW_ROUTE_FIRST_SIZE ?= 5
+# the router's heap: with the C library's allocator, memory that finished workers had freed stayed with the
+# process (39.8 GB resident between iterations at 14 threads), and it ran out of memory in the second
+# iteration; two arenas in its place slowed pin access about fivefold. jemalloc (Debian's libjemalloc2)
+# is loaded in its place and hands freed pages back within a second (runs/pass4.rst)
+FLOW_JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+FLOW_ROUTE_MALLOC = LD_PRELOAD=$(FLOW_JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 ORFS_CORES = $(FLOW_CORES)
 
 # timing-driven global placement dominates the run time, and CI may switch it off
@@ -112,9 +118,20 @@ grt_from_cts:
 # iterations, which route every worker and set the memory peak
 route_from_grt: ORFS_CORES = $(FLOW_ROUTE_CORES)
 route_from_grt:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route ET_ROUTE_FIRST_SIZE=$(FLOW_ROUTE_FIRST_SIZE)
+	test -f $(FLOW_JEMALLOC)
+	$(FLOW_ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	  ET_ROUTE_FIRST_SIZE=$(FLOW_ROUTE_FIRST_SIZE)
 	grep -q "route: done" $(FLOW_LOGS)/5_2_route.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# where the router's markers lie after iteration ET_ROUTE_ITER (scripts/route_markers.tcl), on the global-route database
+ET_ROUTE_ITER ?= 1
+.PHONY: route_markers
+route_markers:
+	ET_DB=$(FLOW_RESULTS)/5_1_grt.odb ET_DRC=$(FLOW_WORK)/reports/asap7/eye_tracker/$(ET_VARIANT)/5_route_drc.rpt-$(ET_ROUTE_ITER).rpt \
+	  openroad -no_init -exit scripts/route_markers.tcl > $(FLOW_LOGS)/route_markers_$(ET_ROUTE_ITER).log 2>&1
+	grep -q "route_markers: done" $(FLOW_LOGS)/route_markers_$(ET_ROUTE_ITER).log
+	grep "route_markers:" $(FLOW_LOGS)/route_markers_$(ET_ROUTE_ITER).log
 
 # the stock final step stops on the notch's obstructions (flow/final_report.tcl), so fill and the SDC copy
 # come from the flow and the rest from the own script

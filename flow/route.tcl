@@ -33,8 +33,9 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_
   set end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
+# a report of the markers after every iteration from the first on (5_route_drc.rpt-N.rpt), to read where they lie
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1]
+  -drc_report_iter_step 1 -verbose 1]
 foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
   VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
   if { [info exists ::env($var)] && $::env($var) ne "" } {

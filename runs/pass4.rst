@@ -1,0 +1,153 @@
+Fourth pass: the base rebuilt and routed within the machine's memory
+===================================================================
+
+The machine was replaced again, with an empty ``build/``, 15 cores, 47 GB
+and no swap. The layout of ``east`` was built again from the RTL of
+``54d6e9a`` with the flow of ``e1de6d4`` and the additions below, step by
+step at pinned thread counts: ``make -f flow/flow.mk synth``, ``place``,
+``check_floorplan``, ``place_repair``, ``cts_from_placed`` and
+``clock_report`` at ``FLOW_CORES=4``, ``grt_from_cts`` at 12 threads, then
+``route_from_grt`` at ``FLOW_ROUTE_CORES=14``.
+
+Up to the global route
+----------------------
+
+Every figure up to the global route repeats the third pass (:doc:`pass3`,
+:doc:`clock`) exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure on this machine
+     - elapsed
+   * - synthesis
+     - \-
+     - 7 min
+   * - global placement (``func``, placement parasitics)
+     - WNS -74.8 ps, TNS -386.0 ps
+     - 27 min
+   * - floorplan check on floorplan and placement
+     - passed
+     - 1 min
+   * - repair and legalization
+     - \-
+     - 3 min
+   * - clock tree and its repair, ``make clock_report``
+     - register skew 50.2 ps, mean 504.5 ps at SS, port registers within
+       10.0 ps of the mean
+     - 12 min
+   * - global route with repair
+     - 0 overflow, 1,498,011 um, 2,908 clock cells fixed, 63 buffers, the
+       setup repair ended at -37.0 ps with 42 endpoints, 508 hold buffers
+     - 17 min, 5.2 GB
+
+Detailed route in steps
+-----------------------
+
+``flow/route.tcl`` runs the router one iteration at a time
+(``detailed_route -single_step_dr``, then ``drt::step_dr`` for each
+iteration of the router's stock schedule, then ``drt::step_end``). The
+first three iterations, which route every worker with a violation and in
+the first case every worker, use workers of ``FLOW_ROUTE_FIRST_SIZE`` (5)
+gcells a side in place of 7. The schedule is copied from OpenROAD's public
+source (``FlexDR.cpp``, ``strategy()``), not read from the installed 26Q2
+build. It leaves out the stock loop's growth of the worker size after
+congested iterations, which the single-step interface can't reach. Before
+this block, the script ran to 0 violations on the flow's ``gcd`` example
+for asap7, once from its global route and once from its routed database,
+where it kept the existing wires (INCR in the first three iterations, as
+the stock loop does). It also stopped with ``FLW-0131`` when given a worker
+size of 9.
+
+Three tries on the same global-route database, all at 14 threads. Memory is
+the router's own figure (``DRT-0267``, MB of 2\ :sup:`20` bytes, so that the
+machine holds 48,330):
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - allocator
+     - iteration 0
+     - iteration 1
+     - end
+   * - 1
+     - the C library's (glibc)
+     - 26 min 47 s, 69,532 violations, peak 43.9 GB; 39.8 GB still resident
+       after the iteration
+     - 47.1 GB at 50%
+     - killed by the kernel for want of memory
+   * - 2
+     - glibc with ``MALLOC_ARENA_MAX=2``
+     - not reached: pin access had done 10,000 of 104,178 access groups
+       after 12 minutes, where try 1 finished the whole of it in 4
+     - \-
+     - stopped
+   * - 3
+     - jemalloc (Debian's ``libjemalloc2``, loaded by ``LD_PRELOAD``, freed
+       pages handed back after 1 s)
+     - 26 min 10 s, 69,532 violations, peak 41.3 GB; 4.7 GB resident after
+       the iteration
+     - 34 min 43 s, 7,145 violations, peak 43.8 GB
+     - see below
+
+Try 3 repeats try 1's violation counts exactly, so the allocator changes
+memory, not the result. Two things set the memory, and the tries tell them
+apart. Within a batch the router holds each finished worker until the
+batch is written back. That gives a peak of 38 to 39 GB above the design,
+and it came back in every batch under jemalloc, where the resident size
+fell to 5 to 12 GB between batches (a sample every 30 s). Between batches
+glibc kept what the workers had freed: 39.8 GB stayed resident after
+iteration 0, and the next batches' workers came on top of it. Workers of
+5 gcells in place of 7 lowered the first iteration's peak only from
+46.6 GB (third pass, glibc) to 43.9 GB (try 1, glibc), so the held memory
+does not follow the worker's area. What a worker holds that does not scale
+with its area was not traced. Under jemalloc, iteration 1 is the highest
+point so far, with about 3.5 GB to spare.
+
+The first iteration gave more violations with workers of 5 gcells
+(69,532) than with 7 on the third pass (55,770). Its last sixth of the
+schedule, from iteration 2 on, is given below.
+
+Where the markers lie
+---------------------
+
+``make -f flow/flow.mk route_markers ET_ROUTE_ITER=1`` read the router's
+report after iteration 1 (7,145 markers) against the global-route database
+(``scripts/route_markers.tcl``):
+
+.. code-block:: text
+
+   route_markers: kind   3006  Lef58EolKeepOut on M2
+   route_markers: kind    712  Short on M3
+   route_markers: kind    596  Lef58SpacingEndOfLine on M2
+   route_markers: kind    499  Metal Spacing on M3
+   route_markers: kind    497  Recheck on M2
+   route_markers: kind    382  Recheck on M3
+   route_markers: kind    341  Short on M2
+   route_markers: 1259 markers (17.6%) have VDD or VSS among their sources
+   route_markers: 2684 markers (37.6%) lie within 0.4 um of one of 98 M7 supply straps, which cover 24.9% of the width
+   route_markers: tile x    40-60    y   120-140     193 markers, cells 53.4% of the tile
+   route_markers: tile x   120-140   y   100-120     180 markers, cells 56.3% of the tile
+   route_markers: tile x   140-160   y    80-100     159 markers, cells 60.5% of the tile
+
+With a band of 0.2 um the share is 27.3% of the markers on 12.4% of the
+width, and with 1.0 um 69.3% on 62.2%. The markers crowd about twice as
+densely as elsewhere over the columns of M2-to-M7 via stacks under the M7
+supply straps (``flow/pdn.tcl``: a stack on every M2 rail that a strap
+crosses, every 0.54 um along 98 straps). Most of them are end-of-line
+keep-outs on M2 and shorts and spacing on M3, the layers where pin access
+meets the stacks' landing pads. Only one marker in six names a supply
+net, so most are signal wires crowded against one another beside the
+stacks. The tiles with most markers hold 53 to 64% cells, which is denser
+than the core's average, but no tile stands out. The stacks are therefore
+the first cause to remove. Fewer stacks would mean a stack on every second
+rail, or stack columns set where no cell pins lie. That trades against the
+IR drop, which the stacks were added to cut (:doc:`ir`), so it has to be
+judged with the sign-off ``ir`` check and the router together. That has not
+been tried.
+
+The script stopped on a report with a line it did not understand (line 3
+of a three-line report with a stray line), and on a database without
+straps on the named layer, before it was run here.
