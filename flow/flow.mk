@@ -7,16 +7,17 @@ FLOW_CORES ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eye_tracker/$(ET_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/eye_tracker/$(ET_VARIANT)
 
-# The detailed router peaked at 48.9 GB at 14 threads and 48.3 GB plus 1.5 GB of swap at 10, past the 47 GB without
-# swap. It holds every finished worker of a batch until the batch ends, so the count of threads is not
-# what sets the peak (runs/pass3.rst, Router memory). Every other step runs at FLOW_CORES.
-FLOW_ROUTE_CORES ?= 10
+# The detailed router holds every finished worker of a batch until the batch ends, about 38 GB here whatever
+# the count of threads (runs/pass3.rst, Router memory). With the C library's allocator it also kept what the
+# workers had freed and ran out of the machine's 47 GB; with jemalloc it peaked at 43.8 GB at 14 threads
+# (runs/pass4.rst). Every other step runs at FLOW_CORES.
+FLOW_ROUTE_CORES ?= 14
 # gcells a side of the router's workers in the iterations that route every worker (the stock size is 7)
 FLOW_ROUTE_FIRST_SIZE ?= 5
 # the router's heap: with the C library's allocator, memory that finished workers had freed stayed with the
 # process (39.8 GB resident between iterations at 14 threads), and it ran out of memory in the second
-# iteration; two arenas in its place slowed pin access about fivefold. jemalloc (Debian's libjemalloc2)
-# is loaded in its place and hands freed pages back within a second (runs/pass4.rst)
+# iteration; with two arenas pin access stalled. jemalloc (Debian's libjemalloc2) is loaded in its place
+# and hands freed pages back within a second (runs/pass4.rst)
 FLOW_JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_ROUTE_MALLOC = LD_PRELOAD=$(FLOW_JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 ORFS_CORES = $(FLOW_CORES)
@@ -159,7 +160,7 @@ eco_from_final:
 eco_stage: ORFS_CORES = $(FLOW_ROUTE_CORES)
 eco_stage:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
+	$(FLOW_ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ET_ECO_IN=$(ET_ECO_FROM)/6_final.odb ET_ECO_SDC=$(ET_ECO_FROM)/6_final.sdc ET_ECO_SPEF=$(ET_ECO_SPEF)
 	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
 	$(MAKE) --no-print-directory -f flow/flow.mk finish_from_route gds_from_final

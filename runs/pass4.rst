@@ -90,7 +90,8 @@ machine holds 48,330):
      - 26 min 10 s, 69,532 violations, peak 41.3 GB; 4.7 GB resident after
        the iteration
      - 34 min 43 s, 7,145 violations, peak 43.8 GB
-     - see below
+     - 0 violations after iteration 4; the whole step 1 h 30 min, resident
+       peak 44.8 GB (``/usr/bin/time``)
 
 Try 3 repeats try 1's violation counts exactly, so the allocator changes
 memory, not the result. Two things set the memory, and the tries tell them
@@ -104,11 +105,56 @@ iteration 0, and the next batches' workers came on top of it. Workers of
 46.6 GB (third pass, glibc) to 43.9 GB (try 1, glibc), so the held memory
 does not follow the worker's area. What a worker holds that does not scale
 with its area was not traced. Under jemalloc, iteration 1 is the highest
-point so far, with about 3.5 GB to spare.
+point, with about 3.5 GB to spare.
 
-The first iteration gave more violations with workers of 5 gcells
-(69,532) than with 7 on the third pass (55,770). Its last sixth of the
-schedule, from iteration 2 on, is given below.
+.. list-table:: try 3, iteration by iteration (``route:`` lines of ``5_2_route.log``)
+   :header-rows: 1
+
+   * - iteration
+     - workers
+     - violations after it
+     - elapsed
+     - wire (um)
+   * - pin access and track assignment
+     - \-
+     - \-
+     - 4 min
+     - \-
+   * - 0
+     - 5 gcells, all
+     - 69,532
+     - 26 min
+     - 1,222,013
+   * - 1
+     - 5 gcells
+     - 7,145
+     - 35 min
+     - 1,216,508
+   * - 2
+     - 5 gcells
+     - 3,923
+     - 16 min
+     - 1,215,946
+   * - 3
+     - 7 gcells, violations only
+     - 166
+     - 7 min
+     - 1,215,963
+   * - 4
+     - 7 gcells, violations only
+     - 0
+     - 1 min
+     - 1,215,961
+
+The route ended with 0 violations, 1,215,961 um of wire and 1,809,269
+vias (third pass: 1,212,537 um, 1,768,835 vias), and no antenna repair was
+needed. It took 1 h 30 min against the third pass's 4 h 10 min at 10
+threads. The first iteration left more violations with workers of 5
+gcells (69,532) than with 7 on the third pass (55,770), and the later
+ones fewer (3,923 after iteration 2, against 4,608). The machine and the
+thread count changed as well, so the time is not the worker size's alone.
+``FLOW_ROUTE_CORES`` is now 14 and ``FLOW_ROUTE_FIRST_SIZE`` 5, with
+jemalloc, which is what ran here.
 
 Where the markers lie
 ---------------------
@@ -151,3 +197,76 @@ been tried.
 The script stopped on a report with a line it did not understand (line 3
 of a three-line report with a stray line), and on a database without
 straps on the named layer, before it was run here.
+
+Final step
+----------
+
+``make -f flow/flow.mk finish_from_route gds_from_final`` took 3 min 26 s.
+The final step reads one extraction for both corners, so these are first
+readings, not sign-off's:
+
+.. code-block:: text
+
+   final_report: renamed 640 nets that share a name with an instance
+   final_report: deleted 0 routing obstructions, kept 30 of the notch
+   worst slack max -13.3
+   worst slack min -8.1
+   tns max -161.3
+
+Against the third pass (-18.1 ps, -10.6 ps, -215.4 ps) setup is 4.8 ps and
+hold 2.5 ps better. The placement and tree are identical, so the
+difference comes from the detailed route alone. ``make layout_picture``
+drew the same picture as the third pass (``runs/layout.png`` did not change),
+since it shows placement, not wires.
+
+Sign-off reading
+----------------
+
+Two runs side by side on the routed ``east`` (signoff 1.6d), each with its
+own output folder:
+``signoff run signoff/eye_tracker.toml -D variant=east --only slack --out build/signoff/layout_slack -j 7``
+(763 s) and ``--only clocks,electrical --out build/signoff/layout_ce -j 7``
+(``clocks`` 1,084 s, ``electrical`` 773 s). Every clock skew and
+port-register item passed:
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed, 763 s
+           fail setup/func/SS: -0.013254 ns (at least 0), u_stats/u_pupil/stage4_u[0]$_SDFF_PP0_/QN to
+             u_stats/u_pupil/root_t4[45]$_SDFFE_PP0P_/D; 27 of 49981 endpoints miss, by 0.1613 ns in all
+           fail hold/func/FF: -0.004582 ns (at least 0), u_config/weight_write_data[243]$_SDFF_PP0_/QN to
+             u_cnn/u_memories/u_wgta/u_macro/wd_in[243]; 43 of 49964 endpoints miss, by 0.07811 ns in all
+           fail hold/shift/FF: the same path and figures
+   OPEN  electrical   7 of 13 items passed, 773 s
+           fail slew/func/SS: 59 pins over; worst u_settings/_12573_/C 0.3881 ns (at most 0.32)
+           fail slew/func/TT: 26 pins over; worst u_settings/_12573_/C 0.3553 ns (at most 0.32)
+           fail slew/func/FF: 24 pins over; worst u_settings/_12573_/C 0.3554 ns (at most 0.32)
+           (the shift mode the same)
+   OPEN  clocks       14 of 16 items passed, 1084 s
+           fail slew/func/TT: 78.232 ps (at most 60), u_cnn/u_parameters/deep_entry[0][263]$_DFFE_PP_/CLK;
+             25 of 23889 pins over (the shift mode the same)
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third pass
+     - fourth pass
+   * - setup, func, SS
+     - -18.1 ps, 28 endpoints, -0.215 ns
+     - -13.3 ps, 27 endpoints, -0.161 ns
+   * - hold, FF
+     - -7.0 ps, 85 endpoints, -0.157 ns
+     - -4.6 ps, 43 endpoints, -0.078 ns
+   * - slew over 320 ps, SS / TT / FF
+     - 56 / 37 / 37 pins, worst 378.8 ps
+     - 59 / 26 / 24 pins, worst 388.1 ps
+   * - clock slew at TT over 60 ps
+     - 13 pins, worst 80.6 ps
+     - 25 pins, worst 78.2 ps
+
+``signoff/pending`` now carries these figures. The worst setup path moved
+from ``u_fit`` to ``u_stats/u_pupil``. Both are among the paths that the
+base revision's timing ECO stage (``make eco_from_final``, :doc:`eco_timing`)
+takes on, and the sign-off run's parasitics in ``build/signoff/layout_slack``
+are its input.

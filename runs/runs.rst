@@ -253,3 +253,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - ``east`` rebuilt again on a replaced machine (flow of ``b3e93da``): the same figures as the third pass up to the global route, then the detailed route one iteration at a time, workers of 5 gcells in the first three iterations, jemalloc, 14 threads (1 h 30 min, 44.8 GB), fill, final step and GDS; two earlier tries of the route ran out of memory (glibc) or stalled (two arenas)
+     - :doc:`pass4`
+     - GDS
+     - -0.0133 (final step, one extraction)
+     - -0.161
+     - -0.0081 (final step, one extraction)
+     - 0
+     - 0 (router)
+     - \-

@@ -36,6 +36,8 @@ Each figure names the commit it comes from.
 | second pass, routed | setup and hold met at SS, TT, FF | WNS -83.7 ps, TNS -28.07 ns, hold -21.6 ps (final step's own extraction, no repair after the tree's); 0 router violations, 1,208,442 um of wire | `make layout` from a clean checkout, RTL of `54d6e9a`, flow of `fe83bba`; [runs/pass2.rst](runs/pass2.rst) |
 | third pass, routed (fixed outline, own clock plan, new grid) | setup and hold met at SS, TT, FF | WNS -18.1 ps, TNS -0.22 ns, hold -10.6 ps (final step's own extraction, read for both corners); 0 router violations, 1,212,537 um of wire; detailed route 4 h 10 min at 10 threads, 47.1 GB peak | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `afb4faf` with the net renaming of the final step; [runs/pass3.rst](runs/pass3.rst) |
 | sign-off reading of the third pass | setup and hold met, slew at most 320 ps | `slack`: setup -18.1 ps at SS (28 endpoints, -0.215 ns, in `u_fit`), hold met at SS and TT, -7.0 ps at FF (85 endpoints, into the weight macro's write data); `electrical`: 56 / 37 / 37 pins over 320 ps (SS / TT / FF), worst 378.8 ps; `clocks`: skew and port registers pass, clock slew at TT 80.6 ps on 13 pins (limit 60) | `signoff run --only slack,clocks,electrical` on the third pass at `67fda3e`; [runs/pass3.rst](runs/pass3.rst) |
+| fourth pass, routed (the third pass rebuilt on a replaced machine) | setup and hold met at SS, TT, FF; the router within the machine's 47 GB | the same figures as the third pass up to the global route; detailed route in steps with jemalloc at 14 threads: 0 router violations, 1,215,961 um of wire, 1 h 30 min, 44.8 GB peak; final step WNS -13.3 ps, TNS -0.161 ns, hold -8.1 ps (one extraction) | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `b3e93da`; [runs/pass4.rst](runs/pass4.rst) |
+| sign-off reading of the fourth pass | setup and hold met, slew at most 320 ps | `slack`: setup -13.3 ps at SS (27 endpoints, -0.161 ns, in `u_stats/u_pupil`), hold met at SS and TT, -4.6 ps at FF (43 endpoints, into the weight macro's write data); `electrical`: 59 / 26 / 24 pins over 320 ps (SS / TT / FF), worst 388.1 ps; `clocks`: skew and port registers pass, clock slew at TT 78.2 ps on 25 pins (limit 60) | `signoff run --only slack` and `--only clocks,electrical` on the fourth pass, flow of `b3e93da`; [runs/pass4.rst](runs/pass4.rst) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow, setup and hold near met | the layout rebuilt with the committed flow, repair after global route on: 0 overflow, 1,498,011 um of wire, setup -38.8 ps (42 endpoints in `u_stats/u_pupil`), hold +7.4 ps (global-route parasitics) | `make grt_from_cts` on the tree of the flow of `09b1a8f`; [runs/clock.rst](runs/clock.rst) |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
@@ -71,6 +73,8 @@ Done since the second pass:
 - slew repair after the tree with 30% and 20% margins
   ([runs/fanout.rst](runs/fanout.rst)), and the repair after global route
   ([runs/grt_repair.rst](runs/grt_repair.rst));
+- the detailed route within the machine's 47 GB without swap, in 1 h
+  30 min ([runs/pass4.rst](runs/pass4.rst));
 - a third pass with all of these from the floorplan to GDS
   ([runs/pass3.rst](runs/pass3.rst)): 0 router violations, and WNS
   -18.1 ps, hold -10.6 ps with the final step's own extraction, after the
@@ -82,32 +86,30 @@ Done since the second pass:
 
 Open, each failing sign-off item with its figure in `signoff/pending`:
 
-- sign-off's `slack` and `electrical` checks on the third pass: setup
-  misses by 18.1 ps at SS and hold by 7.0 ps at FF, and 56 pins at SS
-  exceed the slew limit; 13 clock pins exceed 60 ps of slew at TT (worst
-  80.6 ps);
+- sign-off's `slack`, `electrical` and `clocks` checks on the fourth
+  pass (the layout rebuilt from the RTL on a replaced machine, identical to
+  the third up to the global route): setup misses by 13.3 ps at SS and hold
+  by 4.6 ps at FF, 59 pins at SS exceed the slew limit, and 25 clock pins
+  exceed 60 ps of slew at TT (worst 78.2 ps)
+  ([runs/pass4.rst](runs/pass4.rst));
 - the base revision `east_base`: the timing ECO stage (`make
-  eco_from_final`) ran on the third pass up to its detailed route, where
-  the machine was replaced ([runs/eco_timing.rst](runs/eco_timing.rst)).
-  Its own estimate after useful skew on ten leaves and hold repair was
-  setup +0.1 ps, hold +5.0 ps and TNS 0, none of it extracted or read by
-  the sign-off tool. The databases of the third pass were lost with the
-  machine. The layout built again from the RTL on the new machine repeats
-  the third pass's tree exactly (skew 50.2 ps, 3,722 hold buffers, WNS
-  -21.3 ps); its global route, detailed route and everything after have
-  not run again;
-  IR drop, DRC, clock slew at TT and the rest of the whole run have not
-  read the third pass;
+  eco_from_final`) was cut off in its detailed route on the third pass
+  ([runs/eco_timing.rst](runs/eco_timing.rst)), with its own estimate of
+  setup +0.1 ps, hold +5.0 ps and TNS 0; on the fourth pass it has not
+  yet been read by the sign-off tool;
+  IR drop, DRC and the rest of the whole run have not read the third or
+  fourth pass;
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
   south-edge port is about 390 um of trunk from the north-west taps, and
   the tree stage leaves 3,722 hold buffers against the 2,000 aimed at;
-- the detailed router needs 47 GB at 10 threads and 4 h 10 min on this
-  machine, and on the third pass it peaked at 48.3 GB resident with
-  1.5 GB in swap, so it does not fit the machine's 47 GB without swap at
-  that count, nor at fewer threads, since the router holds every finished
-  worker of a batch ([runs/pass3.rst](runs/pass3.rst), Router memory);
-  a pass to GDS and its sign-off run take more than one
-  session; its first-iteration markers are still mostly on M2;
+- the detailed router's first-iteration markers crowd over the columns of
+  M2-to-M7 via stacks under the M7 supply straps (37.6% of the markers
+  after iteration 1 within 0.4 um of a strap, 24.9% of the width) and are
+  mostly on M2 and M3; thinning the stacks trades against the IR drop and
+  has not been tried. The router now fits the machine: one iteration at a
+  time, workers of 5 gcells in the first three iterations and jemalloc,
+  44.8 GB peak and 1 h 30 min at 14 threads, where the C library's
+  allocator kept freed memory and ran out ([runs/pass4.rst](runs/pass4.rst));
 - the ECO layouts: the functional ECO stage ran on the third pass up to the
   incremental global route (ECO 1: 60 cells added, ECO 2: 182, none moved;
   [runs/eco.rst](runs/eco.rst)), and neither ECO has been detail-routed;
@@ -128,8 +130,9 @@ The project needs the machine's `signoff` command (the sign-off tool; only
 its `SIGNOFF PASS` signs the design off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with OpenROAD and Yosys (with its built-in slang reader),
 Verilator, Icarus Verilog, KLayout's Python module and ImageMagick for the
-layout picture, and Python 3 with NumPy. `.ci/run` installs the Debian
-packages that CI needs.
+layout picture, Python 3 with NumPy, and Debian's `libjemalloc2`, whose
+allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
+`.ci/run` installs the Debian packages that CI needs; CI does not route.
 
 ## Use
 
@@ -140,7 +143,7 @@ packages that CI needs.
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make outline`, `make place` | the flow stages in `build/flow` |
 | `make place_from_synth` | floorplan and global placement again from the saved synthesis |
-| `make place_repair`, `make cts_from_placed`, `make cts_from_place`, `make cts_resume`, `make grt_from_cts`, `make route_from_grt`, `make finish_from_route`, `make gds_from_final` | each later stage from the saved database of the one before (`cts_from_place` is `place_repair` then `cts_from_placed`; the detailed route runs at `FLOW_ROUTE_CORES`, 10) |
+| `make place_repair`, `make cts_from_placed`, `make cts_from_place`, `make cts_resume`, `make grt_from_cts`, `make route_from_grt`, `make finish_from_route`, `make gds_from_final` | each later stage from the saved database of the one before (`cts_from_place` is `place_repair` then `cts_from_placed`; the detailed route runs one iteration at a time at `FLOW_ROUTE_CORES`, 14, with jemalloc; [runs/pass4.rst](runs/pass4.rst)) |
 | `make eco_tree ECO=eco1`, `make eco_function ECO=eco1`, `make eco_base_fails ECO=eco1` | the ECO's patched copy of the project in `build/eco`, its bench, coverage and mutants through `signoff`, and the check that its new case fails on the frozen RTL (also `ECO=eco2`) |
 | `make place_report ET_PLACE_STAGE=3_place` | placement timing in both modes, after global placement or after repair and legalization |
 | `make clock_report` | clock insertion and skew at the port registers and SRAM clock pins, every corner |
@@ -153,6 +156,7 @@ packages that CI needs.
 | `make views`, `make views_all` | the hand-off views of one routed variant (`ET_VARIANT`, default `east`; the base revision is `east_base`) or of all three revisions in `build/views/` ([runs/views.rst](runs/views.rst)) |
 | `make eco_readiness` | free room, setup slack at SS and clock-leaf headroom around the two ECO regions of the routed base; fails under 60 ps at the rounding step |
 | `make route_picture` | `runs/route.png` from the routed GDS |
+| `make -f flow/flow.mk route_markers ET_ROUTE_ITER=1` | where the router's markers after an iteration lie: by kind, beside the M7 supply straps, by 20 um tile |
 | `make checks_selftest` | the scan flush check on its generated passing and failing cases |
 
 ## Repository
