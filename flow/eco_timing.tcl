@@ -234,11 +234,27 @@ foreach {name net} $touched {
 puts "eco_timing: $changed instances added, resized or moved, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+# Every signal wire is then removed and the whole layout routed again from its guides, one iteration at a
+# time. An incremental route of the touched nets alone routes every worker of the die in its first
+# iteration with all the old wires loaded: on the fourth pass it held 38.6 GB at a tenth of that iteration
+# and ran out of the machine's memory, after it had stopped on DRT-1231 (a pin of an untouched scan flop
+# without access point beside the changed cells) (runs/pass4.rst).
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
-detailed_route {*}$route_args
+puts "eco_timing: wires of $destroyed nets removed, guides kept"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+source $::env(ET_FLOW_DIR)/route_steps.tcl
+route_in_steps $route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

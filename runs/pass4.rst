@@ -270,3 +270,45 @@ from ``u_fit`` to ``u_stats/u_pupil``. Both are among the paths that the
 base revision's timing ECO stage (``make eco_from_final``, :doc:`eco_timing`)
 takes on, and the sign-off run's parasitics in ``build/signoff/layout_slack``
 are its input.
+
+Timing ECO stage on the fourth pass
+-----------------------------------
+
+``make -f flow/flow.mk eco_from_final`` (``flow/eco_timing.tcl`` of
+``e114152``, the sign-off run's parasitics of ``build/signoff/layout_slack``,
+14 threads, jemalloc) read the same slack as sign-off before repair and then
+repeated what it did on the third pass (:doc:`eco_timing`). Its own figures,
+with the new wires estimated from placement:
+
+.. code-block:: text
+
+   eco_timing: before repair                        setup -13.3 ps  hold  -4.6 ps  TNS -161.3 ps
+   eco_timing: after useful skew (44 sinks moved to a nearer leaf, 1 emptied leaf buffer removed,
+               11 leaves of u_fit delayed by 13.7 to 16.5 ps)  setup  -0.9 ps  hold -22.2 ps  TNS -1.7 ps
+   eco_timing: after repair (5 buffers on 4 nets, 247 hold buffers)
+                                                    setup  +2.8 ps  hold  +5.0 ps  TNS 0
+   eco_timing: 263 instances added, resized or moved, 1 removed, 539 nets rerouted
+
+Its detailed route, of the 539 nets with the rest of the wires kept, then
+failed twice over, 12 minutes into the stage:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_cnn/u_stem_feed/column\[20\]\[22\]$_SDFFCE_PP0P_/SI does not have access point
+       Completing 10% with 0 violations.
+       elapsed time = 00:01:47, memory = 38635.51 (MB).
+   Out of memory: Killed process 19299 (openroad.bin) ... anon-rss:48969100kB      (kernel log)
+
+The first iteration of an incremental route still builds a worker over
+every part of the die, and each worker loads the old wires of its area, so
+38.6 GB were held a tenth of the way in, against about 22 GB at the same
+point of the full route. The pin without access point belongs to a scan
+flop that the stage did not touch. The ``signoff help closing`` notes for
+asap7 report the same error and cure it by removing those nets' wires too.
+The stage now removes every signal wire after the incremental global route
+and routes the whole layout again from its guides with ``route_in_steps``
+(``flow/route_steps.tcl``, shared with ``flow/route.tcl``). On the flow's
+``gcd`` example this routed a fully unwired copy of its routed database
+from the kept guides to 0 violations, with the same counts per iteration as
+its first route. It has not run on this block yet. At the full route's
+1 h 30 min, the stage will take about 1 h 50 min.

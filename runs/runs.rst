@@ -262,3 +262,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - 0 (router)
      - \-
+   * - ``east_base``: timing ECO stage on the fourth pass with the sign-off run's parasitics (flow of ``e114152``); its incremental detailed route stopped on DRT-1231 and ran out of memory, so the stage now routes the whole layout again from its guides (not yet run)
+     - :doc:`pass4`
+     - repair (the stage's estimate), detailed route failed
+     - +0.0028 (estimate)
+     - 0.0
+     - +0.005 (estimate)
+     - \-
+     - \-
+     - \-

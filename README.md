@@ -93,10 +93,13 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
   exceed 60 ps of slew at TT (worst 78.2 ps)
   ([runs/pass4.rst](runs/pass4.rst));
 - the base revision `east_base`: the timing ECO stage (`make
-  eco_from_final`) was cut off in its detailed route on the third pass
-  ([runs/eco_timing.rst](runs/eco_timing.rst)), with its own estimate of
-  setup +0.1 ps, hold +5.0 ps and TNS 0; on the fourth pass it has not
-  yet been read by the sign-off tool;
+  eco_from_final`) repaired the fourth pass to setup +2.8 ps, hold +5.0 ps
+  and TNS 0 by its own estimate (useful skew on 11 leaves, 247 hold
+  buffers), but its incremental detailed route stopped on DRT-1231 and ran
+  out of memory. The stage now routes the whole layout again from its
+  guides, one iteration at a time, which has not run on this block
+  ([runs/pass4.rst](runs/pass4.rst)); nothing of `east_base` is routed or
+  signed;
   IR drop, DRC and the rest of the whole run have not read the third or
   fourth pass;
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
