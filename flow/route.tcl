@@ -8,7 +8,6 @@ if { ![grt::have_routes] } {
 }
 set_propagated_clock [all_clocks]
 
-
 # a report of the markers after every iteration from the first on (5_route_drc.rpt-N.rpt), to read where they lie
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 1 -verbose 1]
@@ -16,6 +15,23 @@ foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin
   VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
   if { [info exists ::env($var)] && $::env($var) ne "" } {
     lappend route_args $flag $::env($var)
+  }
+}
+
+# A database that already holds wires (a functional ECO's revision) loses every signal wire and is routed
+# again from its guides: an incremental route loads the old wires into a worker over every part of the die
+# and ran out of the machine's memory on the timing ECO stage (runs/pass4.rst). ET_ROUTE_KEEP_WIRES=1
+# keeps them (INCR in the first three iterations).
+if { ![env_var_equals ET_ROUTE_KEEP_WIRES 1] } {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  if { $destroyed > 0 } {
+    puts "route: wires of $destroyed nets removed, guides kept"
   }
 }
 

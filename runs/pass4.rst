@@ -312,3 +312,11 @@ and routes the whole layout again from its guides with ``route_in_steps``
 from the kept guides to 0 violations, with the same counts per iteration as
 its first route. It has not run on this block yet. At the full route's
 1 h 30 min, the stage will take about 1 h 50 min.
+
+The functional ECO stages (:doc:`eco`) reach the detailed route through
+``route_from_grt`` with the base's wires in their database, so
+``flow/route.tcl`` now also removes every signal wire of a database that
+holds wires and routes it again from its guides (``ET_ROUTE_KEEP_WIRES=1``
+keeps them). On ``gcd`` it removed the wires of 431 nets and routed to 0
+violations. With ``ET_ROUTE_KEEP_WIRES=1`` it kept them and also ended at
+0. Neither ECO has been routed so on this block.
