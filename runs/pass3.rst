@@ -84,6 +84,12 @@ markers themselves are small beside the held workers. Until a smaller
 worker is tried on a global-route database, ``FLOW_ROUTE_CORES`` stays at
 10.
 
+The fourth pass (:doc:`pass4`) measured it. The held workers come to 38
+to 39 GB in a batch, and a smaller worker lowered that only a little. What
+pushed the router past the machine was the C library's allocator, which
+kept the memory that finished workers had freed (39.8 GB resident between
+iterations). With jemalloc the route peaked at 44.8 GB and finished.
+
 Net names in the parasitics
 ---------------------------
 
