@@ -320,3 +320,21 @@ holds wires and routes it again from its guides (``ET_ROUTE_KEEP_WIRES=1``
 keeps them). On ``gcd`` it removed the wires of 431 nets and routed to 0
 violations. With ``ET_ROUTE_KEEP_WIRES=1`` it kept them and also ended at
 0. Neither ECO has been routed so on this block.
+
+Static IR drop
+--------------
+
+``signoff run signoff/eye_tracker.toml -D variant=east --only ir --out build/signoff/layout_ir -j 14``
+on the routed fourth pass (1,712 s), the grid of ``flow/pdn.tcl``
+(:doc:`ir`) read on a legal routed layout for the first time:
+
+.. code-block:: text
+
+   drop/VSS  pass  1.8989 % (at most 3), 13.3 mV at u_cnn/u_memories/u_l3b/u_macro (18.785, 25.248)
+   drop/VDD  pass  1.3609 % (at most 3), 9.53 mV at u_skipb_clock_buffer (59.67, 386.37)
+   note: static, with ideal supplies: VSS at the 30 points of power.sources; VDD at the 36 points of power.sources
+
+Both rails pass, so the two IR rows left ``signoff/pending``. VSS matches
+the trial layout's 1.89% (:doc:`ir`), and VDD reads lower than its 1.76%.
+Thinning the M2-to-M7 stacks to clear the router's markers would spend
+some of this margin of about 1.1 points.

@@ -271,3 +271,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - ``east``, fourth pass: sign-off ``ir`` alone on the routed layout, VSS 1.90%, VDD 1.36% (limit 3%), both pass
+     - :doc:`pass4`
+     - GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -41,7 +41,7 @@ Each figure names the commit it comes from.
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow, setup and hold near met | the layout rebuilt with the committed flow, repair after global route on: 0 overflow, 1,498,011 um of wire, setup -38.8 ps (42 endpoints in `u_stats/u_pupil`), hold +7.4 ps (global-route parasitics) | `make grt_from_cts` on the tree of the flow of `09b1a8f`; [runs/clock.rst](runs/clock.rst) |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `scripts/check_vt.tcl` on the routed layout (`make final_checks`) |
-| static IR drop | within 3% per rail | 1.89% VSS, 1.76% VDD with the grid of `afc92ad` on a trial layout (the second pass's routing with its supply nets rebuilt, not a legal layout); 6.24% and 4.80% on the second pass's own grid | sign-off `ir` alone; [runs/ir.rst](runs/ir.rst) |
+| static IR drop | within 3% per rail | 1.90% VSS (13.3 mV at `u_l3b`), 1.36% VDD on the routed fourth pass: passes | sign-off `ir` alone on the fourth pass, flow of `b3e93da`; [runs/pass4.rst](runs/pass4.rst), [runs/ir.rst](runs/ir.rst) |
 
 ## Status
 
@@ -68,7 +68,8 @@ Done since the second pass:
   ([runs/clock.rst](runs/clock.rst)): register skew at SS fell from
   216.8 to 50.2 ps and the tree stage's hold buffers from 9,079 to 3,722;
 - the power grid was derived again ([runs/ir.rst](runs/ir.rst)): the
-  sign-off `ir` check gives 1.89% (VSS) and 1.76% (VDD) on a trial layout,
+  sign-off `ir` check gives 1.89% (VSS) and 1.76% (VDD) on a trial layout
+  and 1.90% and 1.36% on the routed fourth pass, within the 3% limit,
   and the drc check alone cleared M6.W.2 on the second pass;
 - slew repair after the tree with 30% and 20% margins
   ([runs/fanout.rst](runs/fanout.rst)), and the repair after global route
@@ -100,8 +101,8 @@ Open, each failing sign-off item with its figure in `signoff/pending`:
   guides, one iteration at a time, which has not run on this block
   ([runs/pass4.rst](runs/pass4.rst)); nothing of `east_base` is routed or
   signed;
-  IR drop, DRC and the rest of the whole run have not read the third or
-  fourth pass;
+  DRC and the rest of the whole run have not read the third or fourth
+  pass (static IR drop passes on the fourth: 1.90% VSS, 1.36% VDD);
 - insertion delay is about 505 ps against the 400 ps aimed at, because the
   south-edge port is about 390 um of trunk from the north-west taps, and
   the tree stage leaves 3,722 hold buffers against the 2,000 aimed at;
