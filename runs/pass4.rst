@@ -338,3 +338,28 @@ Both rails pass, so the two IR rows left ``signoff/pending``. VSS matches
 the trial layout's 1.89% (:doc:`ir`), and VDD reads lower than its 1.76%.
 Thinning the M2-to-M7 stacks to clear the router's markers would spend
 some of this margin of about 1.1 points.
+
+Own checks on the routed layout
+-------------------------------
+
+``make -k final_checks ET_VARIANT=east FINAL_SPEF_DIR=build/signoff/layout_slack/parasitics``
+(7 min): the four-state reset run (``XCHECK PASS``, no unknown sample at
+the outputs in 338 samples), the scan flush of all nine chains (``SCAN
+FLUSH PASS``, 49 streams, 4,371 bits compared, 0 wrong), the SLVT share
+(``VT CHECK PASS``, 0.00% of 161,752 cells), the floorplan check on the
+final database (0 violations) and the clock report with the sign-off
+run's extraction:
+
+.. code-block:: text
+
+   corner   group           min     mean      max     skew   spread   over  farthest port register
+   slow     registers     463.0    487.8    532.9     69.9
+   slow     ports         475.8    490.5    503.6     27.8     15.8      0  u_packet/word_index[0]$_SDFFE_PP0P_/CLK
+   fast     registers     271.3    298.0    331.7     60.4
+
+Extracted, the register skew at SS is 69.9 ps. At the tree with placement
+parasitics it was 50.2 ps, and the 60 ps aimed at is missed. The SRAM
+clock pins lie from 28.1 ps before to 46.4 ps after the registers' mean,
+against the 30 ps aimed at. Sign-off's ``clocks`` check passes its skew and
+port-register items on this layout. These aims are the plan's, not
+limits of the check.

@@ -280,3 +280,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - ``east``, fourth pass: ``make final_checks`` on the routed layout with the sign-off run's extraction: four-state reset, scan flush of nine chains, SLVT share 0%, floorplan check, clock report (register skew 69.9 ps at SS extracted, SRAM clocks -28.1 to +46.4 ps from the mean) all run, the first four pass
+     - :doc:`pass4`
+     - GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
