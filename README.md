@@ -36,7 +36,7 @@ Each figure names the commit it comes from.
 | second pass, routed | setup and hold met at SS, TT, FF | WNS -83.7 ps, TNS -28.07 ns, hold -21.6 ps (final step's own extraction, no repair after the tree's); 0 router violations, 1,208,442 um of wire | `make layout` from a clean checkout, RTL of `54d6e9a`, flow of `fe83bba`; [runs/pass2.rst](runs/pass2.rst) |
 | third pass, routed (fixed outline, own clock plan, new grid) | setup and hold met at SS, TT, FF | WNS -18.1 ps, TNS -0.22 ns, hold -10.6 ps (final step's own extraction, read for both corners); 0 router violations, 1,212,537 um of wire; detailed route 4 h 10 min at 10 threads, 47.1 GB peak | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `afb4faf` with the net renaming of the final step; [runs/pass3.rst](runs/pass3.rst) |
 | sign-off reading of the third pass | setup and hold met, slew at most 320 ps | `slack`: setup -18.1 ps at SS (28 endpoints, -0.215 ns, in `u_fit`), hold met at SS and TT, -7.0 ps at FF (85 endpoints, into the weight macro's write data); `electrical`: 56 / 37 / 37 pins over 320 ps (SS / TT / FF), worst 378.8 ps; `clocks`: skew and port registers pass, clock slew at TT 80.6 ps on 13 pins (limit 60) | `signoff run --only slack,clocks,electrical` on the third pass at `67fda3e`; [runs/pass3.rst](runs/pass3.rst) |
-| fourth pass, routed (the third pass rebuilt on a replaced machine) | setup and hold met at SS, TT, FF; the router within the machine's 47 GB | the same figures as the third pass up to the global route; detailed route in steps with jemalloc at 14 threads: 0 router violations, 1,215,961 um of wire, 1 h 30 min, 44.8 GB peak; final step WNS -13.3 ps, TNS -0.161 ns, hold -8.1 ps (one extraction) | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `b3e93da`; [runs/pass4.rst](runs/pass4.rst) |
+| fourth pass, routed (the third pass rebuilt on a replaced machine) | setup and hold met at SS, TT, FF; the router within the machine's 47 GB | the same figures as the third pass up to the global route; detailed route in steps with jemalloc at 14 threads: 0 router violations, 1,215,961 um of wire, 1 h 30 min, 44.8 GB peak; final step WNS -13.3 ps, TNS -0.161 ns, hold -8.1 ps (one extraction); `make final_checks`: four-state reset, scan flush, SLVT share (0%) and floorplan check pass, extracted register skew 69.9 ps at SS | `make -f flow/flow.mk route_from_grt finish_from_route gds_from_final`, flow of `b3e93da`; [runs/pass4.rst](runs/pass4.rst) |
 | sign-off reading of the fourth pass | setup and hold met, slew at most 320 ps | `slack`: setup -13.3 ps at SS (27 endpoints, -0.161 ns, in `u_stats/u_pupil`), hold met at SS and TT, -4.6 ps at FF (43 endpoints, into the weight macro's write data); `electrical`: 59 / 26 / 24 pins over 320 ps (SS / TT / FF), worst 388.1 ps; `clocks`: skew and port registers pass, clock slew at TT 78.2 ps on 25 pins (limit 60) | `signoff run --only slack` and `--only clocks,electrical` on the fourth pass, flow of `b3e93da`; [runs/pass4.rst](runs/pass4.rst) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; crossings, ir, drc, slack, clocks and electrical fail (each item in `signoff/pending`; crossings passes alone since its entries were added) | the same run |
 | global route | no overflow, setup and hold near met | the layout rebuilt with the committed flow, repair after global route on: 0 overflow, 1,498,011 um of wire, setup -38.8 ps (42 endpoints in `u_stats/u_pupil`), hold +7.4 ps (global-route parasitics) | `make grt_from_cts` on the tree of the flow of `09b1a8f`; [runs/clock.rst](runs/clock.rst) |
