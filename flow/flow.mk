@@ -185,11 +185,25 @@ feed_points:
 clock_report: ET_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
 clock_report: ET_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
 clock_report: ET_SPEF_DIR ?=
+clock_report: ET_ARRIVALS ?=
 clock_report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report ET_DB=$(ET_DB) ET_SDC=$(ET_SDC) \
-	  ET_SPEF_DIR=$(ET_SPEF_DIR)
+	  ET_SPEF_DIR=$(ET_SPEF_DIR) ET_ARRIVALS=$(ET_ARRIVALS)
 	grep -q "clock report complete" $(FLOW_LOGS)/clock_report.log
 	if grep -E "^\[ERROR|^Error:" $(FLOW_LOGS)/clock_report.log; then exit 1; fi
+
+# the clock skew map at SS of the routed layout (runs/skew_map.png): clock arrivals of every clk_core register and
+# SRAM clock pin from the extracted parasitics (ET_SPEF_DIR), drawn by scripts/skew_map.py
+.PHONY: skew_map
+skew_map: ET_SPEF_DIR ?= $(CURDIR)/build/signoff/eye_tracker/parasitics
+skew_map: ET_SKEW_CORNER ?= slow
+skew_map:
+	test -f $(ET_SPEF_DIR)/SS.spef
+	$(MAKE) --no-print-directory -f flow/flow.mk clock_report ET_DB=$(FLOW_RESULTS)/6_final.odb \
+	  ET_SDC=$(FLOW_RESULTS)/6_final.sdc ET_SPEF_DIR=$(ET_SPEF_DIR) ET_ARRIVALS=$(FLOW_LOGS)/clock_arrivals.csv
+	$${PYTHON_EXE:-python3} scripts/skew_map.py $(FLOW_LOGS)/clock_arrivals.csv $(ET_SKEW_CORNER) $(FLOW_LOGS)/skew_map.svg \
+	  --title "clk_core arrival at SS, $(ET_VARIANT)"
+	convert $(FLOW_LOGS)/skew_map.svg -resize 720x -colors 128 -strip PNG8:runs/skew_map.png
 
 # room, slack and clock leaves around the two ECO regions of the routed base, at SS with the sign-off run's
 # parasitics; the rounding step must keep 60 ps of setup slack (ET_ROUNDING_SLACK)

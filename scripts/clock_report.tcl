@@ -122,6 +122,7 @@ foreach name $clock_names {
 # register clock pins, without macros and clock gates
 set scenes [sta::scenes]
 set arrivals {}
+set pin_iterms {}
 set missing 0
 foreach pin [all_registers -clock_pins] {
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -135,6 +136,7 @@ foreach pin [all_registers -clock_pins] {
   if {![dict size $found]} {
     incr missing
   }
+  dict set pin_iterms [get_full_name $pin] [sta::sta_to_db_pin $pin]
   dict for {clock times} $found {
     dict set arrivals $clock [get_full_name $pin] $times
   }
@@ -213,6 +215,7 @@ foreach master $macro_masters {
       utl::error FLW 56 "macro [get_full_name $cell] has no clk pin"
     }
     set found [latencies $pin [active_transition $pin]]
+    dict set pin_iterms [get_full_name $cell]/clk [sta::sta_to_db_pin $pin]
     if {![dict size $found]} {
       utl::error FLW 57 "macro clock pin [get_full_name $pin] has no propagated clock arrival"
     }
@@ -281,6 +284,46 @@ foreach scene $scenes {
       puts [format "%-8s %-40s %-10s %8.1f %8.1f" $scene $cell/clk $clock $arrival [expr {$arrival - $register_mean($clock,$scene)}]]
     }
   }
+}
+
+# with ET_ARRIVALS, every register and macro clock pin of the first clock with its location (um) and its
+# arrival at each corner (ps), as a table for scripts/skew_map.py
+if {[info exists ::env(ET_ARRIVALS)] && $::env(ET_ARRIVALS) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [lindex $clock_names 0]
+  set out [open $::env(ET_ARRIVALS) w]
+  puts $out "# clock $name arrivals from $::env(ET_DB) ([expr {$spef_dir eq "" ? "placement estimate" : "extracted"}]), written by scripts/clock_report.tcl"
+  set die [$block getDieArea]
+  puts $out [format "# die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  puts $out "kind,pin,x_um,y_um,[join $scenes ,]"
+  set rows 0
+  set macro_rows {}
+  foreach entry $macro_pins {
+    lassign $entry cell found
+    if {[dict exists $found $name]} {
+      dict set macro_rows $cell/clk [dict get $found $name]
+    }
+  }
+  foreach {kind table} [list register [dict get $arrivals $name] macro $macro_rows] {
+    dict for {pin times} $table {
+      if {![dict exists $pin_iterms $pin] || [dict get $pin_iterms $pin] eq "NULL"} {
+        utl::error FLW 63 "clock pin $pin is not in the database"
+      }
+      set box [[dict get $pin_iterms $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set values {}
+      foreach scene $scenes {
+        lappend values [format %.2f [dict get $times $scene]]
+      }
+      puts $out [format "%s,%s,%.3f,%.3f,%s" $kind $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $values ,]]
+      incr rows
+    }
+  }
+  close $out
+  puts "clock report: $rows clock pins of $name written to $::env(ET_ARRIVALS)"
 }
 
 puts ""

@@ -151,6 +151,7 @@ allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
 | `make eco_tree ECO=eco1`, `make eco_function ECO=eco1`, `make eco_base_fails ECO=eco1` | the ECO's patched copy of the project in `build/eco`, its bench, coverage and mutants through `signoff`, and the check that its new case fails on the frozen RTL (also `ECO=eco2`) |
 | `make place_report ET_PLACE_STAGE=3_place` | placement timing in both modes, after global placement or after repair and legalization |
 | `make clock_report` | clock insertion and skew at the port registers and SRAM clock pins, every corner |
+| `make -f flow/flow.mk skew_map` | `runs/skew_map.png`: the clock arrival of every `clk_core` register and SRAM clock pin at SS on the routed layout, from the sign-off run's extraction (`ET_SPEF_DIR`) |
 | `make feed_points` | rewrites `signoff/eye_tracker.feed.toml`, the sign-off power sources at the bumps |
 | `make base`, `make revisions` | the base revision (`east_base`: the routed layout `east`, sign-off's extraction of it and the timing ECO stage), then both functional ECOs from it (`east_eco1`, `east_eco2`) |
 | `make signoff` | the three revisions from the RTL to GDS, the whole sign-off run and the project's own checks on each, and the hand-off views (`make release` applies the release bars) |
