@@ -166,9 +166,11 @@ so either ECO can ship without the other.
      - rebuilt by
      - sign-off configuration
    * - base
-     - ``east``
+     - ``east_base``
      - the frozen RTL (commit ``54d6e9a``)
-     - ``make layout``
+     - ``make base``: the layout ``east`` (``make layout``), the sign-off
+       run's extraction of it and the timing ECO stage
+       (``make -f flow/flow.mk eco_from_final``)
      - ``signoff/eye_tracker.toml``
    * - ECO 1
      - ``east_eco1``
@@ -193,10 +195,10 @@ Hand-off views
 --------------
 
 The block is handed over in three revisions: the base layout (flow variant
-``east``) and the two functional ECO layouts (``east_eco1`` and
+``east_base``) and the two functional ECO layouts (``east_eco1`` and
 ``east_eco2``). ``make views`` writes the views of one variant
-(``ET_VARIANT``, by default ``east``) into ``build/views/VARIANT/``, and
-``make views_all`` does so for all three. Every view is made from the
+(``ET_VARIANT``; give ``ET_VARIANT=east_base`` for the base revision) into
+``build/views/VARIANT/``, and ``make views_all`` does so for all three. Every view is made from the
 variant's routed database ``6_final.odb`` or copied from its results, and the
 target fails when a step does not finish, a check in it fails, or a file is
 missing or empty.

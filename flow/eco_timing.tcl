@@ -235,31 +235,13 @@ puts "eco_timing: $changed instances added, resized or moved, $removed removed, 
 
 global_route -end_incremental
 
-# Every signal wire is then removed and the whole layout routed again from its guides, one iteration at a
-# time. An incremental route of the touched nets alone routes every worker of the die in its first
-# iteration with all the old wires loaded: on the fourth pass it held 38.6 GB at a tenth of that iteration
-# and ran out of the machine's memory, after it had stopped on DRT-1231 (a pin of an untouched scan flop
-# without access point beside the changed cells) (runs/pass4.rst).
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco_timing: wires of $destroyed nets removed, guides kept"
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-source $::env(ET_FLOW_DIR)/route_steps.tcl
-route_in_steps $route_args
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# repair_timing only estimates the new wires, so slack is read again from extracted parasitics in the finish step
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The detailed route runs in a session of its own (flow/route.tcl, make route_from_grt), which removes every
+# signal wire and routes the whole layout again from its guides, one iteration at a time. An incremental
+# route of the touched nets alone routes every worker of the die in its first iteration with all the old
+# wires loaded: on the fourth pass it held 38.6 GB at a tenth of that iteration and ran out of the machine's
+# memory, after it had stopped on DRT-1231 (a pin of an untouched scan flop without access point beside the
+# changed cells). Routed in this session, beside the timing data and both corners' parasitics, the whole
+# layout ran out of memory in the router's second iteration (49.0 GB resident, runs/pass4.rst).
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 puts "eco_timing: done"

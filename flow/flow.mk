@@ -156,14 +156,14 @@ eco_from_final:
 	$(MAKE) --no-print-directory -f flow/flow.mk eco_stage ET_VARIANT=$(ET_BASE_VARIANT)
 
 .PHONY: eco_stage
-# its detailed route dominates the stage, and runs at the router's pinned count
-eco_stage: ORFS_CORES = $(FLOW_ROUTE_CORES)
+# the repair writes the global-route database of the variant, and the detailed route runs in a session of its
+# own at the router's pinned count (route_from_grt), without the repair's timing data beside it
 eco_stage:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
-	$(FLOW_ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ET_ECO_IN=$(ET_ECO_FROM)/6_final.odb ET_ECO_SDC=$(ET_ECO_FROM)/6_final.sdc ET_ECO_SPEF=$(ET_ECO_SPEF)
 	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
-	$(MAKE) --no-print-directory -f flow/flow.mk finish_from_route gds_from_final
+	$(MAKE) --no-print-directory -f flow/flow.mk route_from_grt finish_from_route gds_from_final
 	# the sign-off configuration reads the synthesized netlist beside the variant's layout
 	cp $(ET_ECO_FROM)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v
 

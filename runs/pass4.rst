@@ -313,6 +313,27 @@ from the kept guides to 0 violations, with the same counts per iteration as
 its first route. It has not run on this block yet. At the full route's
 1 h 30 min, the stage will take about 1 h 50 min.
 
+Its first run on this block (``22bbb4d``, at 14 threads with jemalloc) read
+the same figures up to the global route (45 sinks regrouped, 263
+instances changed, 539 nets rerouted), removed the wires of 162,094 nets and
+routed the first iteration to 69,576 violations in 1,521 s with a peak of
+44.5 GB, as the full route of the fourth pass did (69,532). The second
+iteration then ran out of memory four minutes in:
+
+.. code-block:: text
+
+   route: iteration 0 (size 5, mode 1) 69576 violations, 1521 s, peak 44.5 GB
+       Completing 10% with 65087 violations.
+   Out of memory: Killed process 30574 (openroad.bin) total-vm:59548128kB, anon-rss:49009872kB   (kernel log)
+
+The session held the timing data of the repair, both corners'
+parasitics and the resizer's state beside the router, which the full route
+of the fourth pass, with 3.5 GB to spare at its peak, did not. The stage now
+ends after the incremental global route with ``5_1_grt.odb`` of the variant,
+and ``make route_from_grt`` routes it in a session of its own
+(``flow/route.tcl``, which removes every signal wire and routes from the
+guides), then fill, the final step and GDS.
+
 The functional ECO stages (:doc:`eco`) reach the detailed route through
 ``route_from_grt`` with the base's wires in their database, so
 ``flow/route.tcl`` now also removes every signal wire of a database that
