@@ -175,8 +175,10 @@ global_route -start_incremental
 estimate_parasitics -placement
 eco_read_parasitics
 
-set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_HOLD_MARGIN) : 5}]
+# margins in ps: the whole layout is routed again from its guides afterwards, which moved slack by up to
+# 7 ps on another ASAP7 block (signoff help closing), and the repair reads the new wires from placement only
+set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 8}]
+set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_HOLD_MARGIN) : 10}]
 # slew and capacitance first (sign-off found pins over the 320 ps slew limit), then setup, then hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
