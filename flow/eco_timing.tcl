@@ -39,6 +39,12 @@ proc eco_report {label} {
 eco_read_parasitics
 eco_report "before repair"
 
+# the incremental global route starts ahead of every edit, so that each net whose pins change (a regrouped
+# clock leaf, a useful-skew buffer's new net, a repair buffer) is routed again and gets guides; started after
+# the useful-skew buffers, it left their new nets without guides, and the router's session then found no
+# global routes in the database (FLW-0130)
+global_route -start_incremental
+
 # the state of every instance before the edits: master and placement
 # (filler cells aside, which are removed and placed again)
 array set before {}
@@ -169,7 +175,6 @@ if { ![info exists ::env(ET_ECO_SKEW)] || $::env(ET_ECO_SKEW) } {
 }
 
 remove_fillers
-global_route -start_incremental
 # nets that the repair changes are estimated from placement; every other net keeps sign-off's extraction.
 # (Estimates from a fresh global route stopped repair_design with RSZ-0074, a route that reached one pin of two.)
 estimate_parasitics -placement
@@ -236,6 +241,18 @@ foreach {name net} $touched {
 puts "eco_timing: $changed instances added, resized or moved, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
+
+# the router's session takes the database's guides only if every net of two or more pins has them
+set unguided {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getGuides]] == 0 && [$net getTermCount] > 1
+       && ![$net isConnectedByAbutment] } {
+    lappend unguided [$net getName]
+  }
+}
+if { [llength $unguided] > 0 } {
+  error "eco_timing: [llength $unguided] nets have no global route guides: [lrange $unguided 0 9]"
+}
 
 # The detailed route runs in a session of its own (flow/route.tcl, make route_from_grt), which removes every
 # signal wire and routes the whole layout again from its guides, one iteration at a time. An incremental

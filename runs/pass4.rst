@@ -334,6 +334,16 @@ and ``make route_from_grt`` routes it in a session of its own
 (``flow/route.tcl``, which removes every signal wire and routes from the
 guides), then fill, the final step and GDS.
 
+Its second run (``6e46095``, with 8 ps of setup and 10 ps of hold margin)
+repaired to setup +7.7 ps, hold +10.0 ps and TNS 0 by its own estimate, with
+628 instances changed and 1,259 nets rerouted. The route's session then
+stopped at once with FLW-0130 (no global routes). OpenROAD takes the
+database's guides only if every net of two or more pins has them, and one
+net had none: ``eco_skew_net_1828109``, the 23-sink leaf below a useful-skew
+buffer, made before ``global_route -start_incremental``, so the incremental
+route never saw it. The incremental global route now starts ahead of every
+edit, and the stage fails by name on any net left without guides.
+
 The functional ECO stages (:doc:`eco`) reach the detailed route through
 ``route_from_grt`` with the base's wires in their database, so
 ``flow/route.tcl`` now also removes every signal wire of a database that
