@@ -669,6 +669,18 @@ foreach {name net} $touched {
 }
 global_route -end_incremental -verbose
 
+# the router's session takes the database's guides only if every net of two or more pins has them
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] == 0 && [$net getTermCount] > 1
+      && ![$net isConnectedByAbutment]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 98 "eco_functional: [llength $unguided] nets have no global route guides: [lrange $unguided 0 9]"
+}
+
 # report of the edit
 
 set moved {}
