@@ -2,7 +2,7 @@
 
 Input is the table that scripts/clock_report.tcl writes with ET_ARRIVALS (kind,pin,x_um,y_um, then one
 column of arrivals in ps for each corner). Each register is a dot coloured by its arrival minus the mean
-of all registers; each SRAM clock pin is a ringed square with its offset written beside it. The figures
+of all registers; each SRAM clock pin is a large square with its offset written beside it. The figures
 above the map are computed from the same table. A line that does not parse, an unknown corner or an
 empty table stops the script with an error.
 
@@ -106,12 +106,13 @@ def main():
     out.append(f'<text x="{margin}" y="24" font-size="18" fill="white">{args.title}</text>')
     out.append(f'<text x="{margin}" y="50" font-size="15" fill="white">{len(registers)} registers: '
                f'min {low:.1f}, mean {mean:.1f}, max {high:.1f} ps, skew {high - low:.1f} ps</text>')
-    out.append(f'<text x="{margin}" y="72" font-size="15" fill="white">{len(macros)} SRAM clock pins (ringed squares): '
+    out.append(f'<text x="{margin}" y="72" font-size="15" fill="white">{len(macros)} SRAM clock pins (large squares): '
                f'{min((m[3] for m in macros), default=mean) - mean:+.1f} to '
                f'{max((m[3] for m in macros), default=mean) - mean:+.1f} ps from the register mean</text>')
     if die:
-        out.append(f'<rect x="{px(x0):.1f}" y="{py(y1):.1f}" width="{(x1 - x0) * scale:.1f}" '
-                   f'height="{(y1 - y0) * scale:.1f}" fill="none" stroke="#c8c8c8" stroke-width="3"/>')
+        corners = [(x0, y0), (x1, y0), (x1, y1), (x0, y1), (x0, y0)]
+        path = " ".join(f"{px(x):.1f},{py(y):.1f}" for x, y in corners)
+        out.append(f'<polygon points="{path}" fill="#585858"/>')
     dot = max(1.2, 1.0 * scale)
     for name, x, y, t in sorted(registers, key=lambda e: abs(e[3] - mean)):
         out.append(f'<rect x="{px(x) - dot / 2:.1f}" y="{py(y) - dot / 2:.1f}" width="{dot:.1f}" height="{dot:.1f}" '

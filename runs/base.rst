@@ -1,0 +1,162 @@
+Base revision ``east_base``
+===========================
+
+The base revision is the timing ECO stage (``make -f flow/flow.mk
+eco_from_final``, ``flow/eco_timing.tcl``) on the routed fourth pass
+(``east/6_final.odb`` of :doc:`pass4`, flow of ``b3e93da``), with the
+parasitics of sign-off's ``slack`` check on that layout
+(``build/signoff/layout_slack/parasitics``). It ran at ``9ef6330`` on this
+machine (15 cores, 47 GB, no swap), from 01:16 to 02:50 on 2026-12-23:
+the repair at 4 threads, the detailed route at 14 threads with jemalloc.
+Two earlier tries of the same day stopped (:doc:`pass4`, Timing ECO stage):
+the first ran out of memory in the router's second iteration in the
+repair's session, the second found no global routes in the router's
+session.
+
+Timing ECO stage
+----------------
+
+The stage's own figures, at SS for setup and FF for hold, with the
+sign-off extraction for the nets it did not touch and placement estimates
+for those it did:
+
+.. code-block:: text
+
+   eco_timing: before repair                                    setup -13.3 ps  hold  -4.6 ps  TNS -161.3 ps
+   eco_timing: after useful skew (44 sinks moved to a nearer leaf of their own clock, 1 emptied leaf
+               buffer removed, 11 register leaves delayed by 13.7 to 16.5 ps)
+                                                                setup  -0.9 ps  hold -22.2 ps  TNS   -1.7 ps
+   eco_timing: after repair (slew: 5 buffers on 4 nets; setup: 1 buffer, 13 pin swaps, 1 clone;
+               hold: 220 buffers on 432 endpoints)              setup  +7.7 ps  hold +10.0 ps  TNS    0
+   eco_timing: 628 instances added, resized or moved, 1 removed, 1259 nets rerouted
+
+The repair aimed at 8 ps of setup and 10 ps of hold margin, since the whole
+layout is routed again afterwards. The 44 regrouped sinks lay 42.9 to
+103.6 um from their leaf buffer and now lie 3.3 to 65.9 um from another leaf
+of the same clock and clock gate copy: 14 ``u_config/weight_write_data``
+and 13 ``u_cnn/u_parameters/deep_entry`` registers, whose clock pins
+sign-off found over the 60 ps clock slew limit at TT on the fourth pass,
+9 ``u_cnn/u_memories/row_address_q``, 3 ``u_cnn/u_weight/next_word``, 2
+``u_packet/packet_words`` and 3 others.
+
+Detailed route
+--------------
+
+``flow/route.tcl`` removed the wires of 161,676 nets and routed the
+layout again from the stage's guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - worker size (gcells)
+     - violations after it
+     - time
+   * - 0
+     - 5
+     - 69,445
+     - 1,411 s
+   * - 1
+     - 5
+     - 7,011
+     - 1,915 s
+   * - 2
+     - 5
+     - 3,764
+     - 837 s
+   * - 3
+     - 7
+     - 120
+     - 376 s
+   * - 4 to 7
+     - 7
+     - 3, 1, 1, 0
+     - 146 s
+
+The route took 1 h 22 min with 0 violations left and no antenna repair,
+1,216,248 um of wire and 1,812,733 vias; the stage as a whole took 1 h 33
+min with a largest resident set of 45,191,356 kB (``/usr/bin/time``), the
+router's. Fill, the final step and GDS followed. The final step's own
+extraction, read for both corners, gives setup +3.3 ps, hold -4.3 ps and
+TNS 0.
+
+Clock report and skew map
+-------------------------
+
+``make clock_report`` on ``east_base/6_final.odb`` with the whole sign-off
+run's extraction (``build/signoff/eye_tracker/parasitics``), written again
+as ``runs/skew_map.png`` by ``make -f flow/flow.mk skew_map
+ET_VARIANT=east_base`` (flow of ``9ef6330``, the map's drawing of
+``scripts/skew_map.py`` as committed with this record):
+
+.. code-block:: text
+
+   clock clk_core, period 1000.0 ps, 23619 registers, 47 on port paths, port spread limit 50.0 ps
+   corner   group           min     mean      max     skew   spread   over
+   slow     registers     463.1    488.1    531.5     68.4
+   slow     ports         475.9    490.4    503.8     27.9     15.7      0
+   fast     registers     272.0    298.2    331.3     59.3
+   fast     ports         279.2    304.8    315.0     35.9     19.0      0
+
+The SRAM clock pins lie -28.3 (``u_l3a``) to +45.0 ps (``u_wgta``) from
+the register mean at SS; ten of the twelve are within 30 ps. Register skew
+at SS is 68.4 ps against the 60 ps aimed at (69.9 ps on the fourth pass).
+The map shows where: the latest registers sit in the south-centre of the
+west arm below ``u_l3a`` and in the north rows of the east arm, and the
+earliest in the west arm's middle.
+
+.. image:: skew_map.png
+
+ECO readiness
+-------------
+
+``make eco_readiness ET_VARIANT=east_base`` with the same extraction at SS
+passes:
+
+.. code-block:: text
+
+   eco_readiness: fullest clock leaf 32 sinks
+   eco_readiness: boundary free 2894.0 um2 of 6957.9 um2 within 10.0 um, twice the ECO's 84 cells need 23.6 um2
+   eco_readiness: boundary worst setup slack 156.1 ps at u_stats/u_boundary/_402_/Y
+   eco_readiness: boundary 387 clock leaves in the window, 387 with fewer than 32 sinks
+   eco_readiness: rounding_0 free 236.0 um2 of 610.4 um2 within 10.0 um, twice the ECO's 40 cells need 8.3 um2
+   eco_readiness: rounding_0 worst setup slack 565.7 ps at u_cnn/g_requant[0].u_requant/u_round/_43_/Y
+   eco_readiness: rounding_1 free 199.6 um2 of 533.8 um2 within 10.0 um, twice the ECO's 40 cells need 8.3 um2
+   eco_readiness: rounding_1 worst setup slack 585.0 ps at u_cnn/g_requant[1].u_requant/u_round/_34_/Y
+   eco_readiness: pass
+
+Both rounding steps keep far more than the 60 ps that ECO 2 needs.
+
+Functional ECO stages on the base
+---------------------------------
+
+Both stages (:doc:`eco`) ran on ``east_base/6_final.odb`` up to the
+incremental global route (``make -f flow/flow.mk eco_functional_stage``,
+2 threads, while the sign-off run went on), each in about 3.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+     - ECO 2
+   * - cells added (limit 300), removed
+     - 60, 17
+     - 182, 6
+   * - cells resized, moved
+     - 0, 0
+     - 0, 0
+   * - nets routed again (global)
+     - 117 of 118 touched
+     - 268
+   * - new registers and their clock leaves
+     - none
+     - ``sticky`` of each unit, 1.3 and 1.9 um from the leaf driver
+   * - setup slack at the changed endpoints, global-route estimate
+     - ``boundary_point`` 392.7 ps before, 236.6 ps after
+     - ``rounded_q[0]`` of unit 0 and 1: 157.5 and 205.8 ps before, 533.0
+       and 509.0 ps after; the new ``sticky``: 474.7 and 458.6 ps
+
+Their detailed routes were not run: each routes the whole layout again in
+about 1 h 22 min with a 45 GB peak, which does not fit beside the sign-off
+run on this machine's 47 GB.
