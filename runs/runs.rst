@@ -289,3 +289,48 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - ``east_base``: the timing ECO stage with the whole-layout route in its own session (flow of ``22bbb4d``): the route in the repair's session ran out of memory in its second iteration (49.0 GB resident)
+     - :doc:`pass4`
+     - detailed route failed
+     - +0.0028 (estimate)
+     - 0.0
+     - +0.005 (estimate)
+     - \-
+     - 69,576 after iteration 0
+     - \-
+   * - ``east_base``: the same with 8 ps of setup and 10 ps of hold margin and the route in a session of its own (flow of ``6e46095``): the router's session found no global routes (FLW-0130), since a useful-skew buffer's new net had no guides
+     - :doc:`pass4`
+     - repair (the stage's estimate), route not started
+     - +0.0077 (estimate)
+     - 0.0
+     - +0.010 (estimate)
+     - \-
+     - \-
+     - \-
+   * - ``east_base``, the base revision: the timing ECO stage with the incremental global route started ahead of every edit (flow of ``9ef6330``), the whole layout routed again from its guides (1 h 22 min, 45.2 GB peak), fill, final step and GDS
+     - :doc:`base`
+     - GDS
+     - +0.0033 (final step, one extraction)
+     - 0.0
+     - -0.0043 (final step, one extraction)
+     - \-
+     - 0 (router)
+     - \-
+   * - ``east_base``: ``make clock_report`` and ``make eco_readiness`` with the whole sign-off run's extraction: register skew 68.4 ps at SS, SRAM clocks -28.3 to +45.0 ps from the mean, port registers within 15.7 ps; rounding steps at 565.7 and 585.0 ps of setup slack, room around both ECO regions (readiness passes)
+     - :doc:`base`
+     - GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``east_eco1`` and ``east_eco2``: the functional ECO stages on ``east_base`` up to the incremental global route (60 and 182 cells added, none moved)
+     - :doc:`base`
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
