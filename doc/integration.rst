@@ -126,9 +126,8 @@ Power estimate
 
 The sign-off power check runs the testbench's ``workload`` run on the final
 netlist with extracted parasitics at the typical corner, with ``clk_core``
-at 1.0 GHz. The macros are counted at fixed figures from the requirements:
-1.2 mW for each 256x256, 0.8 mW for each 256x128 and 0.5 mW for each 16 Kb
-macro.
+at 1.0 GHz. Fixed figures from the requirements stand for the macros: 1.2 mW
+for each 256x256, 0.8 mW for each 256x128 and 0.5 mW for each 16 Kb macro.
 
 .. list-table::
    :header-rows: 1
@@ -136,19 +135,28 @@ macro.
    * - part
      - power
      - source
-   * - macros (2 x 1.2, 4 x 0.8, 6 x 0.5 mW)
+   * - macros, fixed figures (2 x 1.2, 4 x 0.8, 6 x 0.5 mW)
      - 8.6 mW
-     - fixed figures
+     - ``power.macro_mw`` of the limits
+   * - macros, their Liberty views (about 2.8 mW each)
+     - 34.4 mW
+     - ``power/instances.tsv`` of the sign-off run, the twelve macro rows
    * - standard cells and clock tree
-     - not measured yet
-     - ``power_mw`` less the macros, from the workload run
+     - 26.0 mW
+     - the other rows of ``power/instances.tsv``
    * - block
-     - not measured yet
-     - ``power_mw`` from the workload run
+     - 68.96 mW
+     - ``power_mw`` (``clock_power_mw`` 11.4 mW of it)
 
-The table is filled from the first sign-off run on the routed block. The
-workload's frames are shorter than a full 400-line frame, so its figure is
-an average over that run and not over a full frame.
+The figures come from the whole sign-off run on the base revision
+``east_base`` (``runs/base.rst``, layout of flow ``9ef6330``). The tool's
+``macro_power_mw`` (42.98 mW) is the sum of the macros' Liberty power and
+the fixed figures, as the instance table adds up to 60.37 mW without the
+fixed figures. The macros' Liberty views are typical-only estimates. Whether
+the fixed figures should stand in place of the Liberty power rather than
+beside it was not settled here; without them the block reads 60.37 mW.
+The workload's frames are shorter than a full 400-line frame, so its figure
+is an average over that run and not over a full frame.
 
 Revisions
 ---------

@@ -80,6 +80,87 @@ router's. Fill, the final step and GDS followed. The final step's own
 extraction, read for both corners, gives setup +3.3 ps, hold -4.3 ps and
 TNS 0.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/eye_tracker.toml -j 12 --out build/signoff/eye_tracker``
+at ``a7f4da7`` (the layout of ``9ef6330``), 02:50 to 04:25, 1 h 35 min,
+33.5 GB largest resident set (the tool's own process); the functional ECO
+stages, the skew map and the ECO readiness report ran beside it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eye_tracker (not signed off): 25 passed; failed: slack, electrical, record; open: clocks;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed     ran 258 rules; the deck ran on 250 of the die's 1248 windows
+   PASS  lvs          7 of 7 items passed     0 shorts, 0 of 163032 nets open, 0 n-wells without a tap
+   PASS  equiv, rtl, gatesim (24 of 24), bench (16 of 16), coverage, mutants, crossings, routing, macros
+   PASS  ir           VSS 1.899% (13.3 mV at u_l3b), VDD 1.3609% (9.53 mV at u_skipb_clock_buffer)
+   PASS  power        68.96 mW on test=workload, mode func, TT
+   PASS  goals        die_area_um2 1.2261e+05 (122,000 to 122,612), gaze latency 54,785, 16 cycles per pixel
+   FAIL  electrical   13 of 14: every slew and capacitance item passes (worst slew 289.0 ps at SS on
+                      u_cnn/u_window/_11643_/B); only the pending row for slew fails, since nothing fails under it
+   FAIL  slack        40 of 43: setup passes at every corner (+3.3 ps at SS); the pending row for setup
+                      fails, since nothing fails under it;
+           fail hold/func/FF: -0.002581 ns, u_cnn/u_parameters/deep_entry[0][59]$_DFFE_PP_/QN to
+                deep_entry[0][104]$_DFFE_PP_/D; 1 of 49964 endpoints miss (hold/shift/FF the same)
+   OPEN  clocks       14 of 16: skew and port-register spread pass;
+           fail slew/func/TT: 70.866 ps (at most 60), u_cnn/u_parameters/deep_entry[0][149]$_DFFE_PP_/CLK;
+                13 of 23889 pins over (slew/shift/TT the same)
+   FAIL  record       hold_slack_ns, setup_slack_ns and wire_length_um differ from runs/signoff.csv, which
+                      holds the first pass's figures
+
+.. list-table:: by class, fourth pass (``east``, sign-off reading of :doc:`pass4`) against ``east_base``
+   :header-rows: 1
+
+   * - item
+     - ``east``
+     - ``east_base``
+   * - setup, SS
+     - -13.3 ps, 27 endpoints
+     - +3.3 ps (TT +189.2, FF +261.2)
+   * - hold, FF (SS, TT)
+     - -4.6 ps, 43 endpoints
+     - -2.6 ps, 1 endpoint (SS +14.5, TT +11.0)
+   * - slew over 320 ps, SS / TT / FF
+     - 59 / 26 / 24 pins, worst 388.1 ps
+     - 0 / 0 / 0, worst 298.3 ps at FF
+   * - clock slew at TT over 60 ps
+     - 25 pins, worst 78.2 ps
+     - 13 pins, worst 70.9 ps
+   * - register skew at SS (clock report, extracted)
+     - 69.9 ps
+     - 68.4 ps
+   * - DRC, LVS
+     - not run
+     - pass, pass
+   * - static IR drop, VSS / VDD
+     - 1.90% / 1.36%
+     - 1.899% / 1.3609%
+
+Both remaining misses come from the stage's regrouping of far clock sinks.
+Thirteen ``u_cnn/u_parameters/deep_entry`` registers of the gate copy
+``gated_clk`` lay 51 to 70 um from their leaf, because they sit among the
+registers of the gate's other copy (``gated_clk_se_01``). The stage may
+only move a sink to a leaf of its own copy, and the nearest such leaf was
+still 29 to 50 um away: ten went to ``clknet_2_2_0`` of ``gated_clk``, a
+BUFx8 that now drives 21 registers over a wide area, and three to
+``clknet_2_0_0``. All 13 clock pins over 60 ps at TT (up to 70.9 ps) are
+``deep_entry`` registers on these two nets, moved ones and ones that were
+there before. One of the latter, ``deep_entry[0][104]``, is now clocked
+75 ps after the launch of its shift path from ``deep_entry[0][59]``, so that
+path misses hold by 2.6 ps at FF. The stage's hold repair estimated the
+changed clock nets from placement and saw 10 ps of margin there. The
+regrouping cut the clock slew misses from 25 to 13 pins, and put the rest on
+overloaded buffers.
+
+What is planned against both: let a far sink move to a leaf of a sibling
+copy of its clock gate (the per-region copies of one gate share their
+enable), or give the far group a leaf buffer of its own, and limit how
+many sinks one leaf may take; then the stage again on the fourth pass.
+Each such round routes the whole layout again (1 h 35 min with the
+repair). Not done in this session.
+
 Clock report and skew map
 -------------------------
 
@@ -99,7 +180,7 @@ ET_VARIANT=east_base`` (flow of ``9ef6330``, the map's drawing of
    fast     ports         279.2    304.8    315.0     35.9     19.0      0
 
 The SRAM clock pins lie -28.3 (``u_l3a``) to +45.0 ps (``u_wgta``) from
-the register mean at SS; ten of the twelve are within 30 ps. Register skew
+the register mean at SS; eleven of the twelve are within 30 ps. Register skew
 at SS is 68.4 ps against the 60 ps aimed at (69.9 ps on the fourth pass).
 The map shows where: the latest registers sit in the south-centre of the
 west arm below ``u_l3a`` and in the north rows of the east arm, and the
