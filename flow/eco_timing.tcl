@@ -55,37 +55,104 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# clock sinks far from their leaf buffer (sign-off's clock slew misses at TT come from one register
-# 105 um from its leaf) move to the nearest leaf buffer of the same clock root: only leaves whose net
-# names end in the same root name are candidates, so no sink changes clock or clock gate copy
+# clock sinks far from their leaf buffer (sign-off's clock slew misses at TT come from registers 50 to
+# 105 um from their leaf) move to the nearest leaf that carries the same gated clock. The clock plan copies
+# each clock gate for each tap region, and the copies of one gate share their enable and test-enable nets,
+# so a leaf below any copy whose gate has the same enable, test enable and clock source is a candidate.
+# Keyed by the leaf's root name alone, 13 u_parameters registers that sit among another copy's registers
+# could only reach leaves 29 to 50 um away, and those leaves then broke the clock slew limit (runs/base.rst).
+# A leaf takes sinks only up to ET_ECO_LEAF_MAX_SINKS, and a sink moves only to within ET_ECO_LEAF_REACH_UM.
 set leaf_reach [expr {[info exists ::env(ET_ECO_LEAF_REACH_UM)] ? $::env(ET_ECO_LEAF_REACH_UM) : 40}]
+set leaf_max [expr {[info exists ::env(ET_ECO_LEAF_MAX_SINKS)] ? $::env(ET_ECO_LEAF_MAX_SINKS) : 24}]
 set dbu [$block getDbUnitsPerMicron]
-set leaf_nets {}
+
+# the clock that a net carries, as a key: up through buffers to a clock gate (its enable, test enable and
+# the key of its clock input) or to a port; any other driver ends the walk with its own name, so that only
+# nets behind the same gate function share a key. Inverters count, so that the key holds the polarity.
+proc eco_clock_key {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if { [llength [$net getBTerms]] > 0 } {
+      return "port [[lindex [$net getBTerms] 0] getName] $inverted"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver eq "NULL" } {
+      return "net [$net getName] $inverted"
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { [string match "ICG*" $name] } {
+      set pins {}
+      foreach pin {ENA SE CLK} {
+        set iterm [$inst findITerm $pin]
+        if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+          return "inst [$inst getName]"
+        }
+        lappend pins [$iterm getNet]
+      }
+      lassign $pins ena se clk
+      return "gate [$ena getName] [$se getName] [eco_clock_key $clk] $inverted"
+    }
+    if { ![string match "BUF*" $name] && ![string match "INV*" $name] } {
+      return "inst [$inst getName] $inverted"
+    }
+    if { [string match "INV*" $name] } {
+      set inverted [expr {1 - $inverted}]
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "NULL" } {
+      return "inst [$inst getName] $inverted"
+    }
+    set net $input
+  }
+  error "eco_timing: the clock of [$net getName] is more than 64 stages deep"
+}
+
 set leaf_drivers {}
+set leaf_sinks {}
 foreach net [$block getNets] {
   # the tree builder's three leaf namings; below a gate copy the leaves are clknet_L_N_M_ROOT or clknet_L_N__leaf_ROOT
   if { ![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf|[0-9]+(?:_[0-9]+)+)_(.+)$} [$net getName] -> root] } {
     continue
   }
   set drives_register 0
+  set sinks 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
-      set drives_register 1
-      break
+    if { [$iterm isInputSignal] } {
+      incr sinks
+      if { [[[$iterm getInst] getMaster] isSequential] } {
+        set drives_register 1
+      }
     }
   }
   if { !$drives_register } {
     continue
   }
+  dict set leaf_sinks [$net getName] $sinks
+  set key [eco_clock_key $net]
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
-      dict lappend leaf_drivers $root [list $net [$iterm getInst]]
+      dict lappend leaf_drivers $key [list $net [$iterm getInst]]
     }
   }
 }
+puts "eco_timing: [dict size $leaf_sinks] register leaves in [dict size $leaf_drivers] groups of the same gated clock"
 set regrouped_nets {}
 set moved_sinks 0
-foreach {root drivers} $leaf_drivers {
+set far_sinks {}
+foreach {key drivers} $leaf_drivers {
   foreach entry $drivers {
     lassign $entry net driver
     lassign [$driver getLocation] dx dy
@@ -99,9 +166,12 @@ foreach {root drivers} $leaf_drivers {
         continue
       }
       set best_net NULL
-      set best $reach
+      set best $leaf_reach
       foreach other $drivers {
         lassign $other other_net other_driver
+        if { [dict get $leaf_sinks [$other_net getName]] >= $leaf_max } {
+          continue
+        }
         lassign [$other_driver getLocation] ox oy
         set d [expr {(abs($sx - $ox) + abs($sy - $oy)) / double($dbu)}]
         if { $d < $best } {
@@ -110,12 +180,15 @@ foreach {root drivers} $leaf_drivers {
         }
       }
       if { $best_net eq "NULL" } {
+        dict lappend far_sinks [$net getName] $iterm
         continue
       }
       puts [format "eco_timing: clock sink %s moved from %s (%.1f um) to %s (%.1f um)" \
         [[$iterm getInst] getName] [$net getName] $reach [$best_net getName] $best]
       $iterm disconnect
       $iterm connect $best_net
+      dict incr leaf_sinks [$net getName] -1
+      dict incr leaf_sinks [$best_net getName]
       dict set regrouped_nets [$net getName] $net
       dict set regrouped_nets [$best_net getName] $best_net
       incr moved_sinks
@@ -123,6 +196,65 @@ foreach {root drivers} $leaf_drivers {
   }
 }
 puts "eco_timing: $moved_sinks clock sinks moved to a nearer leaf of their clock"
+
+# sinks with no leaf of their gated clock within reach get a leaf of their own: a copy of their leaf's
+# buffer, driven by the same net as that buffer and placed at the sinks' centre, so that they keep the
+# same number of clock stages (13 u_parameters registers lay 42 to 48 um from the only leaves in reach)
+set cloned 0
+foreach {name iterms} $far_sinks {
+  set net [$block findNet $name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  set input NULL
+  set input_pin ""
+  set output_pin ""
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set input [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
+    } elseif { [$iterm isOutputSignal] } {
+      set output_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if { $input eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+    foreach iterm $iterms {
+      puts "eco_timing: clock sink [[$iterm getInst] getName] stays on $name: its leaf driver [$driver getName] is no buffer"
+    }
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set cx [expr {$sx / [llength $iterms]}]
+  set cy [expr {$sy / [llength $iterms]}]
+  incr cloned
+  set clone [odb::dbInst_create $block [$driver getMaster] "eco_leaf_clone_$cloned"]
+  $clone setLocation $cx $cy
+  $clone setPlacementStatus PLACED
+  set clone_net [odb::dbNet_create $block "eco_leaf_net_$cloned"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm $input_pin] connect $input
+  [$clone findITerm $output_pin] connect $clone_net
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    puts [format "eco_timing: clock sink %s moved from %s to the copy %s of its buffer (%.1f um)" \
+      [[$iterm getInst] getName] $name [$clone getName] [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  dict set regrouped_nets $name $net
+  dict set regrouped_nets [$input getName] $input
+  dict set regrouped_nets [$clone_net getName] $clone_net
+}
+puts "eco_timing: $cloned leaf buffers copied for sinks out of reach of every leaf of their clock"
 # a leaf left without sinks loses its buffer, and the net above it is routed again (the router stops
 # with DRT-0222 on a net that has only its driver); a tree net emptied so in turn goes the same way
 set emptied 0
@@ -261,6 +393,8 @@ if { [llength $unguided] > 0 } {
 # memory, after it had stopped on DRT-1231 (a pin of an untouched scan flop without access point beside the
 # changed cells). Routed in this session, beside the timing data and both corners' parasitics, the whole
 # layout ran out of memory in the router's second iteration (49.0 GB resident, runs/pass4.rst).
+# supply pins of the cells that the stage created itself (copies of leaf buffers)
+global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 puts "eco_timing: done"

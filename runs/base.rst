@@ -154,12 +154,33 @@ changed clock nets from placement and saw 10 ps of margin there. The
 regrouping cut the clock slew misses from 25 to 13 pins, and put the rest on
 overloaded buffers.
 
-What is planned against both: let a far sink move to a leaf of a sibling
-copy of its clock gate (the per-region copies of one gate share their
-enable), or give the far group a leaf buffer of its own, and limit how
-many sinks one leaf may take; then the stage again on the fourth pass.
-Each such round routes the whole layout again (1 h 35 min with the
-repair). Not done in this session.
+Against both, the stage now groups register leaves by the clock they carry
+rather than by their root's name: leaves below any copy of a clock gate
+whose enable, test enable and clock source are the same nets are
+candidates for a far sink, a leaf takes sinks only up to 24
+(``ET_ECO_LEAF_MAX_SINKS``), a sink moves only to within 40 um, and the
+sinks that find no such leaf get a copy of their leaf's buffer, driven by
+the same net and placed at their centre. Tried on the fourth pass up to the
+global route (the stage of this change, ``east_trial``, 4 threads):
+
+.. code-block:: text
+
+   eco_timing: 1733 register leaves in 107 groups of the same gated clock
+   eco_timing: 50 clock sinks moved to a nearer leaf of their clock
+   eco_timing: 5 leaf buffers copied for sinks out of reach of every leaf of their clock
+   eco_timing: after repair, new wires estimated from placement   setup +7.7 ps  hold +10.0 ps  TNS 0
+   eco_timing: 648 instances added, resized or moved, 1 removed, 1297 nets rerouted
+
+The ten ``deep_entry`` registers of ``clknet_2_2_0`` (among them
+``deep_entry[0][104]`` and ``[0][149]``) now hang on one copied buffer 0.5
+to 4.7 um away, the two far ones of ``clknet_2_3_0`` on another, four
+``deep_entry`` registers went to leaves of a sibling gate copy 1.6 to 3.8 um
+away, and eight ``u_config/weight_write_address`` registers 68 to 104 um
+from their leaf got a copy of their own. The detailed route, GDS and
+sign-off of this version were not run: the route and the final step take
+about 1 h 35 min, which did not fit before the end of the session. The next
+base is ``make -f flow/flow.mk eco_from_final`` at this version, then the
+whole sign-off run with ``--record``.
 
 Clock report and skew map
 -------------------------

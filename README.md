@@ -72,9 +72,10 @@ Open, each failing sign-off item in `signoff/pending`:
 - hold at FF: -2.6 ps at `u_cnn/u_parameters/deep_entry[0][104]`, and
   clock slew at TT: 13 `deep_entry` clock pins up to 70.9 ps. Both come
   from the timing ECO stage's regrouping of 13 far clock sinks onto two
-  leaves of their own gate copy that were still 29 to 50 um away; the next
-  round lets such sinks move to a sibling copy of the gate or gives them a
-  leaf of their own ([runs/base.rst](runs/base.rst));
+  leaves of their own gate copy that were still 29 to 50 um away. The stage
+  now lets such sinks move to a leaf of a sibling copy of the gate and gives
+  the rest a copy of their leaf buffer; tried up to the global route, not yet
+  routed or signed ([runs/base.rst](runs/base.rst));
 - `record`: `runs/signoff.csv` holds the first pass's figures, and is
   written again with `signoff run --record` on the final base revision;
 - aims of the clock plan still missed: register skew 68.4 ps at SS (aim
