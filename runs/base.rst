@@ -175,8 +175,8 @@ The ten ``deep_entry`` registers of ``clknet_2_2_0`` (among them
 ``deep_entry[0][104]`` and ``[0][149]``) now hang on one copied buffer 0.5
 to 4.7 um away, the two far ones of ``clknet_2_3_0`` on another, four
 ``deep_entry`` registers went to leaves of a sibling gate copy 1.6 to 3.8 um
-away, and eight ``u_config/weight_write_address`` registers 68 to 104 um
-from their leaf got a copy of their own. The detailed route, GDS and
+away, eight ``u_config/weight_write_address`` registers 68 to 104 um from
+their leaves got two copies, and one ``u_settings`` register a fifth. The detailed route, GDS and
 sign-off of this version were not run: the route and the final step take
 about 1 h 35 min, which did not fit before the end of the session. The next
 base is ``make -f flow/flow.mk eco_from_final`` at this version, then the

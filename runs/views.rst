@@ -108,3 +108,30 @@ failed as it should:
 The first try matched no rounding instance, because the database keeps the
 generate index's brackets escaped (``g_requant\[0\]``). Names are now
 matched with the escapes removed.
+
+On the base revision
+--------------------
+
+``make -f flow/flow.mk views ET_VARIANT=east_base FLOW_CORES=4`` on the
+routed base revision (``runs/base.rst``, layout of flow ``9ef6330``) wrote
+all twelve files into ``build/views/east_base`` in 16 min 11 s, with the
+largest session at 5.6 GB:
+
+.. code-block:: text
+
+   views: LEF obstructions cut back from 1 notch rectangles
+   views: LEF size 315.36 by 388.8 um
+   views: LEF pins 76, block ports 76
+   views: SPEF nets 162998
+   views: eye_tracker_func.sdc 282 lines, 106 port delays with a reference pin
+   views: eye_tracker_shift.sdc 282 lines, 136 port delays with a reference pin
+   views: eye_tracker_SS.lib cell eye_tracker, 76 ports with a pin      (0.63 V, 100 C)
+   views: eye_tracker_TT.lib cell eye_tracker, 76 ports with a pin      (0.70 V, 25 C)
+   views: eye_tracker_FF.lib cell eye_tracker, 76 ports with a pin      (0.77 V, 0 C)
+   views: 12 files in /work/main/build/views/east_base
+
+The base revision still fails sign-off (``runs/base.rst``), so these views
+are of a layout that will change. The timing arcs in the Liberty views were
+not read against sign-off's own timing of the block, and no top level has
+read the LEF or the views yet. The ECO revisions have no views, since they
+are not routed.
