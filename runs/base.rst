@@ -182,6 +182,17 @@ about 1 h 35 min, which did not fit before the end of the session. The next
 base is ``make -f flow/flow.mk eco_from_final`` at this version, then the
 whole sign-off run with ``--record``.
 
+Own checks
+----------
+
+``make -k final_checks ET_VARIANT=east_base`` with the whole run's
+extraction: four-state reset (``XCHECK PASS``: no unknown on
+``gaze_tvalid``, ``gaze_tlast`` or ``scan_out`` over 338 core edges), scan
+flush (``SCAN FLUSH PASS``: nine chains of 2,950 to 2,951 flops on
+``clk_core`` and 252 on ``clk_pixel``, 4,371 bits compared, 0 wrong),
+SLVT share (``VT CHECK PASS``, 0.00% of 162,379 cells), the floorplan check
+(0 violations) and the clock report (below) all ran and passed.
+
 Clock report and skew map
 -------------------------
 

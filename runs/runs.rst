@@ -334,3 +334,21 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``east_base``, the base revision: the whole ``signoff run`` (1 h 35 min at ``-j 12``), SIGNOFF FAIL: DRC, LVS, equivalence, gate-level runs, setup, slew, IR drop, power and goals pass; hold -2.6 ps at one FF endpoint, clock slew at TT 70.9 ps on 13 pins, and the record of the first pass's figures fail; ``make final_checks`` passes
+     - :doc:`base`
+     - sign-off
+     - +0.0033
+     - 0.0
+     - -0.0026
+     - \-
+     - 0
+     - 23,182
+   * - ``east_trial``: the timing ECO stage with sinks grouped by gated clock and copied leaf buffers (flow of ``d0d38f9``), on the fourth pass up to the global route
+     - :doc:`base`
+     - global route
+     - +0.0077 (estimate)
+     - 0.0
+     - +0.010 (estimate)
+     - 0
+     - \-
+     - \-
