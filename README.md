@@ -46,7 +46,7 @@ their cells.
 | static IR drop | at most 3% per rail | VSS 1.899%, VDD 1.361% | not run | not run |
 | DRC, LVS | clean | pass (the deck ran on 250 of 1,248 windows), pass | not run | not run |
 | power | reported | 68.96 mW on the workload run at TT | not run | not run |
-| SLVT share | at most 32% of cells | 0% (`make final_checks`) | \- | \- |
+| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check | all pass, SLVT 0% (`make final_checks` on `east_base`) | \- | \- |
 | cells | about 50,000 planned | 145,349 logic cells, buffers and ties aside (the size check allows 150,000; [runs/sizing.rst](runs/sizing.rst)) | 60 added, 17 removed, 0 moved (limit 300 added, 2% moved) | 182 added, 6 removed, 0 moved |
 
 ## Status
@@ -85,9 +85,10 @@ Open, each failing sign-off item in `signoff/pending`:
 - the ECO revisions: detailed route, GDS and every layout check of both.
   Each routes the whole layout again in about 1 h 22 min with a 45 GB
   peak, so they run one at a time and not beside a sign-off run;
-- the hand-off views on the base revision are built by `make views
-  ET_VARIANT=east_base` (see [runs/views.rst](runs/views.rst) for what ran),
-  and for the ECO revisions once they are routed;
+- the hand-off views: `make views ET_VARIANT=east_base` built all twelve
+  on the current base revision ([runs/views.rst](runs/views.rst)); they
+  are built again on the signed base and on the ECO revisions once those
+  are routed;
 - the cell count is about three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
