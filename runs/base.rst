@@ -176,7 +176,37 @@ The ten ``deep_entry`` registers of ``clknet_2_2_0`` (among them
 to 4.7 um away, the two far ones of ``clknet_2_3_0`` on another, four
 ``deep_entry`` registers went to leaves of a sibling gate copy 1.6 to 3.8 um
 away, eight ``u_config/weight_write_address`` registers 68 to 104 um from
-their leaves got two copies, and one ``u_settings`` register a fifth. The detailed route, GDS and
+their leaves got two copies, and one ``u_settings`` register a fifth. A probe read both global-route databases (``east_base/5_1_grt.odb`` of the
+committed base and ``east_trial/5_1_grt.odb``) in OpenROAD with
+``estimate_parasitics -global_routing`` for every net, both corners
+loaded, in the flow's ``func`` constraints (scan enable free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global-route estimate)
+     - ``east_base``
+     - ``east_trial``
+   * - worst register clock slew, max over corners
+     - 85.6 ps at ``deep_entry[0][104]``, 22 pins over 65 ps
+     - 62.2 ps at ``u_cnn/u_memories/row_address_q[0][2]``, none over 65 ps
+   * - ``deep_entry[0][104]``, ``[0][149]``, ``[0][263]``, ``[2][54]`` clock slew
+     - 85.6, 85.5, 82.4, 76.6 ps
+     - 19.4, 19.4, 13.0, 48.0 ps
+   * - hold at ``deep_entry[0][104]/D``
+     - +2.8 ps (sign-off then read -2.6)
+     - +20.0 ps
+   * - worst hold
+     - +2.8 ps
+     - -10.3 ps at ``row_address_q[0][2]/SI``, a scan input of a
+       regrouped register (timed by sign-off in ``shift``)
+
+Sign-off's clock slew at SS ran about 1.09 times that at TT on the fourth
+pass, so 62.2 ps at SS would be about 57 ps at TT, under the 60 ps limit.
+The regrouping now leaves a new hold risk on a scan input: the stage's
+hold repair, with the changed nets estimated from placement, saw +10 ps
+there. The next round should estimate the changed clock nets from their
+global routes before the hold repair. The detailed route, GDS and
 sign-off of this version were not run: the route and the final step take
 about 1 h 35 min, which did not fit before the end of the session. The next
 base is ``make -f flow/flow.mk eco_from_final`` at this version, then the

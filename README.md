@@ -74,8 +74,10 @@ Open, each failing sign-off item in `signoff/pending`:
   from the timing ECO stage's regrouping of 13 far clock sinks onto two
   leaves of their own gate copy that were still 29 to 50 um away. The stage
   now lets such sinks move to a leaf of a sibling copy of the gate and gives
-  the rest a copy of their leaf buffer; tried up to the global route, not yet
-  routed or signed ([runs/base.rst](runs/base.rst));
+  the rest a copy of their leaf buffer. Tried up to the global route, not
+  yet routed or signed: the global-route estimate puts the worst clock slew
+  at 62.2 ps at SS (85.6 before), but shows a new -10.3 ps hold miss on a
+  regrouped register's scan input ([runs/base.rst](runs/base.rst));
 - `record`: `runs/signoff.csv` holds the first pass's figures, and is
   written again with `signoff run --record` on the final base revision;
 - aims of the clock plan still missed: register skew 68.4 ps at SS (aim
