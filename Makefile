@@ -36,13 +36,14 @@ sim:
 vectors:
 	$(PYTHON) -m model.generate
 
-# the committed vectors must be what the model writes now (tests/cases/scan_flush and tests/cases/views hold cases of other checks)
+# the committed vectors must be what the model writes now (tests/cases/scan_flush, spef_drop_nets and views hold cases of other checks)
 vectors-check:
 	rm -rf build/vectors
 	$(PYTHON) -m model.generate --out build/vectors
-	diff -r -q -x scan_flush -x views tests/cases build/vectors
+	diff -r -q -x scan_flush -x spef_drop_nets -x views tests/cases build/vectors
 
-# the scan flush check on its own cases: a gated chain end passes, a gate not enabled by scan_enable fails
+# the scan flush check on its own cases: a gated chain end passes, a gate not enabled by scan_enable fails;
+# the SPEF filter of the timing ECO stage keeps the right sections and fails on a section without *END
 checks_selftest:
 	rm -rf build/checks/selftest
 	$(PYTHON) tests/cases/scan_flush/make_cases.py build/checks/selftest/cases
@@ -50,6 +51,13 @@ checks_selftest:
 	status=0; $(PYTHON) scripts/scan_flush.py build/checks/selftest/cases/gate_not_scan_enable.v --out build/checks/selftest \
 	  > build/checks/selftest/fail.log 2>&1 || status=$$?; cat build/checks/selftest/fail.log; \
 	test $$status -eq 1 && grep -q "chain 3 is broken after c3_f1" build/checks/selftest/fail.log
+	$(PYTHON) scripts/spef_drop_nets.py tests/cases/spef_drop_nets/good.spef build/checks/selftest/good.spef \
+	  tests/cases/spef_drop_nets/names | tee build/checks/selftest/spef.log; \
+	grep -q "2 of 3 nets left out" build/checks/selftest/spef.log && grep -q "^\*D_NET \*2 " build/checks/selftest/good.spef \
+	  && ! grep -q "^\*D_NET \*[13] " build/checks/selftest/good.spef
+	status=0; $(PYTHON) scripts/spef_drop_nets.py tests/cases/spef_drop_nets/no_end.spef build/checks/selftest/no_end.spef \
+	  tests/cases/spef_drop_nets/names > build/checks/selftest/spef_fail.log 2>&1 || status=$$?; \
+	cat build/checks/selftest/spef_fail.log; test $$status -eq 1 && grep -q "before the \*END" build/checks/selftest/spef_fail.log
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -16,12 +16,15 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-proc eco_read_parasitics {} {
+proc eco_read_parasitics {{dir ""}} {
+  if { $dir eq "" } {
+    set dir $::env(ET_ECO_SPEF)
+  }
   # the flow's corners slow and fast are the sign-off run's SS and FF
   set names {slow SS fast FF}
   foreach name [sta::scenes] {
     set spef [expr {[dict exists $names $name] ? [dict get $names $name] : $name}]
-    set file [file join $::env(ET_ECO_SPEF) $spef.spef]
+    set file [file join $dir $spef.spef]
     if { ![file exists $file] } {
       error "eco_timing: no parasitics for corner $name ($file)"
     }
@@ -309,8 +312,69 @@ if { ![info exists ::env(ET_ECO_SKEW)] || $::env(ET_ECO_SKEW) } {
 remove_fillers
 # nets that the repair changes are estimated from placement; every other net keeps sign-off's extraction.
 # (Estimates from a fresh global route stopped repair_design with RSZ-0074, a route that reached one pin of two.)
+# The clock nets that gained or lost sinks above are left out of the extraction read here (copies made by
+# scripts/spef_drop_nets.py), so that their placement estimate stands: read in full, the extraction gave them
+# their old pins' wires, and the repair saw +10 ps of hold at a moved register's scan input where the global
+# route's estimate of the same database read -10.3 ps (runs/base.rst).
 estimate_parasitics -placement
-eco_read_parasitics
+set spef_dir $::env(RESULTS_DIR)/eco_spef
+file mkdir $spef_dir
+set names_file $spef_dir/changed_clock_nets
+set f [open $names_file w]
+puts $f [join [dict keys $regrouped_nets] "\n"]
+close $f
+foreach spef {SS FF} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] && $::env(PYTHON_EXE) ne "" ? $::env(PYTHON_EXE) : "python3"}]
+  set report [exec $python [file dirname $::env(ET_FLOW_DIR)]/scripts/spef_drop_nets.py [file join $::env(ET_ECO_SPEF) $spef.spef] \
+    $spef_dir/$spef.spef $names_file]
+  puts $report
+  # only the nets that this stage created (copies of leaf buffers, useful-skew buffers) may be missing from the
+  # extraction; any other missing name means that the copy still holds a changed net
+  foreach line [split $report "\n"] {
+    if { [regexp {not in the file: (.*)$} $line -> name] && ![regexp {^eco_(leaf|skew)_net_[0-9]+$} $name] } {
+      error "eco_timing: the changed clock net $name was not found in $spef.spef"
+    }
+  }
+}
+eco_read_parasitics $spef_dir
+# read_spef leaves the nets that the file does not hold without parasitics (the first try of this stage found
+# all 46 changed clock nets unannotated here), so each changed net is estimated from placement again, alone
+proc eco_driver_pins {names} {
+  set pins {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+set driver_pins [eco_driver_pins [dict keys $regrouped_nets]]
+foreach pin $driver_pins {
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins $pin]]
+}
+set estimated [llength $driver_pins]
+# every changed clock net must have parasitics now: a driver that the annotation report lists as
+# unannotated stops the stage
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach pin $driver_pins {
+  if { [string first $pin $annotation] >= 0 } {
+    lappend unannotated $pin
+  }
+}
+if { [llength $unannotated] > 0 } {
+  error "eco_timing: changed clock nets without parasitics after the extraction was read: [lrange $unannotated 0 9]"
+}
+puts "eco_timing: $estimated changed clock nets estimated from placement, every other net extracted"
+eco_report "changed clock nets estimated from placement"
 
 # margins in ps: the whole layout is routed again from its guides afterwards, which moved slack by up to
 # 7 ps on another ASAP7 block (signoff help closing), and the repair reads the new wires from placement only
@@ -320,6 +384,41 @@ set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_H
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# the registers on a changed clock net get more hold margin at their data and scan inputs: at the scan input
+# of a moved register (u_cnn/u_memories/row_address_q[0][2]), clocked 64 ps after the register before it in
+# its chain, the placement estimate read +10.0 ps where the global route's estimate of the same database read
+# +0.1 ps (runs/base.rst), so the clock arrivals of these nets are the least certain
+set moved_margin [expr {[info exists ::env(ET_ECO_MOVED_HOLD_MARGIN)] ? $::env(ET_ECO_MOVED_HOLD_MARGIN) : 20}]
+set moved_pins {}
+foreach {name net} $regrouped_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    foreach data_iterm [$inst getITerms] {
+      if { [$data_iterm isInputSignal] && [[$data_iterm getMTerm] getName] in {D SI} && [$data_iterm getNet] ne "NULL" } {
+        lappend moved_pins [get_pins "[$inst getName]/[[$data_iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+set repaired 0
+foreach pin $moved_pins {
+  set slack [get_property $pin slack_min]
+  if { $slack eq "" || $slack >= $moved_margin } {
+    continue
+  }
+  puts [format "eco_timing: hold at %s %.1f ps, repaired to %.0f ps of margin" [get_full_name $pin] $slack $moved_margin]
+  # margins in seconds
+  rsz::repair_hold_pin $pin [expr {$setup_margin * 1e-12}] [expr {$moved_margin * 1e-12}] 0 20.0 10
+  incr repaired
+}
+puts "eco_timing: [llength $moved_pins] data and scan inputs of registers on changed clock nets, $repaired under $moved_margin ps repaired"
 eco_report "after repair, new wires estimated from placement"
 
 # legalize only what the repair added or resized: every other cell is locked

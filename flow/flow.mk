@@ -155,14 +155,17 @@ eco_from_final:
 	test -d $(ET_ECO_SPEF)
 	$(MAKE) --no-print-directory -f flow/flow.mk eco_stage ET_VARIANT=$(ET_BASE_VARIANT)
 
-.PHONY: eco_stage
-# the repair writes the global-route database of the variant, and the detailed route runs in a session of its
-# own at the router's pinned count (route_from_grt), without the repair's timing data beside it
-eco_stage:
+.PHONY: eco_stage eco_stage_grt
+# the repair writes the global-route database of the variant (eco_stage_grt, to judge it before a route), and
+# the detailed route runs in a session of its own at the router's pinned count (route_from_grt), without the
+# repair's timing data beside it
+eco_stage_grt:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ET_ECO_IN=$(ET_ECO_FROM)/6_final.odb ET_ECO_SDC=$(ET_ECO_FROM)/6_final.sdc ET_ECO_SPEF=$(ET_ECO_SPEF)
 	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
+
+eco_stage: eco_stage_grt
 	$(MAKE) --no-print-directory -f flow/flow.mk route_from_grt finish_from_route gds_from_final
 	# the sign-off configuration reads the synthesized netlist beside the variant's layout
 	cp $(ET_ECO_FROM)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v

@@ -132,7 +132,7 @@ allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
 | `make eco_readiness` | free room, setup slack at SS and clock-leaf headroom around the two ECO regions of the routed base; fails under 60 ps at the rounding step |
 | `make route_picture` | `runs/route.png` from the routed GDS |
 | `make -f flow/flow.mk route_markers ET_ROUTE_ITER=1` | where the router's markers after an iteration lie: by kind, beside the M7 supply straps, by 20 um tile |
-| `make checks_selftest` | the scan flush check on its generated passing and failing cases |
+| `make checks_selftest` | the scan flush check on its generated passing and failing cases, and the timing ECO stage's SPEF filter (`scripts/spef_drop_nets.py`) on a passing and a failing case |
 
 ## Repository
 
