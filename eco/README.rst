@@ -303,10 +303,10 @@ the clock tree, the pins, their order and the outline. ECO 2 lists its new
 registers (``u_cnn/g_requant*u_requant/sticky*``) under ``except``, as the
 tree gains them as sinks. ECO 1 adds no register. Two goals follow the
 requirements: ``cells_added`` at most 300, and ``cells_moved_pct``, which is
-``100 cells_moved / 173931`` at most 2. The base revision's ``6_final.odb``
-(``east_base``, the timing ECO stage of ``9ef6330`` on the fourth pass)
-holds 459,826 instances, of which 285,895 are filler and decap cells, so
-173,931 (taps and the twelve macros included) is the count the share is
+``100 cells_moved / 174257`` at most 2. The base revision's ``6_final.odb``
+(``east_base``, the timing ECO stage of ``5f3291c`` on the fourth pass)
+holds 460,112 instances, of which 285,855 are filler and decap cells, so
+174,257 (taps and the twelve macros included) is the count the share is
 taken of.
 
 Runs
@@ -388,7 +388,7 @@ Open points
   the layout checks are open. The ``except`` pattern of ECO 2 is not
   checked against a real ECO netlist, and the tool fails a name that
   matches nothing.
-* ``cells_moved_pct`` takes the 173,931 instances other than filler and
+* ``cells_moved_pct`` takes the 174,257 instances other than filler and
   decap cells. Whether ``cells_moved`` counts filler cells that the ECO
   moves or replaces was not found out. If it does, the figure is too high.
 * In an ECO copy the bench check does not play

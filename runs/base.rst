@@ -303,3 +303,117 @@ incremental global route (``make -f flow/flow.mk eco_functional_stage``,
 Their detailed routes were not run: each routes the whole layout again in
 about 1 h 22 min with a 45 GB peak, which does not fit beside the sign-off
 run on this machine's 47 GB.
+
+Second build: changed clock nets estimated (flow of ``5f3291c``)
+----------------------------------------------------------------
+
+The base revision ``east_base`` is now this second build. The first build
+above (``a7f4da7``) is kept under ``/var/cache`` outside the repository
+only as a reference; every figure below comes from the second. The timing
+ECO stage ran on the same input (``east/6_final.odb`` of the fourth pass
+and the same extraction), with the regrouping of ``d0d38f9`` and two
+changes:
+
+- The clock nets whose sinks the stage moves are left out of the
+  extraction that it reads again before the repair
+  (``scripts/spef_drop_nets.py`` writes copies without them), and each is
+  estimated from placement on its own (``est::estimate_parasitic_net``).
+  The first try of this build found that ``read_spef`` leaves a net that
+  its file does not hold with no parasitics at all (all 46 changed nets
+  unannotated), so the stage now stops when the annotation report lists a
+  changed net's driver. Before the change the repair read these nets with
+  their old pins, which hid a hold miss.
+- The data and scan inputs of the registers on those nets get 20 ps of
+  hold margin (``ET_ECO_MOVED_HOLD_MARGIN``) after the stage's general
+  hold repair at 10 ps: ``rsz::repair_hold_pin`` on each input under
+  20 ps. The placement estimate of these nets is the least certain: at
+  ``u_cnn/u_memories/row_address_q[0][2]/SI``, clocked 64 ps after the
+  register before it in its chain, the placement estimate read +10.0 ps
+  where the global-route estimate read +0.1 ps.
+
+The stage ran at 4 threads from 05:47 to 06:03 on 2026-12-23 (16 min 36 s,
+6.9 GB largest resident set). Its own figures, setup at SS and hold at
+FF:
+
+.. code-block:: text
+
+   eco_timing: before repair                                        setup -13.3 ps  hold  -4.6 ps  TNS -161.3 ps
+   eco_timing: 1733 register leaves in 107 groups of the same gated clock
+   eco_timing: 50 clock sinks moved, 5 leaf buffers copied, 1 emptied clock buffer removed
+   eco_timing: after useful skew, new wires not yet estimated       setup  -0.9 ps  hold -44.1 ps  TNS   -1.7 ps
+   eco_timing: 51 changed clock nets estimated from placement, every other net extracted
+                                                                    setup  -4.2 ps  hold -50.9 ps  TNS  -10.5 ps
+   eco_timing: after repair (slew: 5 buffers on 4 nets; setup: 1 buffer, 26 pin swaps, 1 clone, 1 resize;
+               hold: 216 buffers at 10 ps, then 315 of 670 inputs on changed clock nets to 20 ps)
+                                                                    setup  +1.0 ps  hold +10.0 ps  TNS    0
+   eco_timing: 956 instances added, resized or moved, 2 removed, 1874 nets rerouted
+
+With the changed nets estimated, setup before the repair read 3.3 ps worse
+than with their old extraction, and the setup repair stopped at +1.0 ps
+(``u_stats/u_pupil/root_t2[27]``), short of the 8 ps it aimed at. The same
+global-route probe as above (``estimate_parasitics -global_routing`` for
+every net, both corners, ``func`` constraints) on the stage's
+``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global-route estimate)
+     - first build
+     - stage of ``d0d38f9`` (``east_trial``)
+     - second build
+   * - worst setup at SS
+     - -23.4 ps (sign-off then read +3.3)
+     - -23.4 ps
+     - -24.6 ps at ``u_stats/u_pupil/root_t2[27]``
+   * - worst hold
+     - +2.8 ps (sign-off then read -2.6)
+     - -10.3 ps at ``row_address_q[0][2]/SI``
+     - +5.5 ps at ``u_stats/u_pupil/root_t4[29]/SI``; ``row_address_q[0][2]/SI`` at +10.0 ps or more (not among the 15 worst endpoints)
+   * - worst register clock slew, max over corners
+     - 85.6 ps
+     - 62.2 ps
+     - 62.6 ps at ``u_cnn/u_memories/row_address_q[0][3]``, none over 65 ps
+
+The global-route estimate of setup is about 27 ps more pessimistic than
+sign-off's extraction on this layout (first build: -23.4 against +3.3 ps),
+so the second build was routed.
+
+The detailed route (``make -f flow/flow.mk route_from_grt finish_from_route
+gds_from_final ET_VARIANT=east_base``, 14 threads with jemalloc) removed
+the wires of 161,360 nets and routed the layout again from the stage's
+guides, from 06:08 to 07:38:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - worker size (gcells)
+     - violations after it
+     - time
+   * - 0
+     - 5
+     - 68,994
+     - 1,565 s
+   * - 1
+     - 5
+     - 6,978
+     - 2,093 s
+   * - 2
+     - 5
+     - 3,832
+     - 959 s
+   * - 3
+     - 7
+     - 131
+     - 412 s
+   * - 4, 5, 6
+     - 7
+     - 1, 1, 0
+     - 83, 1, 16 s
+
+No antenna repair was needed. The router's own peak was 43.1 GB, the chain's
+largest resident set 45,235,424 kB (``/usr/bin/time``), as in the first
+build. Fill, the final step and GDS followed (to 07:42). The final step's
+extraction, read for both corners, gives setup +3.7 ps and hold +3.4 ps
+(first build: +3.3 and -4.3 ps).

@@ -352,3 +352,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``east_base``, second build: the timing ECO stage with the changed clock nets estimated from placement and 20 ps of hold margin at their registers (flow of ``5f3291c``), on the fourth pass up to the global route; global-route estimate setup -24.6 ps, hold +5.5 ps, clock slew 62.6 ps
+     - :doc:`base`
+     - global route
+     - +0.0010 (estimate)
+     - 0.0
+     - +0.010 (estimate)
+     - 0
+     - \-
+     - \-
