@@ -145,11 +145,13 @@ for each 256x256, 0.8 mW for each 256x128 and 0.5 mW for each 16 Kb macro.
      - 26.0 mW
      - the other rows of ``power/instances.tsv``
    * - block
-     - 68.96 mW
+     - 68.97 mW
      - ``power_mw`` (``clock_power_mw`` 11.4 mW of it)
 
-The figures come from the whole sign-off run on the base revision
-``east_base`` (``runs/base.rst``, layout of flow ``9ef6330``). The tool's
+The figures come from the whole sign-off run on the second build of the
+base revision ``east_base`` (``runs/base.rst``, layout of flow
+``5f3291c``); the first build's run read 68.96 mW with the same parts to
+0.1 mW. The tool's
 ``macro_power_mw`` (42.98 mW) is the sum of the macros' Liberty power and
 the fixed figures, as the instance table adds up to 60.37 mW without the
 fixed figures. The macros' Liberty views are typical-only estimates. Whether

@@ -417,3 +417,117 @@ largest resident set 45,235,424 kB (``/usr/bin/time``), as in the first
 build. Fill, the final step and GDS followed (to 07:42). The final step's
 extraction, read for both corners, gives setup +3.7 ps and hold +3.4 ps
 (first build: +3.3 and -4.3 ps).
+
+Whole sign-off run on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/eye_tracker.toml -j 12 --record --out
+build/signoff/eye_tracker`` at ``6d96925`` (the layout of flow
+``5f3291c``), 07:42 to 09:03 on 2026-12-23, 1 h 21 min. Both functional
+ECO stages (to 07:50) and the hand-off views (07:50 to 08:09) ran beside
+it. The machine's used memory peaked at 45.1 GB at 08:56, when only the
+sign-off run was left (its largest process 33.2 GB): nothing else fits
+beside a whole run at ``-j 12`` on this machine.
+
+.. code-block:: text
+
+   PASS  lock, size, bench (16 of 16), structure, design, coverage, equiv, placement, lvs, crossings,
+         power, grid, parasitics, electrical, corners, gatesim (24 of 24), mutants, drc, exceptions,
+         constrained, sdc, ir, macros, rtl, routing, goals
+   FAIL  slack        42 of 44 items passed
+         fail pending/hold/func/FF: nothing fails under the pending row eye_tracker:slack:hold/func/FF: remove the row
+         fail pending/hold/shift/FF: nothing fails under the pending row eye_tracker:slack:hold/shift/FF: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*/TT: nothing fails under the pending row eye_tracker:clocks:slew/*/TT: remove the row
+   FAIL  record       0 of 3 items passed
+         fail pending/hold_slack_ns, pending/setup_slack_ns, pending/wire_length_um: nothing fails under the pending row
+         note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL eye_tracker (not signed off): 26 passed; failed: slack, clocks, record;
+         not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every item that the tool judged passed; the three checks failed only
+because the six rows of ``signoff/pending`` no longer had anything under
+them. The rows are removed with this record. No whole run has been made
+with the emptied file, so the base revision has not been seen at SIGNOFF
+PASS yet. ``runs/signoff.csv`` now holds this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build (``a7f4da7``)
+     - second build
+   * - setup at SS, TT, FF
+     - +3.3, +189.2, +261.2 ps
+     - +3.7 ps (``u_fit/operand_b[11]``), +195.7, +266.1 ps
+   * - hold at SS, TT, FF
+     - +14.5, +11.0, -2.6 ps
+     - +16.7, +12.1, +4.6 ps (FF: ``scan_in[5]`` to
+       ``u_config/assembly[179]``)
+   * - register clock slew at TT (limit 60 ps)
+     - 70.9 ps, 13 pins over
+     - 45.0 ps at ``u_cnn/u_memories/row_address_q[0][3]``, none over
+   * - port register spread at SS, TT, FF (limit 50 ps)
+     - \-
+     - 15.1, 16.9, 19.2 ps
+   * - worst slew, capacitance (limits 320 ps, 23.04 fF)
+     - 298.3 ps
+     - 296.3 ps at FF (``u_cnn/u_window/_10243_/B``), 16.57 fF
+   * - static IR drop, VSS and VDD (limit 3%)
+     - 1.899%, 1.361%
+     - 1.899%, 1.361%
+   * - DRC
+     - 0 (250 of 1,248 windows)
+     - 0 (250 of 1,248 windows, the tool's sampling)
+   * - power on the workload at TT
+     - 68.96 mW
+     - 68.97 mW (clock 11.4, macros 43.0 of it)
+   * - wire length, cell area
+     - \-
+     - 1,216,624 um, 23,206 um2
+
+Own checks, clock report, skew map and ECO readiness on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the run, ``make -k final_checks ET_VARIANT=east_base`` with its
+extraction (09:03 to 09:08): four-state reset (``XCHECK PASS``, 338 and
+330 falling core edges), scan flush (``SCAN FLUSH PASS``: nine chains,
+2,950 or 2,951 flops on ``clk_core`` and 252 on ``clk_pixel``, 4,371 bits
+compared, 0 wrong), SLVT share (``VT CHECK PASS``, 0.00% of 162,705
+cells), the floorplan check (0 violations, utilization 46.7% fill and
+decap aside) and the clock report all ran and passed. The clock report:
+
+.. code-block:: text
+
+   clock clk_core, period 1000.0 ps, 23619 registers, 47 on port paths, port spread limit 50.0 ps
+   corner   group           min     mean      max     skew   spread   over
+   slow     registers     462.8    488.0    531.0     68.2
+   slow     ports         475.4    490.2    503.1     27.8     15.1      0
+   fast     registers     271.9    298.1    330.9     59.0
+   fast     ports         278.9    304.5    314.3     35.4     19.2      0
+
+The SRAM clock pins lie -27.5 (``u_l3a``) to +44.7 ps (``u_wgta``) from
+the register mean at SS, and -23.4 to +34.1 ps at FF; eleven of twelve are
+within 30 ps at SS. Register skew at SS stays at 68.2 ps against the 60 ps
+aimed at: the stage moves sinks between leaves of one tree and does not
+change the tree's levels. ``make -f flow/flow.mk skew_map
+ET_VARIANT=east_base`` wrote ``runs/skew_map.png`` again from this
+layout. ``make -f flow/flow.mk eco_readiness ET_VARIANT=east_base`` passes:
+the rounding steps keep 567.2 and 584.0 ps of setup slack at SS (60 ps
+needed), the boundary region 155.0 ps, with 2,885 um2 free within 10 um of
+the boundary cells and 236.0 and 199.6 um2 of the rounding cells, and the
+fullest clock leaf drives 32 sinks.
+
+Functional ECO stages on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both stages ran on ``east_base/6_final.odb`` of the second build up to
+the incremental global route (2 threads, 07:42 to 07:50, beside the
+sign-off run), with the same edits as on the first build: ECO 1 added 60
+cells and removed 17, with 118 nets routed again and 0 moved or resized;
+ECO 2 added 182 and removed 6 (268 nets, 0 moved), and joined the two new
+``sticky`` registers to leaves 1.3 and 1.9 um away and to their scan
+chains after ``product[46]`` and ``shift[3][3]``. The global-route
+estimate of setup at the changed endpoints: ECO 1 ``boundary_point``
+392.7 ps before, 232.7 ps after; ECO 2 157.5 ps before, 456.3 ps after at
+the worst of its eight changed endpoints.

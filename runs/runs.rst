@@ -361,3 +361,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``east_base``, second build, routed (0 violations in 1 h 30 min) and judged by the whole ``signoff run`` (1 h 21 min at ``-j 12``, ``--record``): every item passes; the run ends SIGNOFF FAIL only on six ``signoff/pending`` rows that no longer fail, which are removed; ``make final_checks`` passes
+     - :doc:`base`
+     - sign-off
+     - +0.0037
+     - 0.0
+     - +0.0046
+     - \-
+     - 0
+     - 23,206

@@ -113,9 +113,14 @@ On the base revision
 --------------------
 
 ``make -f flow/flow.mk views ET_VARIANT=east_base FLOW_CORES=4`` on the
-routed base revision (``runs/base.rst``, layout of flow ``9ef6330``) wrote
-all twelve files into ``build/views/east_base`` in 16 min 11 s, with the
-largest session at 5.6 GB:
+first build of the base revision (``runs/base.rst``, layout of flow
+``9ef6330``) wrote all twelve files into ``build/views/east_base`` in
+16 min 11 s, with the largest session at 5.6 GB. On the second build
+(layout of flow ``5f3291c``), ``make -f flow/flow.mk views
+ET_VARIANT=east_base FLOW_CORES=2``, run beside its whole sign-off run,
+wrote all twelve again in 18 min 57 s (largest resident set 5,640,464 kB),
+with the same lines as below but for ``views: SPEF nets 163324``. The
+first build's lines:
 
 .. code-block:: text
 
@@ -130,8 +135,8 @@ largest session at 5.6 GB:
    views: eye_tracker_FF.lib cell eye_tracker, 76 ports with a pin      (0.77 V, 0 C)
    views: 12 files in /work/main/build/views/east_base
 
-The base revision still fails sign-off (``runs/base.rst``), so these views
-are of a layout that will change. The timing arcs in the Liberty views were
+The base revision's second build passed every item of its whole sign-off
+run but has not yet been seen at SIGNOFF PASS (``runs/base.rst``). The timing arcs in the Liberty views were
 not read against sign-off's own timing of the block, and no top level has
 read the LEF or the views yet. The ECO revisions have no views, since they
 are not routed.

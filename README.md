@@ -17,35 +17,37 @@ pins marked on the edges, drawn by `make layout_picture ET_VARIANT=east_base`
 from the layout of [runs/base.rst](runs/base.rst) (flow of `9ef6330`).
 
 **The design is not signed off.** The last whole sign-off run, on the base
-revision, ends SIGNOFF FAIL: one hold endpoint at FF (-2.6 ps), 13 clock pins
-over the 60 ps clock slew limit at TT, and the recorded figures of
-`runs/signoff.csv`, which are the first pass's. Neither ECO revision is
-routed yet.
+revision's second build, passed every item that it judged, but its verdict
+is SIGNOFF FAIL, because six rows of `signoff/pending` from the first
+build (hold at FF, clock slew at TT, the recorded figures) no longer had
+anything under them. Those rows are now removed; no whole run has been
+made with the emptied file yet. Neither ECO revision has been judged by
+sign-off: ECO 1 is being routed, ECO 2 is built up to its global route.
 
 ## Targets and results
 
-Base figures come from the whole `signoff run` on `east_base` at `a7f4da7`
-(the layout built by the flow of `9ef6330`; [runs/base.rst](runs/base.rst)),
-unless the row names another run. ECO figures come from the runs named in
-their cells.
+Base figures come from the whole `signoff run` on the second build of
+`east_base` at `6d96925` (the layout built by the flow of `5f3291c`;
+[runs/base.rst](runs/base.rst)), unless the row names another run. ECO
+figures come from the runs named in their cells.
 
 | target | requirement | base revision (`east_base`) | ECO 1 (`east_eco1`) | ECO 2 (`east_eco2`) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (hold), clocks (clock slew) and record fail, and electrical only on its stale pending row | not run (not routed) | not run (not routed) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every item passes; slack, clocks and record fail only on six pending rows that no longer fail (removed since) | not run (routing) | not run (not routed) |
 | function | the bench passes on the RTL and the netlists | bench 16 of 16 items; gate-level 24 of 24 runs on the synthesized and routed netlists | bench 16 of 16 items with `eco1_glints`, which fails on the frozen RTL (`make eco_function`, `make eco_base_fails` at `7239ef1`; [eco/README.rst](eco/README.rst)) | bench 16 of 16 items with `eco2_rounding`, which fails on the frozen RTL (same runs) |
 | coverage | 90% of lines and branches | 97.9% of lines, 96.4% of branches | 97.9%, 96.4% (same runs) | 97.9%, 96.4% (same runs) |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (same runs) | 28 of 30, 18 of 20 (same runs) |
 | equivalence | layout netlist equals its own RTL | pass (`equiv`, `rtl`) | not run | not run |
 | throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 | \- | \- |
 | outline | 122,000 to 122,612 um2, notched | 315.36 x 388.80 um, 122,612 um2 (goal passes) | the base's (frozen) | the base's (frozen) |
-| setup at SS | met, 1.0 GHz | +3.3 ps (TT +189.2, FF +261.2) | +236.6 ps at the changed endpoint, global-route estimate (ECO stage on `east_base`, [runs/base.rst](runs/base.rst)) | +509.0 ps and up at the changed endpoints, global-route estimate (same) |
-| hold | met at SS, TT, FF | **-2.6 ps at FF, 1 endpoint**; SS +14.5, TT +11.0 | not routed | not routed |
-| slew and capacitance | slew at most 320 ps | pass at every corner, worst 298.3 ps | not routed | not routed |
-| clock slew at TT | at most 60 ps | **70.9 ps, 13 pins** (`u_cnn/u_parameters/deep_entry`) | not routed | not routed |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | 68.4 ps; port registers within 15.7 ps; SRAM clocks -28.3 to +45.0 ps from the mean ([runs/skew_map.png](runs/skew_map.png)) | \- | \- |
+| setup at SS | met, 1.0 GHz | +3.7 ps (TT +195.7, FF +266.1) | +232.7 ps at the changed endpoint, global-route estimate (ECO stage on the second build, [runs/base.rst](runs/base.rst)) | +456.3 ps and up at the changed endpoints, global-route estimate (same) |
+| hold | met at SS, TT, FF | +4.6 ps at FF; SS +16.7, TT +12.1 | not routed | not routed |
+| slew and capacitance | slew at most 320 ps | pass at every corner, worst 296.3 ps | not routed | not routed |
+| clock slew at TT | at most 60 ps | 45.0 ps, none over | not routed | not routed |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | 68.2 ps; port registers within 15.1 ps (sign-off: 15.1 / 16.9 / 19.2 ps at SS / TT / FF); SRAM clocks -27.5 to +44.7 ps from the mean ([runs/skew_map.png](runs/skew_map.png)) | \- | \- |
 | static IR drop | at most 3% per rail | VSS 1.899%, VDD 1.361% | not run | not run |
 | DRC, LVS | clean | pass (the deck ran on 250 of 1,248 windows), pass | not run | not run |
-| power | reported | 68.96 mW on the workload run at TT | not run | not run |
+| power | reported | 68.97 mW on the workload run at TT | not run | not run |
 | own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check | all pass, SLVT 0% (`make final_checks` on `east_base`) | \- | \- |
 | cells | about 50,000 planned | 145,349 logic cells, buffers and ties aside (the size check allows 150,000; [runs/sizing.rst](runs/sizing.rst)) | 60 added, 17 removed, 0 moved (limit 300 added, 2% moved) | 182 added, 6 removed, 0 moved |
 
@@ -60,37 +62,30 @@ with coverage and mutants in CI, constraints for `func` and `shift`, the
 fixed outline with its floorplan check, the own `clk_core` distribution
 ([runs/clock.rst](runs/clock.rst)), the power grid (IR drop within 2% on
 both rails), the detailed route within the machine's 47 GB
-([runs/pass4.rst](runs/pass4.rst)), and on the base revision every sign-off
-check but two: DRC, LVS, equivalence, gate-level runs, setup, slew,
-capacitance, IR drop, power, crossings and the goals pass
-([runs/base.rst](runs/base.rst)). The function side of both ECOs (rules,
+([runs/pass4.rst](runs/pass4.rst)), and on the base revision's second build
+every item of the whole sign-off run: DRC, LVS, equivalence, gate-level
+runs, setup, hold, slew, capacitance, clock slew, port skew, IR drop,
+power, crossings and the goals ([runs/base.rst](runs/base.rst)), with the
+project's own checks passing on it. The function side of both ECOs (rules,
 model, vectors, patches, bench, coverage, mutants) is closed, and both ECO
 stages run on the routed base up to the global route.
 
-Open, each failing sign-off item in `signoff/pending`:
+Open:
 
-- hold at FF: -2.6 ps at `u_cnn/u_parameters/deep_entry[0][104]`, and
-  clock slew at TT: 13 `deep_entry` clock pins up to 70.9 ps. Both come
-  from the timing ECO stage's regrouping of 13 far clock sinks onto two
-  leaves of their own gate copy that were still 29 to 50 um away. The stage
-  now lets such sinks move to a leaf of a sibling copy of the gate and gives
-  the rest a copy of their leaf buffer. Tried up to the global route, not
-  yet routed or signed: the global-route estimate puts the worst clock slew
-  at 62.2 ps at SS (85.6 before), but shows a new -10.3 ps hold miss on a
-  regrouped register's scan input ([runs/base.rst](runs/base.rst));
-- `record`: `runs/signoff.csv` holds the first pass's figures, and is
-  written again with `signoff run --record` on the final base revision;
-- aims of the clock plan still missed: register skew 68.4 ps at SS (aim
-  60), insertion about 490 ps (aim 400), one SRAM clock (`u_wgta`) 45.0 ps
+- a whole sign-off run of the base revision with the emptied
+  `signoff/pending`, which must show SIGNOFF PASS before the base counts
+  as signed off; the last run's only failures were the six stale rows;
+- aims of the clock plan still missed: register skew 68.2 ps at SS (aim
+  60), insertion about 488 ps (aim 400), one SRAM clock (`u_wgta`) 44.7 ps
   from the register mean (aim 30), 3,722 hold buffers after the tree (aim
   under 2,000);
-- the ECO revisions: detailed route, GDS and every layout check of both.
-  Each routes the whole layout again in about 1 h 22 min with a 45 GB
-  peak, so they run one at a time and not beside a sign-off run;
+- the ECO revisions: detailed route, GDS and their own sign-off runs. Each
+  routes the whole layout again in about 1 h 30 min with a 45 GB peak, so
+  they run one at a time and not beside a sign-off run, which itself took
+  the machine to 45.1 GB used;
 - the hand-off views: `make views ET_VARIANT=east_base` built all twelve
-  on the current base revision ([runs/views.rst](runs/views.rst)); they
-  are built again on the signed base and on the ECO revisions once those
-  are routed;
+  on the base's second build ([runs/views.rst](runs/views.rst)); the ECO
+  revisions' views follow their routes;
 - the cell count is about three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and two of 20 survive, none of which changes
