@@ -531,3 +531,16 @@ chains after ``product[46]`` and ``shift[3][3]``. The global-route
 estimate of setup at the changed endpoints: ECO 1 ``boundary_point``
 392.7 ps before, 232.7 ps after; ECO 2 157.5 ps before, 456.3 ps after at
 the worst of its eight changed endpoints.
+
+Detailed route of ECO 1 on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f flow/flow.mk route_from_grt finish_from_route gds_from_final
+ET_VARIANT=east_eco1`` (14 threads, jemalloc) routed the ECO 1 stage's
+global-route database from 09:12 to 10:34 and wrote its GDS at 10:37
+(1 h 25 min, largest resident set 45,253,388 kB). Iterations 0 to 6 left
+69,581, 7,179, 3,906, 96, 4, 4 and 0 violations (1,396, 1,986, 840, 366,
+48, 3 and 28 s); no antenna repair was needed. The final step's own
+extraction reads setup -0.8 ps (TNS -0.8 ps, one endpoint, not yet read)
+and hold +2.9 ps. The ECO revision's sign-off run
+(``make eco_signoff ECO=eco1``), its own checks and its views were not run.

@@ -370,3 +370,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - 23,206
+   * - ``east_eco1`` on the base's second build: detailed route (0 violations, 1 h 25 min), fill, final step and GDS; sign-off not run
+     - :doc:`base`
+     - GDS
+     - -0.0008 (final step)
+     - -0.0008
+     - +0.0029 (final step)
+     - \-
+     - 0
+     - \-

@@ -22,7 +22,8 @@ is SIGNOFF FAIL, because six rows of `signoff/pending` from the first
 build (hold at FF, clock slew at TT, the recorded figures) no longer had
 anything under them. Those rows are now removed; no whole run has been
 made with the emptied file yet. Neither ECO revision has been judged by
-sign-off: ECO 1 is being routed, ECO 2 is built up to its global route.
+sign-off: ECO 1 is routed to GDS (its final step reads setup -0.8 ps),
+ECO 2 is built up to its global route.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ figures come from the runs named in their cells.
 
 | target | requirement | base revision (`east_base`) | ECO 1 (`east_eco1`) | ECO 2 (`east_eco2`) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every item passes; slack, clocks and record fail only on six pending rows that no longer fail (removed since) | not run (routing) | not run (not routed) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every item passes; slack, clocks and record fail only on six pending rows that no longer fail (removed since) | not run (routed to GDS; final step setup -0.8 ps, hold +2.9 ps) | not run (not routed) |
 | function | the bench passes on the RTL and the netlists | bench 16 of 16 items; gate-level 24 of 24 runs on the synthesized and routed netlists | bench 16 of 16 items with `eco1_glints`, which fails on the frozen RTL (`make eco_function`, `make eco_base_fails` at `7239ef1`; [eco/README.rst](eco/README.rst)) | bench 16 of 16 items with `eco2_rounding`, which fails on the frozen RTL (same runs) |
 | coverage | 90% of lines and branches | 97.9% of lines, 96.4% of branches | 97.9%, 96.4% (same runs) | 97.9%, 96.4% (same runs) |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (same runs) | 28 of 30, 18 of 20 (same runs) |
