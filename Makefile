@@ -58,6 +58,9 @@ checks_selftest:
 	status=0; $(PYTHON) scripts/spef_drop_nets.py tests/cases/spef_drop_nets/no_end.spef build/checks/selftest/no_end.spef \
 	  tests/cases/spef_drop_nets/names > build/checks/selftest/spef_fail.log 2>&1 || status=$$?; \
 	cat build/checks/selftest/spef_fail.log; test $$status -eq 1 && grep -q "before the \*END" build/checks/selftest/spef_fail.log
+	ET_PROOF_DIR=build/checks/selftest/eco_proof openroad -no_init -exit tests/eco/eco_proof_test.tcl \
+	  > build/checks/selftest/eco_proof.log 2>&1; status=$$?; grep "eco_proof_test:" build/checks/selftest/eco_proof.log; \
+	test $$status -eq 0 && grep -q "eco_proof_test: PASS" build/checks/selftest/eco_proof.log
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -79,16 +79,22 @@ proc is_cut_point {type} {
 
 # Each net gets a structural signature over cut points and ports, and a value from 512 random patterns
 # seeded by the names of those cut points and ports. Yosys maps a changed module afresh, so unchanged logic
-# can come out in another structure. The values therefore decide what changed, and both marks what is reused.
+# can come out in another structure. Equal signatures are equal functions. Equal values only name the
+# candidates: a net is reused or a cut-point pin kept by value alone only once a SAT proof over the
+# signatures' cones shows the two functions equal (prove_pairs).
+# The patterns come from splitmix64 seeded by two CRCs of the key (the second over the reversed key, so that
+# the seed has 64 independent bits); an LCG's low bits repeat with a short period and once set bit 0 of
+# every word alike for all keys.
 set simulation_mask [expr {(1 << 512) - 1}]
 proc random_value {key} {
-  set state [expr {[zlib crc32 $key] | 1}]
+  set mask64 0xFFFFFFFFFFFFFFFF
+  set state [expr {([zlib crc32 $key] << 32) | [zlib crc32 [string reverse $key]]}]
   set value 0
-  for {set word 0} {$word < 16} {incr word} {
-    set state [expr {($state * 1103515245 + 12345) & 0x7fffffff}]
-    set high $state
-    set state [expr {($state * 1103515245 + 12345) & 0x7fffffff}]
-    set value [expr {($value << 32) | (($high << 16) ^ $state) & 0xffffffff}]
+  for {set word 0} {$word < 8} {incr word} {
+    set state [expr {($state + 0x9E3779B97F4A7C15) & $mask64}]
+    set z [expr {(($state ^ ($state >> 30)) * 0xBF58476D1CE4E5B9) & $mask64}]
+    set z [expr {(($z ^ ($z >> 27)) * 0x94D049BB133111EB) & $mask64}]
+    set value [expr {($value << 64) | ($z ^ ($z >> 31))}]
   }
   return $value
 }
@@ -172,12 +178,17 @@ proc evaluate {tag net} {
     }
     if {![info exists signature_ids($key)]} {
       set signature_ids($key) [incr ::signature_count]
+      set ::signature_key($signature_ids($key)) $key
     }
     set sig($top) $signature_ids($key)
     set stack [lreplace $stack[set stack {}] end end]
   }
   return $value($net)
 }
+
+# proofs of equal functions (flow/eco_proof.tcl), written beside the stage's results
+set proof_dir $::env(RESULTS_DIR)
+source $::env(ET_FLOW_DIR)/eco_proof.tcl
 
 set signature_count 0
 read_netlist base $::env(ET_ECO_BASE_NETLIST)
@@ -216,9 +227,11 @@ proc db_inst {name} {
 
 # changed cut points
 
-# a cut-point pin whose net takes another value is fed by a changed cone
+# A cut-point pin is fed by a changed cone where its net takes another value. Where the value is equal and the
+# structure is not, a proof decides: a pin that isn't proved equal counts as changed and takes the new cone.
 set changed_pins {}
 set new_registers {}
+set kept_pairs {}
 foreach name [lsort [array names new_cell]] {
   lassign $new_cell($name) type pins
   if {![is_cut_point $type]} {
@@ -233,8 +246,11 @@ foreach name [lsort [array names new_cell]] {
     if {[pin_direction $type $pin] eq "OUTPUT" || ![dict exists $base_pins $pin]} {
       continue
     }
-    if {$new_value($net) != [evaluate base [dict get $base_pins $pin]]} {
+    set base_net [dict get $base_pins $pin]
+    if {$new_value($net) != [evaluate base $base_net]} {
       lappend changed_pins $name $pin $net
+    } elseif {$new_sig($net) != $base_sig($base_net)} {
+      lappend kept_pairs [list [list pin $name $pin $net] $base_sig($base_net) $new_sig($net)]
     }
   }
 }
@@ -248,6 +264,20 @@ set changed_ports {}
 foreach port [dict get $new_ports outputs] {
   if {$new_value($port) != [evaluate base $port]} {
     lappend changed_ports $port
+  } elseif {$new_sig($port) != $base_sig($port)} {
+    lappend kept_pairs [list [list port $port] $base_sig($port) $new_sig($port)]
+  }
+}
+set kept_proofs [prove_pairs kept $kept_pairs]
+dict for {label verdict} $kept_proofs {
+  if {$verdict eq "proved"} {
+    continue
+  }
+  utl::info FLW 104 "eco_functional: [lrange $label 1 2] has an equal value but is $verdict, so it takes the new cone"
+  if {[lindex $label 0] eq "pin"} {
+    lappend changed_pins {*}[lrange $label 1 3]
+  } else {
+    lappend changed_ports [lindex $label 1]
   }
 }
 utl::info FLW 84 "eco_functional: [llength $new_registers] new registers, [llength $removed_registers] removed,\
@@ -364,8 +394,8 @@ proc realize {net} {
   set module [module_of new $net]
   if {[info exists base_by_sig($module,$new_sig($net))]} {
     set shared $base_by_sig($module,$new_sig($net))
-  } elseif {[info exists base_by_value($module,$new_value($net))]} {
-    set shared $base_by_value($module,$new_value($net))
+  } elseif {[info exists ::proved_reuse($net)]} {
+    set shared $::proved_reuse($net)
   }
   if {$shared ne ""} {
     lassign $base_driver($shared) name pin
@@ -397,6 +427,70 @@ proc realize {net} {
   }
   set realized($net) $result
   return $result
+}
+
+# A net of the new netlist with a base net of equal value but other structure in its module is reused only
+# once proved equal. The walk below goes through the cones that realize may take, past every candidate, since
+# a candidate that fails takes its own cone.
+array set proved_reuse {}
+proc reuse_candidates {nets} {
+  global new_sig new_value new_driver new_cell base_by_sig base_by_value base_sig
+  set pairs {}
+  array set seen {}
+  set stack $nets
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lreplace $stack[set stack {}] end end]
+    if {[info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    set module [module_of new $net]
+    if {[info exists base_by_sig($module,$new_sig($net))]} {
+      continue
+    }
+    if {[info exists base_by_value($module,$new_value($net))]} {
+      set base_net $base_by_value($module,$new_value($net))
+      lappend pairs [list [list $net $base_net] $base_sig($base_net) $new_sig($net)]
+    }
+    if {![info exists new_driver($net)]} {
+      continue
+    }
+    lassign $new_driver($net) name pin
+    if {$name eq ""} {
+      continue
+    }
+    lassign $new_cell($name) type pins
+    if {[is_cut_point $type]} {
+      continue
+    }
+    foreach {input input_net} $pins {
+      if {$input ne $pin} {
+        lappend stack $input_net
+      }
+    }
+  }
+  return $pairs
+}
+set cone_nets {}
+foreach {name pin net} $changed_pins {
+  lappend cone_nets $net
+}
+foreach name $new_registers {
+  foreach {pin net} [lindex $new_cell($name) 1] {
+    if {$pin in {D CLK}} {
+      lappend cone_nets $net
+    }
+  }
+}
+set reuse_proofs [prove_pairs reuse [reuse_candidates $cone_nets]]
+dict for {label verdict} $reuse_proofs {
+  lassign $label net base_net
+  if {$verdict eq "proved"} {
+    set proved_reuse($net) $base_net
+  } else {
+    utl::info FLW 105 "eco_functional: base net $base_net has the value of $net but is $verdict, so it is not reused"
+  }
 }
 
 # changed cones into the database, then the new registers' data pins
