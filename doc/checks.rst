@@ -152,6 +152,19 @@ after c3_f1``. Without the ``QN`` delay, ``gated.v`` failed with 33 of 64
 bits wrong on chain 0; with two buffers more instead of twelve, the same
 run passed, so that smaller case would not have shown the fault.
 
+The same target runs ``tests/eco/eco_proof_test.tcl`` in OpenROAD with the
+kit's slow LVT Liberty models. It tests the proofs of the functional ECO
+stage (``flow/eco_proof.tcl``), which decide whether a base net may stand
+for a net of the patched netlist. Three pairs are built from signatures:
+the inverted output of ``left_class[0]`` against ``!(has_left &&
+left_class[0])``, the pair that the stage once reused on its
+random-pattern value alone, which must be refuted; a NAND against its De
+Morgan form, which must be proved; and a tie-high cell against ``a || !a``,
+which must be proved. With the proof's refutations turned into proofs (a
+copy with ``verdict refuted`` edited to ``proved``), the test printed
+``wrong is proved (expected refuted)`` and ``eco_proof_test: FAIL``, and
+exited with 1.
+
 Results on the routed layout
 ----------------------------
 

@@ -436,6 +436,60 @@ ECO 1 layout has to be built again after that change: the functional
 stage, the full route (about 1 h 25 min), the swap stage and the sign-off
 run.
 
+The stage with proved reuse
+---------------------------
+
+``flow/eco_functional.tcl`` now reuses a base net, or keeps a cut-point
+pin as it is, by an equal random-pattern value only where a proof shows
+the two functions equal (``flow/eco_proof.tcl``, at ``ee8f5f3``). Each
+pair becomes one Verilog module over the nets' structural signatures, so
+that logic of equal structure is one wire for both sides, with the cut
+points and ports as inputs. Yosys's ``sat -prove`` (MiniSat, a 60 s
+time-out a pair) then decides it, in four runs side by side
+(``ET_PROOF_JOBS``). A pin that is not proved takes the new cone, and a
+net that is not proved is not reused. A solver run that fails, or a log
+without a result for every pair, stops the stage. Equal signatures are
+still taken without a proof, since equal structure over the same cut
+points is the same function. The patterns now come from splitmix64 on a
+64-bit seed, two CRCs of the name and of the reversed name. The stage was
+run again on the signed-off base (``east_base``) for both ECOs, from the
+netlists that their sign-off runs read, on 2026-12-23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 (``east_eco1``)
+     - ECO 2 (``east_eco2``)
+   * - cut-point pins of equal value and other structure, proved equal
+     - 69 of 69
+     - 2,564 of 2,564 (5 min 24 s at four runs)
+   * - cut-point pins with a changed cone
+     - 1 (``boundary_point``)
+     - 2 (``rounded_q[0]`` of both units), and 2 new registers (``sticky``)
+   * - value-matched nets in the new cones: proved, refuted, undecided
+     - 18, 1, 0
+     - 30, 2, 0
+   * - refuted
+     - ``u_stats/u_boundary/_034_`` for ``_332_``
+     - ``_00130_`` (unit 0) and ``_01134_`` (unit 1) for ``_06014_``
+   * - cells added, removed, moved
+     - 97, 18, 0 (was 60, 17, 0)
+     - 190, 6, 0 (was 182, 6, 0)
+   * - nets rerouted
+     - 159
+     - 279
+   * - the stage's time
+     - 3 min
+     - 10 min
+
+ECO 1's refuted net is the first of the two nets behind its sign-off
+failure. The second (``_350_`` for ``_378_``) no longer has an equal value
+under the new patterns, so it was never a candidate, and ``_378_`` is
+copied from the new netlist. ECO 2 had reused ``_00130_`` in its old
+layout too (a ``BUFx2`` of the copied cone reads it), so both ECO layouts
+are built again: the route, the swap stage, GDS and the sign-off run.
+
 Open points
 -----------
 
