@@ -246,6 +246,16 @@ layout_picture:
 	  > $(FLOW_LOGS)/layout_picture.log 2>&1
 	convert $(FLOW_LOGS)/layout.svg -resize 720x -colors 128 -strip PNG8:runs/layout.png
 
+# the changed region of a functional ECO's routed layout (scripts/eco_picture.tcl), for runs/<variant>_region.png
+.PHONY: eco_picture
+eco_picture:
+	mkdir -p $(FLOW_LOGS)
+	ET_DB=$(FLOW_RESULTS)/6_final.odb ET_ECO_REPORT=$(FLOW_WORK)/reports/asap7/eye_tracker/$(ET_VARIANT)/5_eco_functional.rpt \
+	  ET_SWAP_LOG=$(FLOW_LOGS)/6_vt_swap.log ET_SVG=$(FLOW_LOGS)/eco_region.svg openroad -no_init -exit scripts/eco_picture.tcl > $(FLOW_LOGS)/eco_picture.log 2>&1
+	grep -q "eco_picture: done" $(FLOW_LOGS)/eco_picture.log
+	grep "eco_picture:" $(FLOW_LOGS)/eco_picture.log
+	convert $(FLOW_LOGS)/eco_region.svg -resize 720x -colors 128 -strip PNG8:runs/$(ET_VARIANT)_region.png
+
 # the routed GDS as a picture of its routing layers (scripts/gds_picture.py), for runs/route.png
 .PHONY: route_picture
 route_picture:
