@@ -490,6 +490,52 @@ copied from the new netlist. ECO 2 had reused ``_00130_`` in its old
 layout too (a ``BUFx2`` of the copied cone reads it), so both ECO layouts
 are built again: the route, the swap stage, GDS and the sign-off run.
 
+ECO 1 built again
+-----------------
+
+From the stage's database above, ECO 1 was routed again in full
+(``route_from_grt finish_from_route``, 14 threads with jemalloc) from
+18:58 to 20:35 on 2026-12-23 (1 h 36 min; ECO 2's stage and its proofs
+shared the machine for the first 12 minutes). Violations after iterations
+0 to 5 were 70,114, 7,229, 4,458, 115, 3 and 0, with no antenna repair and
+a router peak of 43.1 GB. The swap stage with the GDS then took 4 min 31 s:
+
+.. code-block:: text
+
+   eco_vt_swap: before the swaps       setup +2.9 ps  hold +1.0 ps  TNS 0
+   eco_vt_swap: setup round 1, 1 endpoints under 3.0 ps, 1 cells to SLVT
+   eco_vt_swap: hold round 1, 3 endpoints under 3.0 ps, 3 cells to RVT
+   eco_vt_swap: after the swaps (4 cells) setup +5.7 ps  hold +3.1 ps  TNS 0
+   eco_vt_swap: swapped setup u_stats/u_pupil/_15215_ OR5x2_ASAP7_75t_L OR5x2_ASAP7_75t_SL
+   eco_vt_swap: swapped hold u_cnn/u_writer/hold27655 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+   eco_vt_swap: swapped hold u_cnn/u_writer/hold27600 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+   eco_vt_swap: swapped hold u_cnn/u_writer/hold27719 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+
+The slack figures are the final step's own extraction. The stage's
+estimate with the base's global routes gave ``boundary_point`` 392.7 ps of
+setup slack before the edit and 235.7 ps after it.
+
+.. image:: east_eco1_region.png
+
+``make -f flow/flow.mk eco_picture ET_VARIANT=east_eco1``
+(``scripts/eco_picture.tcl``) draws the changed region of this layout
+(``runs/east_eco1_region.png``): a window of 165.2 x 79.1 um at (112.4,
+75.9) um that holds all 97 added cells (red), 3 of the 4 swapped cells
+(blue) and the routed wires of the 152 signal nets of the added cells.
+Most of the added cells sit beside ``u_boundary`` at the upper left. The
+stage places a new cell at the centre of the cells it connects to, so a
+few lie to the right of the SRAMs, near registers that they read: the
+farthest are two inverters of ``u_rows`` (``eco1__3449_`` and
+``eco1__3453_``, at 263 to 267 um in x) and ``eco1__709_`` and
+``eco1__660_`` of ``u_boundary`` (210 to 229 um).
+
+A first sign-off run of this layout started at 20:43 with ECO 1's four
+pending rows of the first run still in ``signoff/pending``. Its ``equiv``
+check then passed every register and failed only on the stale row
+(``nothing fails under the pending row eye_tracker_eco1:equiv:registers:
+remove the row``). It was stopped at 21:00, 17 minutes in, the rows were
+taken out, and the whole run started again at 21:01.
+
 Open points
 -----------
 
