@@ -146,5 +146,9 @@ libraries (then named ``ET_SLVT=1``, now ``ET_VT_TWINS=1``; views of an
 ECO revision now stop on any cell without a model at the corner) wrote all
 twelve files from 15:04 to 15:19 on 2026-12-23 (14 min 46 s, largest
 resident set 6,209,848 kB), with the base's lines but for ``views: SPEF
-nets 163367``. The ECO 2 views come after its swap stage; ECO 1's sign-off
-run was not yet made when they were written.
+nets 163367``. That layout was later found to be wrong (``runs/eco.rst``,
+Sign-off of ECO 1), and ECO 1 was built again. On the rebuilt layout the
+same command wrote all twelve files again from 21:28 to 21:47 on
+2026-12-23 (19 min 15 s beside the revision's sign-off run at ``-j 6``,
+largest resident set 6,212,904 kB), with the base's lines but for
+``views: SPEF nets 163403``. The ECO 2 views come after its rebuild.

@@ -135,7 +135,8 @@ allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
 | `make eco_readiness` | free room, setup slack at SS and clock-leaf headroom around the two ECO regions of the routed base; fails under 60 ps at the rounding step |
 | `make route_picture` | `runs/route.png` from the routed GDS |
 | `make -f flow/flow.mk route_markers ET_ROUTE_ITER=1` | where the router's markers after an iteration lie: by kind, beside the M7 supply straps, by 20 um tile |
-| `make checks_selftest` | the scan flush check on its generated passing and failing cases, and the timing ECO stage's SPEF filter (`scripts/spef_drop_nets.py`) on a passing and a failing case |
+| `make checks_selftest` | the scan flush check on its generated passing and failing cases, the timing ECO stage's SPEF filter (`scripts/spef_drop_nets.py`) on a passing and a failing case, and the functional ECO stage's proofs (`tests/eco/eco_proof_test.tcl`: a wrong pair must be refuted) |
+| `make -f flow/flow.mk eco_picture ET_VARIANT=east_eco1` | `runs/<variant>_region.png`: the changed region of a functional ECO's routed layout, added cells in red and swapped cells in blue |
 
 ## Repository
 
