@@ -536,15 +536,42 @@ check then passed every register and failed only on the stale row
 remove the row``). It was stopped at 21:00, 17 minutes in, the rows were
 taken out, and the whole run started again at 21:01.
 
+Second sign-off run of ECO 1, cut off
+-------------------------------------
+
+The whole run (``make eco_signoff ECO=eco1 SIGNOFF_FLAGS=--record``, at
+``-j 6``) started at 21:01 on 2026-12-23 on the layout above. The session
+ended at about 22:40, before the run did, and the run ended with it. Up
+to 22:38 the run's log showed these items passed, with no item failed:
+
+.. code-block:: text
+
+   PASS  size, structure, bench (16 of 16), design, grid, equiv (6 of 6), coverage, frozen (5 of 5),
+         placement, crossings, lvs, electrical (13 of 13), parasitics, slack (42 of 42), corners, power,
+         gatesim (24 of 24)
+   N/A   lock, rebuilt, antenna
+   not finished: rtl, mutants, drc, ir, routing, goals, clocks, sdc and the rest
+
+So ``equiv`` now passes on all 23,889 registers, and ``gatesim`` on
+``eco1_glints`` with the layout netlist, now that the stage no longer
+reuses ``_034_`` (refuted) or ``_350_`` (no longer equal by value), the two
+nets behind both failures of the first run. Whether ``rtl`` passes in
+``u_cnn`` was not reached. This is no verdict: the run gave no
+``report.json``, since the machine was replaced before the next session,
+and every database under ``build/`` went with it. The three revisions are
+built again from the committed files (``make base``, then the ECO stages),
+and ECO 1 is judged again on that layout.
+
 Open points
 -----------
 
-* Detailed route, fill, the final report and GDS were not run, nor any
-  sign-off check (equivalence, ``frozen``, the goals, timing, layout). The
-  closing notes expect the detailed router to stop on DRT-1231 for pins
-  without an access point. Its remedy (removing those nets' wires too) is not
-  in the stage.
-* The base must be the one that sign-off passes. If the timing ECO stage
-  changes the third pass, both stages run again on its result.
-* The 56 buffers of ECO 2 come from the synthesized netlist as they are.
-  Leaving them out would bring the count to 126, with fanout left to repair.
+* ECO 1: a whole sign-off run to its end on its layout; the second run was
+  cut off before ``rtl``, ``drc``, ``ir``, ``routing`` and the goals.
+* ECO 2: the detailed route, the swap stage, GDS and the whole sign-off run
+  on the stage with proved reuse (190 cells added). Its first layout
+  reused ``_00130_``, which the proof refutes, and is not used.
+* A full route takes about 1 h 36 min with a 43 GB peak, and an ECO
+  sign-off run at ``-j 6`` reaches 46.5 GB, so the two can't share the
+  machine: each revision costs about 4 h of the machine alone.
+* The buffers of the ECO's synthesized netlist are placed as they are;
+  leaving them out and repairing fanout would lower the added-cell count.

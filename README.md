@@ -22,11 +22,17 @@ whole `signoff run --release` on the base revision's second build
 empty for it ([runs/base.rst](runs/base.rst)). That run judged the layout
 that the flow built from the committed files; a `make signoff` from a
 clean checkout, which rebuilds all three revisions first, has not been
-run. The ECO 1 revision fails its sign-off run on equivalence and on its
-own gate-level case, because the functional ECO stage reused two base nets
+run. ECO 1 failed its first sign-off run on equivalence and on its own
+gate-level case, because the functional ECO stage had reused two base nets
 for the glint filter that only agree on random patterns
-([runs/eco.rst](runs/eco.rst), Sign-off of ECO 1). ECO 2 is routed to GDS
-and has not been judged by sign-off; it was built by the same stage.
+([runs/eco.rst](runs/eco.rst), Sign-off of ECO 1). The stage now proves
+every reuse, and ECO 1 was built again; its second sign-off run passed
+`equiv`, `gatesim` and 15 more checks before it was cut off unfinished,
+so it has no verdict. ECO 2 was taken by the new stage to its global
+route and not routed. The machine was then replaced and every database
+under `build/` was lost: the three revisions are being built again from
+the committed files ([runs/eco.rst](runs/eco.rst), Second sign-off run of
+ECO 1, cut off).
 
 ## Targets and results
 
@@ -38,23 +44,23 @@ figures come from the runs named in their cells.
 
 | target | requirement | base revision (`east_base`) | ECO 1 (`east_eco1`) | ECO 2 (`east_eco2`) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; release bars applied) | SIGNOFF FAIL: `equiv` (1 of 23,889 registers, `boundary_point`) and `gatesim` (`eco1_glints` on the layout netlist), both from two wrongly reused nets ([runs/eco.rst](runs/eco.rst)); every other check that had run passed | not run (routed to GDS) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; release bars applied) | no verdict: the first run failed `equiv` and `gatesim` on two wrongly reused nets; on the layout built again, the second run passed 17 checks, `equiv` and `gatesim` among them, and was cut off before `rtl`, `drc`, `ir`, `routing` and the goals ([runs/eco.rst](runs/eco.rst)) | not run (the stage with proved reuse reached global route) |
 | function | the bench passes on the RTL and the netlists | bench 16 of 16 items; gate-level 24 of 24 runs on the synthesized and routed netlists | bench 16 of 16 items with `eco1_glints`, which fails on the frozen RTL (`make eco_function`, `make eco_base_fails` at `7239ef1`; [eco/README.rst](eco/README.rst)) | bench 16 of 16 items with `eco2_rounding`, which fails on the frozen RTL (same runs) |
 | coverage | 90% of lines and branches | 97.9% of lines, 96.4% of branches | 97.9%, 96.4% (same runs) | 97.9%, 96.4% (same runs) |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (same runs) | 28 of 30, 18 of 20 (same runs) |
-| equivalence | layout netlist equals its own RTL | pass (`equiv`, `rtl`) | fail: `equiv` at `boundary_point`; `rtl` at 1,358 registers in `u_cnn` (cause not yet read) | not run |
+| equivalence | layout netlist equals its own RTL | pass (`equiv`, `rtl`) | `equiv` passes on the layout built again (second run, cut off); `rtl` not reached (the first layout failed it at 1,358 registers in `u_cnn`) | not run |
 | throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 | \- | \- |
 | outline | 122,000 to 122,612 um2, notched | 315.36 x 388.80 um, 122,612 um2 (goal passes) | the base's (frozen) | the base's (frozen) |
-| setup at SS | met, 1.0 GHz | +3.7 ps (TT +195.7, FF +266.1) | +3.8 ps after 2 SLVT swaps (the ECO 1 sign-off run, [runs/eco.rst](runs/eco.rst)) | +5.5 ps after 1 SLVT swap, final step's own extraction |
-| hold | met at SS, TT, FF | +4.6 ps at FF; SS +16.7, TT +12.1 | +4.4 ps at FF (same run) | +0.9 ps after 4 RVT swaps, final step's own extraction |
-| slew and capacitance | slew at most 320 ps | pass at every corner, worst 296.3 ps | not routed | not routed |
-| clock slew at TT | at most 60 ps | 45.0 ps, none over | not routed | not routed |
+| setup at SS | met, 1.0 GHz | +3.7 ps (TT +195.7, FF +266.1) | +5.7 ps after 1 SLVT and 3 RVT swaps, final step's own extraction of the layout built again; sign-off `slack` 42 of 42 items passed in the cut-off run ([runs/eco.rst](runs/eco.rst)) | not routed |
+| hold | met at SS, TT, FF | +4.6 ps at FF; SS +16.7, TT +12.1 | +3.1 ps, final step's own extraction (same layout and run) | not routed |
+| slew and capacitance | slew at most 320 ps | pass at every corner, worst 296.3 ps | `electrical` 13 of 13 items passed (cut-off run) | not routed |
+| clock slew at TT | at most 60 ps | 45.0 ps, none over | `clocks` not reached (cut-off run) | not routed |
 | clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | 68.2 ps; port registers within 15.1 ps (sign-off: 15.1 / 16.9 / 19.2 ps at SS / TT / FF); SRAM clocks -27.5 to +44.7 ps from the mean ([runs/skew_map.png](runs/skew_map.png)) | \- | \- |
-| static IR drop | at most 3% per rail | VSS 1.899%, VDD 1.361% | not run | not run |
-| DRC, LVS | clean | pass (the deck ran on 250 of 1,248 windows), pass | not run | not run |
-| power | reported | 68.97 mW on the workload run at TT | not run | not run |
+| static IR drop | at most 3% per rail | VSS 1.899%, VDD 1.361% | `ir` not reached (cut-off run) | not run |
+| DRC, LVS | clean | pass (the deck ran on 250 of 1,248 windows), pass | `lvs` passed, `drc` not reached (cut-off run) | not run |
+| power | reported | 68.97 mW on the workload run at TT | `power` passed (cut-off run; its figure was lost with the run) | not run |
 | own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check | all pass, SLVT 0% (`make final_checks` on `east_base`) | \- | \- |
-| cells | about 50,000 planned | 145,349 logic cells, buffers and ties aside (the size check allows 150,000; [runs/sizing.rst](runs/sizing.rst)) | 60 added, 17 removed, 0 moved (limit 300 added, 2% moved) | 182 added, 6 removed, 0 moved |
+| cells | about 50,000 planned | 145,349 logic cells, buffers and ties aside (the size check allows 150,000; [runs/sizing.rst](runs/sizing.rst)) | 97 added, 18 removed, 0 moved by the stage with proved reuse (limit 300 added, 2% moved) | 190 added, 6 removed, 0 moved by the same stage |
 
 ## Status
 
@@ -85,11 +91,13 @@ Open:
   60), insertion about 488 ps (aim 400), one SRAM clock (`u_wgta`) 44.7 ps
   from the register mean (aim 30), 3,722 hold buffers after the tree (aim
   under 2,000);
-- the ECO revisions: the functional ECO stage must prove every net that it
-  reuses by simulated value (two such nets broke ECO 1), and both ECOs must
-  then be built again (stage, full route of about 1 h 25 min with a 45 GB
-  peak, swap stage, GDS) and judged (about 2 h at `-j 6`); ECO 1's `rtl`
-  failure in `u_cnn` is not yet understood;
+- the ECO revisions: both are built again by the stage with proved reuse
+  (stage, full route of about 1 h 36 min with a 43 GB peak, swap stage,
+  GDS) and need a whole sign-off run to its end (about 2 h at `-j 6`, which
+  can't share the machine with a route); whether ECO 1's earlier `rtl`
+  failure in `u_cnn` came from the wrongly reused nets is not yet known;
+- the databases of all three revisions, lost with the machine on
+  2026-12-24 and being built again from the committed files;
 - the hand-off views: `make views ET_VARIANT=east_base` built all twelve
   on the base's second build and on ECO 1's current layout
   ([runs/views.rst](runs/views.rst)); ECO 2's views and views of the
