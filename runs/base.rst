@@ -575,3 +575,66 @@ global-route database from 09:12 to 10:34 and wrote its GDS at 10:37
 extraction reads setup -0.8 ps (TNS -0.8 ps, one endpoint, not yet read)
 and hold +2.9 ps. The ECO revision's sign-off run
 (``make eco_signoff ECO=eco1``), its own checks and its views were not run.
+
+Third build on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced before 2026-12-24 and ``build/`` started empty.
+``make base`` ran from the RTL at ``1395da7`` (the flow of ``5f3291c``
+unchanged) from 02:48 on 2026-12-24, at the pinned counts (4 threads, the
+detailed route at 14 with jemalloc, the sign-off extraction at ``-j 8``).
+Every figure it reached repeats the fourth pass (:doc:`pass4`) and the
+second build above exactly; only the times differ, since this machine is
+slower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure (the same as before)
+     - elapsed here (fourth pass or second build)
+   * - synthesis, floorplan
+     - \-
+     - 6 min (7 min)
+   * - global placement
+     - \-
+     - 29 min (27 min)
+   * - repair, legalization
+     - \-
+     - 4 min (3 min)
+   * - clock tree and its repair
+     - \-
+     - 16 min (12 min)
+   * - global route with repair
+     - 1,498,011 um, 63 buffers in 50 nets
+     - 34 min (17 min)
+   * - detailed route, 14 threads
+     - 69,532, 7,145, 3,923, 166 and 0 violations after iterations 0 to
+       4, 1,809,269 vias, peak 43.0 GB
+     - 2 h 1 min: 1,956, 2,920, 1,315, 656 and 127 s (1 h 30 min)
+   * - fill, final step, GDS of ``east``
+     - setup -13.3 ps, hold -8.1 ps, TNS -161.3 ps (final step's
+       extraction)
+     - 5 min
+   * - ``signoff run --only slack`` (``build/signoff/layout_slack``)
+     - setup -13.3 ps at SS, hold -4.6 ps at FF (SIGNOFF FAIL, as before
+       the timing ECO stage)
+     - 17 min
+   * - timing ECO stage to ``east_base/5_1_grt.odb``
+     - 50 sinks moved, 5 leaf buffers copied, 1 clock buffer removed; 956
+       instances added, resized or moved, 2 removed, 1,874 nets rerouted
+     - 23 min (17 min)
+
+The chain was stopped at 07:06, as the base's second detailed route began:
+at this machine's pace that route takes about 2 h, which did not fit
+before the end of the session. ``east_base/5_1_grt.odb`` is kept in
+``build/``. The base revision continues with ``make -f flow/flow.mk
+route_from_grt finish_from_route gds_from_final ET_VARIANT=east_base``
+and the copy of ``east/1_2_yosys.v`` that ``eco_stage`` makes; the ECO
+stages follow from its ``6_final.odb``.
+
+Beside the chain, ``make eco_tree`` and ``make -f flow/flow.mk eco_synth``
+ran for both ECOs (02:49 to 03:01), and ``.ci/run`` ran on a clone of
+``1395da7`` with an empty ``HOME`` and passed (27 min 25 s, largest
+resident set 9,456,096 kB; ``SIGNOFF PARTIAL`` of the early run, 4
+passed).

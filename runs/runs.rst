@@ -406,3 +406,30 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - \-
+   * - ``east_eco1`` and ``east_eco2``: the functional ECO stages with proved reuse on the second build (97 and 190 cells added, none moved; 1 and 2 value matches refuted)
+     - :doc:`eco`
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``east_eco1`` built again from that stage: detailed route (0 violations, 1 h 36 min), fill, final step, swap stage (1 SLVT, 3 RVT cells) and GDS; whole sign-off run at ``-j 6`` cut off at the session's end after 17 checks passed, ``equiv`` and ``gatesim`` among them
+     - :doc:`eco`
+     - sign-off, unfinished
+     - +0.0057 (swap stage)
+     - 0.0
+     - +0.0031 (swap stage)
+     - \-
+     - 0
+     - \-
+   * - ``east`` and ``east_base`` rebuilt from the RTL on a replaced machine (at ``1395da7``, flow of ``5f3291c``): every figure of the fourth pass and of the second build's timing ECO stage repeats; detailed route 2 h 1 min; stopped at ``east_base/5_1_grt.odb`` before its route
+     - :doc:`base`
+     - global route of ``east_base``
+     - -0.0133 (``east``, final step)
+     - -0.161
+     - -0.0081 (``east``, final step)
+     - 0
+     - 0 (router, ``east``)
+     - \-

@@ -30,9 +30,11 @@ every reuse, and ECO 1 was built again; its second sign-off run passed
 `equiv`, `gatesim` and 15 more checks before it was cut off unfinished,
 so it has no verdict. ECO 2 was taken by the new stage to its global
 route and not routed. The machine was then replaced and every database
-under `build/` was lost: the three revisions are being built again from
-the committed files ([runs/eco.rst](runs/eco.rst), Second sign-off run of
-ECO 1, cut off).
+under `build/` was lost ([runs/eco.rst](runs/eco.rst), Second sign-off run
+of ECO 1, cut off). `make base` then built the base again from the RTL at
+`1395da7` up to the global route of its timing ECO stage, and every figure
+it reached repeats the earlier builds exactly ([runs/base.rst](runs/base.rst),
+Third build on a replaced machine).
 
 ## Targets and results
 
@@ -97,7 +99,10 @@ Open:
   can't share the machine with a route); whether ECO 1's earlier `rtl`
   failure in `u_cnn` came from the wrongly reused nets is not yet known;
 - the databases of all three revisions, lost with the machine on
-  2026-12-24 and being built again from the committed files;
+  2026-12-24: the base is built again up to `east_base/5_1_grt.odb`; its
+  detailed route (about 2 h on the replaced machine), both ECO stages and
+  routes (about 2 h each) and the three sign-off runs (about 1.5 h and 2 h
+  each) remain, about 11 h of the machine alone;
 - the hand-off views: `make views ET_VARIANT=east_base` built all twelve
   on the base's second build and on ECO 1's current layout
   ([runs/views.rst](runs/views.rst)); ECO 2's views and views of the
