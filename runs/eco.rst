@@ -562,6 +562,60 @@ and every database under ``build/`` went with it. The three revisions are
 built again from the committed files (``make base``, then the ECO stages),
 and ECO 1 is judged again on that layout.
 
+Detailed route keeping the base's wires (trial)
+-----------------------------------------------
+
+A functional ECO changes about 160 nets, and the full route of an ECO
+revision from its guides takes 1 h 36 min, about 2 h on the replaced
+machine. ``flow/route.tcl`` keeps the database's wires with
+``ET_ROUTE_KEEP_WIRES=1`` (the first three iterations then run as INCR),
+which had not run on this block. On the replaced machine the ECO 1 stage
+ran on the routed ``east`` of the third build (``ET_ECO_BASE`` at ``east``,
+variant ``east_eco1_keep``, 06:26 to 06:31 on 2026-12-24: 97 cells added,
+18 removed, 159 nets rerouted, the same figures as on ``east_base``), and
+its database was routed with the wires kept, 14 threads with jemalloc.
+For the retries, a copy of ``flow/route.tcl`` outside the repository also
+removed the wires of the nets on a list of pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - nets unwired beyond the stage's
+     - how it stopped
+     - largest resident set (``/usr/bin/time``)
+   * - 1
+     - none
+     - DRT-1231 at the start of iteration 0: ``SI`` of
+       ``u_cnn/u_stem_feed/column[4][16]`` and ``column[20][22]``, ``SE``
+       of ``u_cnn/u_array/.../accumulator[2]``
+     - 31,863,880 kB
+   * - 2
+     - 3
+     - DRT-1231 at 10% of iteration 0: ``D`` of
+       ``u_stats/u_argmax/summed_end``
+     - 43,155,244 kB
+   * - 3
+     - 4
+     - DRT-1231 at 20%: ``SE`` of ``u_stats/u_rows/label_stage[256][1]``,
+       ``SI`` of ``u_cnn/u_parameters/deep_entry[2][314]``
+     - 44,963,132 kB
+   * - 6
+     - 6
+     - DRT-1231 at 20%: ``D`` of ``u_fit/u_add/s1_exponent[5]``
+     - 44,997,592 kB (the machine's used memory reached 44,448 of 48,327 MB)
+
+(Tries 4 and 5 stopped at once on a malformed line of the pin list.) The
+pins without an access point lie in three units, and each of their nets
+still had its wires after the stage, which removes the wires of the nets
+it changes, so none was touched by the ECO; the full route from the guides, which removes every
+signal wire first, meets none of them. Each retry found new ones, and at
+a fifth of the first iteration the router held about as much memory as
+the full route's largest resident set over all its iterations (45,235,424
+kB on the second build), since every worker loads the old wires of its
+area. A route that keeps the wires does not fit this machine, and
+the ECO revisions keep the full route from the stage's guides.
+
 Open points
 -----------
 

@@ -96,8 +96,11 @@ Open:
 - the ECO revisions: both are built again by the stage with proved reuse
   (stage, full route of about 1 h 36 min with a 43 GB peak, swap stage,
   GDS) and need a whole sign-off run to its end (about 2 h at `-j 6`, which
-  can't share the machine with a route); whether ECO 1's earlier `rtl`
-  failure in `u_cnn` came from the wrongly reused nets is not yet known;
+  can't share the machine with a route; a route that keeps the base's
+  wires, tried to save time, held 45 GB a fifth of the way into its first
+  iteration and stopped on pins without access point, [runs/eco.rst](runs/eco.rst));
+  whether ECO 1's earlier `rtl` failure in `u_cnn` came from the wrongly
+  reused nets is not yet known;
 - the databases of all three revisions, lost with the machine on
   2026-12-24: the base is built again up to `east_base/5_1_grt.odb`; its
   detailed route (about 2 h on the replaced machine), both ECO stages and
