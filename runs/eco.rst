@@ -604,6 +604,11 @@ removed the wires of the nets on a list of pins:
      - 6
      - DRT-1231 at 20%: ``D`` of ``u_fit/u_add/s1_exponent[5]``
      - 44,997,592 kB (the machine's used memory reached 44,448 of 48,327 MB)
+   * - 7
+     - 7
+     - DRT-1231 at 30%: ``SE`` of ``u_stats/u_glint/in_x[0]``; the process
+       was stopped at 07:49 without its figure
+     - \-
 
 (Tries 4 and 5 stopped at once on a malformed line of the pin list.) The
 pins without an access point lie in three units, and each of their nets
