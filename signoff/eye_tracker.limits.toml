@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 100000
 
+# the block's share of the 3% per rail; the chip keeps the other 1%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2
 
 [routing]
 top_layer = "M7"
