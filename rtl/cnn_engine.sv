@@ -88,6 +88,7 @@ module cnn_engine
   logic         stem_row_done;
   logic         deep_pass_done;
   logic         deep_queue_empty;
+  logic         depthwise_release;
   logic         parameter_read_valid;
   logic [7:0]   parameter_read_address;
   logic         parameter_load;
@@ -120,6 +121,7 @@ module cnn_engine
     .stem_row_done            (stem_row_done),
     .deep_pass_done           (deep_pass_done),
     .deep_queue_empty         (deep_queue_empty),
+    .depthwise_release        (depthwise_release),
     .parameter_read_valid     (parameter_read_valid),
     .parameter_read_address   (parameter_read_address),
     .parameter_read_grant     (weight_port_grant),
@@ -360,6 +362,7 @@ module cnn_engine
     .result_valid     (result_valid[0]),
     .result           (result),
     .depthwise_fetched(depthwise_fetched),
+    .depthwise_release(depthwise_release),
     .write_valid      (row_write_valid),
     .write_macro      (row_write_macro),
     .write_address    (row_write_address),

@@ -31,6 +31,7 @@ module cnn_sequencer
   input  logic        stem_row_done,
   input  logic        deep_pass_done,
   input  logic        deep_queue_empty,
+  output logic        depthwise_release,
 
   // requantization parameters
   output logic        parameter_read_valid,
@@ -167,11 +168,14 @@ module cnn_sequencer
   logic       stem_frame_last;
   logic       group_push;
   logic       stem_retire;
+  logic       ring_free;
+  logic       row_turned;
 
   assign row_width = {stem_frame[0].w16, 3'd0};
   assign stem_positions = ((row_width - stem_position) < 9'(LANES / 8)) ? 3'(row_width - stem_position) : 3'(LANES / 8);
   assign stem_ready = (stem_frames != 2'd0) && stem_parameters && space && !frame_cut &&
-                      ((column_count - reserved) >= {2'd0, stem_positions, 1'b0});
+                      ((column_count - reserved) >= {2'd0, stem_positions, 1'b0}) &&
+                      ((stem_position != 9'd0) || (ring_free && !row_turned));
   assign stem_enqueue = stem_ready;
   assign stem_row_last = stem_position + 9'(stem_positions) == row_width;
   assign stem_frame_last = stem_row_last && (stem_row == {stem_frame[0].h8, 2'd0} - 8'd1);
@@ -471,6 +475,16 @@ module cnn_sequencer
 
   assign drained = (deep_in_flight == 4'd0) && deep_queue_empty;
 
+  // a dead row issues no further pass, so the writer's held depthwise words
+  // are let go once the passes in flight are done
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      depthwise_release <= 1'b0;
+    end else begin
+      depthwise_release <= (state == DEEP_DRAIN) && current.dead && (deep_in_flight == 4'd0);
+    end
+  end
+
   always_comb begin
     group_pop = 1'b0;
     if ((state == DEEP_IDLE) && group_available && (current.cut || current.dead)) begin
@@ -607,12 +621,14 @@ module cnn_sequencer
   end
 
   // a new stem row takes the slot of row n - 6, which a group may still read:
-  // rows 4g-1 to 4g+3 by enc2, then row 4g+k by dec1 k (steps 6, 8, 11, 13)
+  // rows 4g-1 to 4g+3 by enc2, then row 4g+k by dec1 k (steps 6, 8, 11, 13).
+  // once the last reading step is in DEEP_DRAIN its passes are queued ahead
+  // of any stem pass, so the slot may be written
   function automatic logic ring_slot_live(input group_t entry, input logic at_head);
     logic [7:0] age;
     logic [3:0] last_step;
     age = stem_issued - 8'd6 - entry.first_row + 8'd1;
-    if (entry.cut || entry.dead || (age > 8'd4)) begin
+    if (entry.cut || entry.dead || (age > 8'd4) || ((age == 8'd0) && (entry.group == 6'd0))) begin
       return 1'b0;
     end
     if (!at_head || (state == DEEP_IDLE)) begin
@@ -628,13 +644,34 @@ module cnn_sequencer
     return (step < last_step) || ((step == last_step) && (state != DEEP_DRAIN));
   endfunction
 
+  logic [3:0] entry_used;
+  logic       ring_live;
+
+  always_comb begin
+    ring_live = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      entry_used[i] = {1'b0, 2'(i) - group_head[1:0]} < (group_tail - group_head);
+      if (entry_used[i] && ring_slot_live(group_entry[i], group_head[1:0] == 2'(i))) begin
+        ring_live = 1'b1;
+      end
+    end
+  end
+
+  // the slot check is registered, so it is stale for one cycle after the
+  // row count moves; the first pass of the next row waits that cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_free <= 1'b0;
+      row_turned <= 1'b0;
+    end else begin
+      ring_free <= !ring_live;
+      row_turned <= stem_enqueue && stem_row_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset && stem_enqueue && (stem_position == 9'd0)) begin
-      for (int i = 0; i < 4; i++) begin
-        if ((3'(i) - group_head) < (group_tail - group_head)) begin
-          assert (!ring_slot_live(group_entry[i], group_head[1:0] == 2'(i)));
-        end
-      end
+      no_live_slot_overwritten: assert (!ring_live);
     end
   end
 

@@ -11,8 +11,9 @@ module output_writer
   input  logic         result_valid,
   input  logic [7:0]   result [GROUPS],
 
-  // depthwise positions whose reads are all done
+  // depthwise positions whose reads are all done, or an abandoned row
   input  logic [6:0]   depthwise_fetched,
+  input  logic         depthwise_release,
 
   output logic         write_valid,
   output logic [3:0]   write_macro,
@@ -168,7 +169,8 @@ module output_writer
   assign deep_word = deep_job[0].word + 8'(deep_served);
   assign take_stem = (stem_jobs != 2'd0) && (stem_job[0].count != 3'd0);
   assign take_deep = !take_stem && (deep_jobs != 2'd0) && (deep_job[0].count != 3'd0) &&
-                     ((deep_job[0].layer != LAYER_MID_DW) || ({2'b0, depthwise_fetched} >= {1'b0, deep_word} + 9'd2));
+                     ((deep_job[0].layer != LAYER_MID_DW) || depthwise_release ||
+                      ({2'b0, depthwise_fetched} >= {1'b0, deep_word} + 9'd2));
   assign stem_done = take_stem && (stem_served == stem_job[0].count - 3'd1);
   assign deep_done = take_deep && (deep_served == deep_job[0].count - 3'd1);
   assign job = take_stem ? stem_job[0] : deep_job[0];

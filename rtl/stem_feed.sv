@@ -142,7 +142,7 @@ module stem_feed
   logic [23:0] column [COLUMNS];
   logic [5:0]  count;
   logic [23:0] left_column;
-  logic [3:0]  lost_groups;
+  logic [15:0] lost_groups;
   logic [5:0]  taken;
   logic [5:0]  remaining;
   logic        push_real;
@@ -152,8 +152,11 @@ module stem_feed
   assign taken = consume ? {2'd0, consume_positions, 1'b0} : 6'd0;
   assign remaining = count - taken;
   assign room = remaining <= 6'(COLUMNS - 4);
-  assign push_real = group_ready && room && (lost_groups == 4'd0);
-  assign push_pad = !group_ready && room && (lost_groups != 4'd0);
+  // the lost count covers a whole window (25,600 groups at 512 x 400), because
+  // a stem that waits for its ring slot can lose many groups and the pads
+  // must keep the rows aligned
+  assign push_real = group_ready && room && (lost_groups == 16'd0);
+  assign push_pad = !group_ready && room && (lost_groups != 16'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,11 +167,11 @@ module stem_feed
       if (truncate) begin
         lost_groups <= '0;
       end else if (group_ready && !push_real) begin
-        if (lost_groups != 4'hf) begin
-          lost_groups <= lost_groups + 4'd1;
+        if (lost_groups != 16'hffff) begin
+          lost_groups <= lost_groups + 16'd1;
         end
       end else if (push_pad) begin
-        lost_groups <= lost_groups - 4'd1;
+        lost_groups <= lost_groups - 16'd1;
       end
     end
   end
