@@ -193,7 +193,9 @@ words.
 
 The readout sends ``pixel_line_start`` with each ``pixel_frame_start`` and
 ``pixel_line_end`` with each ``pixel_frame_end``. On one word, the frame
-markers take precedence over the line markers. A line ends at the next
+markers take precedence over the line markers. A line start on a frame-end
+word still starts a new line with that pixel. A word with both frame markers
+is a frame of one pixel, which is truncated. A line ends at the next
 line start or at the end of its frame, so a missing ``pixel_line_end`` is not
 detected. Line numbers count from 0 at the frame start, and pixel numbers
 from 0 at each line start. The counts stop at 1023 lines and 2047 pixels,
@@ -221,9 +223,12 @@ starts from a clean state. Lines and pixels after the last window pixel
 change nothing.
 
 Each line period, from one line start to the next and counting horizontal
-blanking, must be at least ``1.25 W + 4`` cycles of ``clk_pixel`` when the
-block is built with ``LANES`` = 16, and at least ``1.25 W`` cycles with
-``LANES`` of 24 or more. ``LANES`` is set in ``et_pkg``. With shorter lines
+blanking, must be at least ``16 (1.25 W + 4)`` cycles of ``clk_core`` when
+the block is built with ``LANES`` = 16, which is ``1.25 W + 4`` cycles of
+``clk_pixel`` at 62.5 MHz, and at least ``16 x 1.25 W`` cycles of
+``clk_core`` with ``LANES`` of 24 or more. ``LANES`` is set in ``et_pkg``.
+The rule counts core cycles because the network runs on ``clk_core``, so a
+faster pixel clock with sparse words does not relax it. With shorter lines
 the network can fall behind (see `Where requests meet`_).
 
 Configuration
@@ -264,7 +269,7 @@ little endian.
    * - payload
      - ``length`` bytes
    * - C0, C1
-     - count of payload bytes sent
+     - count of payload bytes sent, high byte first
    * - C2
      - checksum: H0 to H4, the payload and C2 sum to 0 modulo 256
 
@@ -313,7 +318,8 @@ status is set only when good packets have covered the whole set.
    * - a weight packet closes good at the address equal to the pointer
      - ``pointer + length / 64``
      - set when the pointer reaches 143
-   * - any other weight packet closes, or a weight packet fails
+   * - any other weight packet closes, or a weight packet fails (a packet
+       with H0 = ``0x01`` is a weight packet from that byte on)
      - 0
      - unchanged
 
@@ -500,8 +506,10 @@ reset. A frame's slot is refilled at the start of the third frame after it,
 and the solver reads the slot until the frame's result is complete. The
 frame's fit must therefore end before that frame start, or its packet
 carries the frame number, flags and fit settings of the later frame. This
-is a requirement on the frame period, which is met at every window size when
-each frame has at least 16 lines, with lines as long as `Window`_ requires
+is a requirement on the frame period. It is met when the third frame starts
+at least 350,000 core cycles after the frame's last window pixel (see
+`Throughput and latency`_), and, while the window size does not change, when
+each frame has at least 16 lines with lines as long as `Window`_ requires
 (:doc:`specification`, section Latency and frame period).
 
 Gaze packets
@@ -559,7 +567,7 @@ after a core reset, modulo 2\ :sup:`16`.
      - the frame was truncated
    * - 4
      - aborted
-     - ``rst_pixel_n`` was asserted during the frame
+     - ``rst_pixel_n`` was asserted before the frame's window was complete
    * - 5
      - weights invalid
      - weights-valid was clear at the frame start
@@ -671,7 +679,9 @@ frame is dropped as well. That drop is counted in the result of the frame in
 the solver, and the output adds it to its own count when the result
 arrives. The sum saturates at 255. The packets received and the dropped
 counts they carry therefore account for every accepted frame start, except
-for drops after the last packet.
+for drops after the last packet. With ``gaze_tready`` high and the rules of
+`Window`_ and `Frame context`_ kept, only a cut frame can be dropped, and
+every complete frame gets its packet.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -694,10 +704,11 @@ Resets
 
 Each reset input is asserted asynchronously and released through a
 two-stage synchronizer in its own domain. Both clocks must run while either
-reset is low. At power-up both resets must be low together until each clock
-has given at least four rising edges, because the FIFO's reset handshake
-reads flops of both domains and neither side holds a known value before its
-own clock has run.
+reset is low. ``clk_pixel`` may stop between frames while ``rst_pixel_n`` is
+high. At power-up both resets must be low together until each clock has
+given at least four rising edges, because the FIFO's reset handshake reads
+flops of both domains and neither side holds a known value before its own
+clock has run.
 
 .. list-table:: minimum reset lengths
    :header-rows: 1
@@ -710,10 +721,12 @@ own clock has run.
      - 4 cycles of ``clk_core``
 
 Either reset clears the input FIFO on both sides, and the side that was not
-reset follows through a handshake. The table gives what each reset alone
-does as seen at the ports. Edges are counted on ``clk_pixel`` from the
-reset input's rising edge. An input that rises within the setup window of a
-flop can add one edge.
+reset follows through a handshake. Words still in the FIFO are lost. At the
+rated clocks these are the words of the last two ``clk_pixel`` cycles before
+``rst_pixel_n`` falls. The table gives what each reset alone does as seen at
+the ports. Edges are counted on ``clk_pixel`` from the reset input's rising
+edge. An input that rises within the setup window of a flop can add one
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +748,9 @@ flop can add one edge.
    * - frame in progress
      - abandoned, and its packet leaves with bit 4 set. A frame whose
        window is already complete ends and finishes as usual. With no
-       frame open, no packet is sent.
+       frame open, no packet is sent. A frame that a short window line has
+       truncated, and whose packet has not left, carries bit 3 or bit 4,
+       never both. The order is free.
      - lost with no packet
    * - frames in their tail, waiting results
      - finish and leave as usual
@@ -792,7 +807,8 @@ Where requests meet
      - The frame is dropped and counted as `Back-pressure`_ gives.
    * - A frame is cut in its first lines while the stem still works on the
        frame before it.
-     - Not handled. The results of later frames can be wrong until a core
+     - Not handled, and reached only by input that breaks the line rule of
+       `Window`_. The results of later frames can be wrong until a core
        reset (:doc:`specification`, section Frames).
    * - A result finishes while one packet is offered and another result
        waits.
@@ -834,14 +850,16 @@ Where requests meet
    * - ``rst_core_n`` while a gaze packet is offered.
      - The packet is cut at once. No later word of it is sent.
    * - Both resets overlap.
-     - As ``rst_core_n``, and the aborted frame sends no packet. The order
-       of their releases is free, and every word from the eighth edge after
-       the later release is accepted.
+     - As ``rst_core_n``. An aborted frame's packet that leaves before
+       ``rst_core_n`` is asserted is sent. The order of their releases is
+       free, and every word from the eighth edge after the later release is
+       accepted.
    * - A frame start reaches the engine while the last weight word of a
        load is still being written.
      - Weights-valid is set only once that word is written, so the frame
        carries bit 5 even if the load closes good. It can carry bit 6 as
-       well.
+       well. A frame whose start word enters the port at least 100 core
+       cycles after the load's last payload byte carries bit 5 clear.
 
 Test ports
 ----------

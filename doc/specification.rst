@@ -64,8 +64,11 @@ Limitation: if a frame is cut while the stem still works on the frame before
 it, the cut frame's columns that already sit in the stem feed are not removed.
 The stem then reads them as the first columns of the next frame, whose rows are
 shifted, and the results of that frame and of later frames can be wrong until a
-core reset. This needs a cut in the first lines of a frame that follows another
-with little vertical blanking, while the stem lags behind the input.
+core reset. A stream that keeps the line rule of :doc:`interface`, section
+Window, never reaches this case. Under that rule the stem lags the input by
+about 290 core cycles at most (see `Schedule model`_), while a frame's
+columns enter the stem feed only with its first odd window line, at least
+one line period and so at least 320 core cycles after its frame start.
 
 Network
 -------
@@ -278,7 +281,8 @@ Slot rules:
   stem rows whose last pass was issued since the core reset, across frames.
   A partial row of a cut frame is not counted, and the next row reuses its
   slot. enc2 reads its window from the ring, and dec1 reads its skip rows
-  from it.
+  from it. A slot is free once no remaining enc2 or dec1 pass reads the
+  row it holds.
 * L2: enc2 row ``r`` of a frame goes to slot ``r mod 3``. dec2 row ``2g`` is
   written in place over enc2 row ``2g`` (its skip, read word by word before
   the write). dec2 row ``2g+1`` goes to the slot of enc2 row ``2g-1``, never
@@ -310,12 +314,13 @@ Sequencer order
 
 The sequencer chooses its next pass at each pass boundary:
 
-#. a stem pass, whenever the stem feed holds the columns it needs;
+#. a stem pass, whenever the stem feed holds the columns it needs and the
+   row's ring slot is free;
 #. otherwise the next pass of the current deep job, which is queued only
    while fewer than two passes are queued or in issue.
 
 At most one deep pass is therefore queued ahead of issue, and a stem pass
-waits for at most about two deep passes.
+whose ring slot is free waits for at most about two deep passes.
 
 Deep jobs run in this order, each row whole before the next starts:
 
@@ -527,6 +532,8 @@ The glint point starts from ``(0, 0)``. For each used slot, in slot order,
 the slot's centroid ``sum x / count`` and ``sum y / count`` is added to it.
 The sum is then divided by the number of used slots.
 
+Each integer sum and the count are converted to FP32 before the division.
+
 Gaze
 ~~~~
 
@@ -554,8 +561,11 @@ Back-pressure, gives.
 Accuracy
 ~~~~~~~~
 
-Against a double-precision evaluation of the same formulas on the same
-integer sums, the RTL's results must lie within these bounds.
+For a pupil whose outline is an ellipse, whole or cut by a straight edge,
+the results lie within these bounds of a double-precision evaluation of the
+same formulas on the same integer sums. Other boundary sets can leave the
+normal equations ill-conditioned, and the FP32 evaluation alone defines the
+result there.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +583,8 @@ integer sums, the RTL's results must lie within these bounds.
 
 The model in ``model/`` evaluates the formulas in FP32, in the order of
 operations given above, and in double precision. The testbench compares
-words 1 to 9 bit for bit with the FP32 evaluation and holds them within
-these bounds of the double-precision evaluation.
+words 1 to 9 bit for bit with the FP32 evaluation and, for such pupils, holds
+them within these bounds of the double-precision evaluation.
 
 Throughput and row lifetimes
 ----------------------------
@@ -642,10 +652,13 @@ safe side. The model has not been rerun with the built figures.
 
 The shortest line period in :doc:`interface`, section Window, is the
 model's result. With lines of exactly ``1.25 W`` pixels at ``W`` = 64 and 16
-lanes, the model overwrites a stem ring slot 740 cycles before dec1 has read
-it, because the fixed pass and row overheads of a narrow window exceed the
-20% of line time that ``1.25 W`` leaves. In the RTL, lines of exactly ``W``
-pixels at 16 lanes trip the sequencer's ring-slot assertion.
+lanes, the model schedules a stem row into its ring slot 740 cycles before
+dec1 has read the row there, because the fixed pass and row overheads of a
+narrow window exceed the 20% of line time that ``1.25 W`` leaves. In the
+design, lines shorter than the rule, such as lines of exactly ``W`` pixels
+at 16 lanes, are too fast for the network. The stem feed then fills and
+overruns, so the frame's results are not defined and bit 10 is set in the
+next packet offered, as :doc:`interface`, section Where requests meet, gives.
 
 The stem feed's 32 columns hold 512 core cycles of input, which covers a
 stem pass waiting behind two enc3 passes (about 290 cycles).
@@ -693,9 +706,9 @@ schedule model gives:
      - 52,408
      - 327,680
 
-The frame-period rule of :doc:`interface`, section Frame context, rests on
-these figures. At least two whole frames pass between a frame's last window
-pixel and the start of the third frame after it. Two frames of 16 lines of
-``1.25 W`` pixels last ``640 W`` core cycles. In the model this exceeds the
-latency by a factor of at least 2.4 at every width from 16 to 512, of which
-the table shows a few.
+The frame-period rule for frames of one size in :doc:`interface`, section
+Frame context, rests on these figures. At least two whole frames pass
+between a frame's last window pixel and the start of the third frame after
+it. Two frames of 16 lines of ``1.25 W`` pixels last ``640 W`` core cycles.
+In the model this exceeds the latency by a factor of at least 2.4 at every
+width from 16 to 512, of which the table shows a few.
