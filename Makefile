@@ -18,7 +18,7 @@ all: place
 
 # continuous integration: function, vectors, flow through global placement and its checks;
 # CI places without the timing- and routability-driven passes, which take half an hour at this size
-ci: lint vectors-check checks_selftest function ci-place check_floorplan early
+ci: lint vectors-check checks_selftest function ci-place eco_frozen_selftest check_floorplan early
 
 ci-place:
 	$(MAKE) place FLOW_GPL_TIMING=0 FLOW_EXTRA="GPL_ROUTABILITY_DRIVEN=0"
@@ -36,11 +36,12 @@ sim:
 vectors:
 	$(PYTHON) -m model.generate
 
-# the committed vectors must be what the model writes now (tests/cases/scan_flush, spef_drop_nets and views hold cases of other checks)
+# the committed vectors must be what the model writes now (tests/cases/scan_flush, spef_drop_nets, views and eco_frozen
+# hold cases of other checks)
 vectors-check:
 	rm -rf build/vectors
 	$(PYTHON) -m model.generate --out build/vectors
-	diff -r -q -x scan_flush -x spef_drop_nets -x views tests/cases build/vectors
+	diff -r -q -x scan_flush -x spef_drop_nets -x views -x eco_frozen tests/cases build/vectors
 
 # the scan flush check on its own cases: a gated chain end passes, a gate not enabled by scan_enable fails;
 # the SPEF filter of the timing ECO stage keeps the right sections and fails on a section without *END
@@ -61,6 +62,27 @@ checks_selftest:
 	ET_PROOF_DIR=build/checks/selftest/eco_proof openroad -no_init -exit tests/eco/eco_proof_test.tcl \
 	  > build/checks/selftest/eco_proof.log 2>&1; status=$$?; grep "eco_proof_test:" build/checks/selftest/eco_proof.log; \
 	test $$status -eq 0 && grep -q "eco_proof_test: PASS" build/checks/selftest/eco_proof.log
+
+# the ECO revisions' frozen check (scripts/check_eco_frozen.tcl) on the CI placement: the database passes against
+# itself, and a copy with one macro moved and one VDD strap on M9 cut fails with exactly those differences
+ECO_FROZEN_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+ECO_FROZEN_OUT ?= build/checks/eco_frozen
+.PHONY: eco_frozen_selftest
+eco_frozen_selftest:
+	rm -rf $(ECO_FROZEN_OUT)
+	mkdir -p $(ECO_FROZEN_OUT)
+	ET_DB=$(ECO_FROZEN_DB) ET_BASE_DB=$(ECO_FROZEN_DB) openroad -no_init -exit scripts/check_eco_frozen.tcl \
+	  > $(ECO_FROZEN_OUT)/same.log 2>&1; status=$$?; grep -e "check_eco_frozen:" -e "CHECK" $(ECO_FROZEN_OUT)/same.log; \
+	test $$status -eq 0 && grep -q "^ECO FROZEN CHECK PASS" $(ECO_FROZEN_OUT)/same.log
+	ET_DB=$(ECO_FROZEN_DB) ET_CASE_DB=$(ECO_FROZEN_OUT)/moved_cut.odb openroad -no_init -exit \
+	  tests/cases/eco_frozen/make_case.tcl > $(ECO_FROZEN_OUT)/make_case.log 2>&1; status=$$?; \
+	grep "make_case:" $(ECO_FROZEN_OUT)/make_case.log; test $$status -eq 0
+	status=0; ET_DB=$(ECO_FROZEN_OUT)/moved_cut.odb ET_BASE_DB=$(ECO_FROZEN_DB) openroad -no_init -exit \
+	  scripts/check_eco_frozen.tcl > $(ECO_FROZEN_OUT)/moved_cut.log 2>&1 || status=$$?; \
+	grep -e "check_eco_frozen:" -e "CHECK" $(ECO_FROZEN_OUT)/moved_cut.log; test $$status -eq 1 \
+	  && grep -q -E "in the ECO, 1 with a difference; .*, 1 missing from the ECO, 2 not in the base$$" $(ECO_FROZEN_OUT)/moved_cut.log \
+	  && grep -q "^check_eco_frozen: macro .* in the base, .* in the ECO$$" $(ECO_FROZEN_OUT)/moved_cut.log \
+	  && grep -q "^check_eco_frozen: shape missing from the ECO: VDD M9 STRIPE " $(ECO_FROZEN_OUT)/moved_cut.log
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function

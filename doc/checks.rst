@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-Three short scripts cover targets that the sign-off command does not
+Four short scripts cover targets that the sign-off command does not
 measure: a four-state simulation in which no control output may be unknown
-after reset, the share of SLVT cells, and a shift simulation through every
-scan chain. Each prints what it checked and ends with a PASS or FAIL line.
+after reset, the share of SLVT cells, a shift simulation through every
+scan chain, and the macros and power grid of each ECO revision against the
+base revision. Each prints what it checked and ends with a PASS or FAIL line.
 Each exits with 1 on a failure and also when it cannot run, so a missing
 tool, file, model or module never counts as a pass. Scratch output goes to
 ``build/checks/``.
@@ -37,6 +38,13 @@ tool, file, model or module never counts as a pass. Scratch output goes to
      - the final netlist (flat, after scan stitching)
      - a chain is broken, forks, ends on another ``scan_out`` bit, differs
        from ``--chain-file``, leaves a scan flop out, or shifts a wrong bit
+   * - ``scripts/check_eco_frozen.tcl``
+     - Every macro of an ECO revision has the base revision's master,
+       origin and orientation, and every special wire and via is the
+       base's.
+     - the ECO's database (``ET_DB``) and the base's (``ET_BASE_DB``)
+     - a macro or a special shape differs, is missing or is added, or
+       either database has no macro or no special shape
 
 Four-state reset check
 ----------------------
@@ -138,6 +146,37 @@ shifted at the same time. The bench then drives the ``SI`` pin of each
 segment's first flop and observes the net that fed that pin, so every
 connection is still simulated, but no bit travels a whole chain.
 
+ECO macros and power grid
+-------------------------
+
+The requirements keep the macros, pins, power grid and clock tree of the
+base revision in each ECO. The sign-off configuration of each ECO revision
+holds ports, clock tree, pins, pin order and outline in its ``[frozen]``
+table, and also the layers ``V7``, ``M8``, ``V8`` and ``M9``, which carry
+only the supply grid because signal routing ends at ``M7``. Placement is not
+held there, because the functional ECOs remove cells, so the macros and the
+grid on every layer are compared by ``check_eco_frozen.tcl``.
+
+The script reads the ECO's database and the base's into one OpenROAD
+session. It lists every instance whose master is a block by name, with its
+master, origin and orientation. It lists every special wire and via of every
+net by net, layer or via name, shape type and box, which covers the
+``VDD`` and ``VSS`` rails on ``M1`` and ``M2``, the straps on ``M5`` and
+``M7`` to ``M9``, the ``M5`` and ``M6`` pads of the via stacks and every
+via. Both lists must be equal. Each difference is printed on a line of its
+own, at most 100 of each kind, and a summary line follows. The check also
+fails when the two databases use different units.
+
+``make eco_signoff`` runs it as the target ``eco_frozen_final`` beside the
+final checks, against ``6_final.odb`` of the base revision ``east_base``::
+
+   ET_DB=build/flow/results/asap7/eye_tracker/east_eco1/6_final.odb \
+   ET_BASE_DB=build/flow/results/asap7/eye_tracker/east_base/6_final.odb \
+   openroad -no_init -exit scripts/check_eco_frozen.tcl
+
+On the CI placement it compares 12 macros and 305,850 special shapes in
+about 15 s. It has not yet been run on a routed ECO revision.
+
 Self-test
 ---------
 
@@ -164,6 +203,22 @@ which must be proved. With the proof's refutations turned into proofs (a
 copy with ``verdict refuted`` edited to ``proved``), the test printed
 ``wrong is proved (expected refuted)`` and ``eco_proof_test: FAIL``, and
 exited with 1.
+
+``make eco_frozen_selftest``, part of ``make ci`` after the placement,
+runs ``check_eco_frozen.tcl`` on the CI's placed database (``ECO_FROZEN_DB``,
+by default ``3_3_place_gp.odb``), which already holds the macros and the
+power grid. Against itself the database must pass.
+``tests/cases/eco_frozen/make_case.tcl`` then writes a copy in which the
+first macro by name is moved one placement site (0.054 um) east and the
+westmost ``VDD`` strap on ``M9`` is cut at its middle by a 2 um gap. The
+check must fail on the copy with one macro difference, the whole strap
+missing and its two pieces added. On the CI placement it reported::
+
+   check_eco_frozen: macro u_cnn/u_memories/u_l1a/u_macro: fakeram_256x64 at (61.344, 259.200) R0 in the base, fakeram_256x64 at (61.398, 259.200) R0 in the ECO
+   check_eco_frozen: shape missing from the ECO: VDD M9 STRIPE 9.385 2.151 11.185 386.649
+   check_eco_frozen: shape not in the base: VDD M9 STRIPE 9.385 195.400 11.185 386.649
+   check_eco_frozen: shape not in the base: VDD M9 STRIPE 9.385 2.151 11.185 193.400
+   check_eco_frozen: 12 macros in the base and 12 in the ECO, 1 with a difference; 305850 special shapes in the base and 305851 in the ECO, 1 missing from the ECO, 2 not in the base
 
 Results on the routed layout
 ----------------------------

@@ -59,6 +59,11 @@ eco_signoff: eco_tree
 	status=0; \
 	(cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(CURDIR)/build/signoff/eye_tracker_$(ECO)) || status=1; \
-	$(MAKE) -k final_checks ET_VARIANT=$(ET_ARRANGEMENT)_$(ECO) ET_VT_TWINS=1 \
+	$(MAKE) -k final_checks eco_frozen_final ET_VARIANT=$(ET_ARRANGEMENT)_$(ECO) ET_VT_TWINS=1 \
 	  FINAL_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker_$(ECO)/parasitics || status=1; \
 	exit $$status
+
+# macro places and the special wires and vias of the ECO's final layout against the routed base it started from
+.PHONY: eco_frozen_final
+eco_frozen_final:
+	ET_DB=$(FLOW_RESULTS)/6_final.odb ET_BASE_DB=$(ET_ECO_BASE)/6_final.odb openroad -no_init -exit scripts/check_eco_frozen.tcl

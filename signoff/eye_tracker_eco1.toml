@@ -16,7 +16,8 @@ gds = "build/flow/results/asap7/eye_tracker/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/eye_tracker/east_base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO starts from the routed base database and leaves its ports, pins, outline and clock tree as they are"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the ECO starts from the routed base database and leaves its ports, pins, outline, clock tree and the supply-only layers above M7 as they are"
 
 [[goal]]
 figure = "cells_added"

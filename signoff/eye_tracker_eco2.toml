@@ -16,8 +16,9 @@ gds = "build/flow/results/asap7/eye_tracker/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/eye_tracker/east_base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_cnn/g_requant*u_requant/sticky*"]
-reason = "the ECO starts from the routed base database and leaves its ports, pins, outline and clock tree as they are, except for the new sticky registers, which join clock leaves of their own unit"
+reason = "the ECO starts from the routed base database and leaves its ports, pins, outline, clock tree and the supply-only layers above M7 as they are, except for the new sticky registers, which join clock leaves of their own unit"
 
 [[goal]]
 figure = "cells_added"

@@ -152,6 +152,7 @@ allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
 | `make route_picture` | `runs/route.png` from the routed GDS |
 | `make -f flow/flow.mk route_markers ET_ROUTE_ITER=1` | where the router's markers after an iteration lie: by kind, beside the M7 supply straps, by 20 um tile |
 | `make checks_selftest` | the scan flush check on its generated passing and failing cases, the timing ECO stage's SPEF filter (`scripts/spef_drop_nets.py`) on a passing and a failing case, and the functional ECO stage's proofs (`tests/eco/eco_proof_test.tcl`: a wrong pair must be refuted) |
+| `make eco_frozen_selftest` | the ECO revisions' check of macro places and power grid against the base (`scripts/check_eco_frozen.tcl`, run by `make eco_signoff`) on the CI placement (`ECO_FROZEN_DB`): it passes against itself and fails on a copy with one macro moved and one M9 strap cut |
 | `make -f flow/flow.mk eco_picture ET_VARIANT=east_eco1` | `runs/<variant>_region.png`: the changed region of a functional ECO's routed layout, added cells in red and swapped cells in blue |
 
 ## Repository
