@@ -81,11 +81,10 @@ Packing
 
 .. figure:: floorplan_packing.svg
 
-   Arrangement ``east``, the kept one, with all gaze pins on the notch's
-   south edge (drawn by ``make -f flow/flow.mk floorplan_drawing`` from the
-   floorplan database of the frozen netlist). Macro pin edges are red,
-   channels with soft blockages blue with their width and vertical track
-   count, ports green.
+   Arrangement ``east``, the kept one (drawn by ``make -f flow/flow.mk
+   floorplan_drawing`` from the floorplan database of the frozen netlist).
+   Macro pin edges are red, channels with soft blockages blue with their
+   width and vertical track count, ports green.
 
 Every macro has its signal pins on its west edge on M4 and blocks M1 to M4.
 Macros therefore keep R0 (pins west) or MY (pins east), and each one faces
@@ -207,7 +206,10 @@ Pin plan
 --------
 
 Ports are placed by ``flow/floorplan.tcl`` as 0.48 um stubs at a pitch of
-0.96 um, on M4 on vertical edges and on M5 on horizontal edges.
+0.96 um, on M4 on vertical edges and on M5 on horizontal edges. Each stub is
+centred on a routing track of its layer (M4 tracks at 0.012 + 0.048k um in
+y, M5 tracks at 0.012 + 0.048k um in x), so that the detailed router can
+reach it along the track.
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +223,25 @@ Ports are placed by ``flow/floorplan.tcl`` as 0.48 um stubs at a pitch of
      - west
      - centred on the south end of the first west-arm column, beside the
        input stage
-   * - gaze stream
+   * - pixel clock
+     - ``clk_pixel``
+     - west
+     - two pitches (1.92 um) below ``pixel_data[0]``, one slot left free
+   * - gaze stream, first half
      - ``gaze_tvalid``, ``gaze_tlast``, ``gaze_tready``,
-       ``gaze_tdata[31:0]``
+       ``gaze_tdata[13:0]``
      - notch, south edge
      - from 2.16 um east of the inside corner
+   * - gaze stream, second half
+     - ``gaze_tdata[31:14]``
+     - notch, west edge
+     - from 2.16 um north of the inside corner
    * - core clock and controls
      - ``clk_core``, ``rst_core_n``, ``scan_enable``, ``test_mode``
      - south
      - centred under the array
-   * - pixel clock and pixel chain
-     - ``clk_pixel``, ``scan_in[8]``, ``scan_out[8]``
+   * - pixel chain
+     - ``scan_in[8]``, ``scan_out[8]``
      - south
      - at the west end
    * - core chains
@@ -240,10 +250,12 @@ Ports are placed by ``flow/floorplan.tcl`` as 0.48 um stubs at a pitch of
      - in pairs at the centres of eight equal spans of the south edge, moved
        6 um clear of the clock group
 
-Every gaze pin lies within 40 um of the inside corner. The notch's west edge
-carries no pin, because the detailed router found no access to M4 stubs there,
-whose ends abut the notch's obstruction (see ``runs/route.rst``). The supply
-pins are the M9 straps (``VDD`` and ``VSS``).
+Every gaze pin lies within 40 um of the inside corner, 17 on the notch's
+south edge and 18 on its west edge. The stubs on both notch edges end at the
+notch's obstruction, which OpenROAD keeps on every layer. An M4 stub off its
+track has no planar access, and the detailed router left such stubs on the
+notch's west edge unconnected (``runs/route.rst``). The supply pins are the
+M9 straps (``VDD`` and ``VSS``).
 
 Power grid
 ----------
@@ -359,8 +371,8 @@ Clock plan
 ----------
 
 ``clk_core`` enters at the south edge under the array, which holds most of
-the core registers, and ``clk_pixel`` at the south-west corner, nearest the
-input stage that it serves. The two clocks are asynchronous.
+the core registers, and ``clk_pixel`` at the west edge beside the pixel
+pins, next to the input stage that it serves. The two clocks are asynchronous.
 
 ``clk_core`` has 6,254 free registers, 94 clock gates behind which sit
 about 17,300 more, and the twelve SRAM clock pins. The distribution is built
@@ -570,8 +582,10 @@ The floorplan check holds a database to these rules and fails on any miss:
   30 um in front of a pin edge) has a track for each pin facing it and a
   soft blockage;
 * the signal routing layers are M2 to M7 and every port lies on them;
-* every port is on the edge of its group, gaze ports within 40 um of the
-  inside corner;
+* every port is on the edge of its group, with gaze ports on both notch
+  edges within 40 um of the inside corner and ``clk_pixel`` within 2 um of
+  a pixel pin on the west edge, and every port is centred on a track of its
+  layer;
 * no plain flop is left;
 * once stitched, chains 0 to 7 run from ``scan_in`` to ``scan_out`` on
   ``clk_core`` and chain 8 on ``clk_pixel``, every scan flop is in exactly

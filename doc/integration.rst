@@ -5,17 +5,20 @@ Integration
 eye sensor, one per camera. It is L-shaped, with its northeast quarter
 notched out for the CSI-2 transmitter, and its signal routing stays on M1 to
 M7. M8 and M9 carry its power grid, so no chip signal may cross the block.
-The outline and pin positions are in :doc:`floorplan`. The pixel pins are on
-the west edge, the gaze pins on the two notch edges near the inside corner,
-and the test pins on the south edge. Port behaviour and port timing are in
-:doc:`interface`.
+The outline and pin positions are in :doc:`floorplan`. The pixel pins and
+``clk_pixel`` are on the west edge, the gaze pins on the two notch edges near
+the inside corner, and the test pins on the south edge. Port behaviour and
+port timing are in :doc:`interface`.
 
 Pins
 ----
 
 Every signal pin is a 0.48 um stub on the die edge, on M4 on vertical edges
-and on M5 on horizontal ones. The table is written from the routed base
-layout by ``make pin_list``. The ECO revisions keep every pin where it is.
+and on M5 on horizontal ones, centred on a routing track. ``gaze_tdata`` is
+split over the notch's south and west edges. The table is written by
+``scripts/pin_list.tcl`` from the database named in its first line (``make
+pin_list`` runs it on the routed layout). Pins are fixed at the floorplan,
+and the ECO revisions keep every pin where it is.
 
 .. include:: pins.inc
 

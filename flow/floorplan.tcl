@@ -240,30 +240,48 @@ proc ports {pattern} {
 
 set pin_pitch 0.96
 
+# Stubs are centred on a track of their layer, because the router reaches an off-track stub only through a via
+# and leaves such M4 stubs beside the notch's obstruction unconnected (DRT-0206).
+proc on_track {layer value} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set track [expr {round(($value * $dbu - $origin) / double($step))}]
+  return [expr {($origin + $track * $step) / double($dbu)}]
+}
+
 # a pin on a vertical edge is an M4 stub pointing into the die, on a horizontal edge an M5 stub
 proc west_pins {names x y step} {
   foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.48 0.024}
+    place_pin -pin_name $name -layer M4 -location [list $x [on_track M4 $y]] -pin_size {0.48 0.024}
     set y [expr {$y + $step}]
   }
 }
 
 proc south_pins {names x y step} {
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.48}
+    place_pin -pin_name $name -layer M5 -location [list [on_track M5 $x] $y] -pin_size {0.024 0.48}
     set x [expr {$x + $step}]
   }
 }
 
-# pixel stream and its reset enter at the west edge beside the input stage
+# pixel stream, its reset and its clock enter at the west edge beside the input stage, the clock one free
+# slot below the stream
 set pixel_names [concat [ports pixel_*] [ports rst_pixel_n]]
 set pixel_y [expr {$column1_bottom - [llength $pixel_names] * $pin_pitch / 2}]
 west_pins $pixel_names [expr {$die_left + 0.24}] $pixel_y $pin_pitch
+west_pins [list clk_pixel] [expr {$die_left + 0.24}] [expr {$pixel_y - 2 * $pin_pitch}] $pin_pitch
 
-# gaze stream on the notch's south edge, starting next to the inside corner. The router found no access to M4
-# stubs on the notch's west edge, where the notch's obstruction abuts their ends.
+# gaze stream split over the two notch edges, starting next to the inside corner
 set gaze_names [concat [ports gaze_tvalid] [ports gaze_tlast] [ports gaze_tready] [ports gaze_tdata*]]
-south_pins $gaze_names [expr {$notch_x + 2.16}] [expr {$notch_y - 0.24}] $pin_pitch
+set half [expr {[llength $gaze_names] / 2}]
+south_pins [lrange $gaze_names 0 $half-1] [expr {$notch_x + 2.16}] [expr {$notch_y - 0.24}] $pin_pitch
+west_pins [lrange $gaze_names $half end] [expr {$notch_x - 0.24}] [expr {$notch_y + 2.16}] $pin_pitch
 
 # core clock, core reset and test controls on the south edge below the array
 set south_y [expr {$die_bottom + 0.24}]
@@ -272,8 +290,8 @@ set clock_names [list clk_core rst_core_n scan_enable test_mode]
 set clock_x [expr {$array_centre - 2 * $pin_pitch}]
 south_pins $clock_names $clock_x $south_y $pin_pitch
 
-# the pixel clock and the pixel chain stay at the west end, near the input stage
-south_pins [list clk_pixel scan_in\[8\] scan_out\[8\]] [expr {$core_left + 2.16}] $south_y $pin_pitch
+# the pixel chain stays at the west end, near the input stage
+south_pins [list scan_in\[8\] scan_out\[8\]] [expr {$core_left + 2.16}] $south_y $pin_pitch
 
 # core chains enter and leave in pairs spread along the south edge, clear of the clock group
 set span [expr {($core_right - $core_left) / 8}]

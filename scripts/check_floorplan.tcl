@@ -338,7 +338,7 @@ if {$keepout_ok} {
   pass "halo of $halo um round every macro; channels: [join $channel_report {; }], each with a soft blockage"
 }
 
-# pins: sides by group, layers inside the signal range
+# pins: sides by group, layers inside the signal range, stubs on tracks
 
 set tech [ord::get_db_tech]
 set min_layer [$tech findLayer [setting MIN_ROUTING_LAYER]]
@@ -359,10 +359,10 @@ proc side_of {x1 y1 x2 y2} {
     return south
   }
   if {abs($x2 - $notch_x) < $near && $y1 >= $notch_y} {
-    return notch
+    return "notch west"
   }
   if {abs($y2 - $notch_y) < $near && $x1 >= $notch_x} {
-    return notch
+    return "notch south"
   }
   if {abs($x2 - $die_right) < $near} {
     return east
@@ -373,24 +373,57 @@ proc side_of {x1 y1 x2 y2} {
   return inside
 }
 
-set groups {
-  west {pixel_* rst_pixel_n}
-  notch {gaze_*}
-  south {clk_core clk_pixel rst_core_n scan_enable test_mode scan_in* scan_out*}
+# whether the centre line of a pin box lies on a track of its layer
+proc on_track {box} {
+  set layer [$box getTechLayer]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set twice [expr {[$box yMin] + [$box yMax]}]
+    set patterns [$grid getNumGridPatternsY]
+  } else {
+    set twice [expr {[$box xMin] + [$box xMax]}]
+    set patterns [$grid getNumGridPatternsX]
+  }
+  for {set i 0} {$i < $patterns} {incr i} {
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY $i] origin count step
+    } else {
+      lassign [$grid getGridPatternX $i] origin count step
+    }
+    set offset [expr {$twice - 2 * $origin}]
+    if {$offset >= 0 && $offset % (2 * $step) == 0 && $offset / (2 * $step) < $count} {
+      return 1
+    }
+  }
+  return 0
 }
+
+# the gaze stream is split over the two notch edges, and each edge must carry part of it
+set groups {
+  west {pixel_* rst_pixel_n clk_pixel}
+  notch {gaze_*}
+  south {clk_core rst_core_n scan_enable test_mode scan_in* scan_out*}
+}
+set sides {west {west} notch {{notch west} {notch south}} south {south}}
 set corner_reach 40.0
+set pixel_clock_reach 2.0
 set pin_ok 1
 set counts {}
+set off_track {}
+set centres {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set wanted ""
-  dict for {side patterns} $groups {
+  dict for {group patterns} $groups {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
-        set wanted $side
+        set wanted $group
       }
     }
   }
@@ -413,9 +446,12 @@ foreach bterm [$block getBTerms] {
         fail "port $name is on [$layer getName]"
         set pin_ok 0
       }
+      if {![on_track $box]} {
+        lappend off_track $name
+      }
       set side [side_of [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-      if {$side ne $wanted} {
-        fail "port $name is on the $side side, its group belongs on the $wanted side"
+      if {$side ni [dict get $sides $wanted]} {
+        fail "port $name is on the $side side, its group belongs on the [join [dict get $sides $wanted] { or }] side"
         set pin_ok 0
       }
       if {$wanted eq "notch"} {
@@ -425,12 +461,46 @@ foreach bterm [$block getBTerms] {
           set pin_ok 0
         }
       }
+      dict set centres $name [list $side [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
     }
   }
-  dict incr counts $wanted
+  dict incr counts $side
+}
+if {[llength $off_track] > 0} {
+  fail "[llength $off_track] ports are not centred on a track of their layer, for example [join [lrange [lsort -dictionary $off_track] 0 2] {, }]"
+  set pin_ok 0
+}
+foreach edge {{notch west} {notch south}} {
+  if {![dict exists $counts $edge]} {
+    fail "no gaze pin on the $edge edge, the stream must use both notch edges"
+    set pin_ok 0
+  }
+}
+
+# the pixel clock beside the pixel pins on the west edge
+set clock_gap ""
+if {[dict exists $centres clk_pixel] && [lindex [dict get $centres clk_pixel] 0] eq "west"} {
+  lassign [dict get $centres clk_pixel] side clock_x clock_y
+  dict for {name centre} $centres {
+    if {[string match pixel_* $name] || $name eq "rst_pixel_n"} {
+      set gap [expr {hypot([lindex $centre 1] - $clock_x, [lindex $centre 2] - $clock_y)}]
+      if {$clock_gap eq "" || $gap < $clock_gap} {
+        set clock_gap $gap
+      }
+    }
+  }
+}
+if {$clock_gap eq ""} {
+  fail "clk_pixel is not on the west edge beside the pixel pins"
+  set pin_ok 0
+} elseif {$clock_gap > $pixel_clock_reach} {
+  fail [format "clk_pixel is %.2f um from the nearest pixel pin, at most %.1f um is allowed" $clock_gap $pixel_clock_reach]
+  set pin_ok 0
 }
 if {$pin_ok} {
-  pass "pins by side: [join [lmap {side count} $counts {string cat "$count $side"}] {, }]; gaze pins within $corner_reach um of the inside corner; all on M2 to M7"
+  set by_side [lmap side [lsort [dict keys $counts]] {string cat "[dict get $counts $side] $side"}]
+  pass [format "pins by side: %s; gaze pins on both notch edges within %.0f um of the inside corner; clk_pixel %.2f um from the pixel pins; all on M2 to M7 and centred on tracks" \
+    [join $by_side {, }] $corner_reach $clock_gap]
 }
 
 # supplies: every supply pin of every instance is on VDD or VSS

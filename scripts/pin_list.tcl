@@ -47,14 +47,16 @@ foreach bterm [$block getBTerms] {
   }
   set layer [[$box getTechLayer] getName]
   set bus [regsub {\[[0-9]+\]$} $name {}]
+  set bits [expr {[regexp {\[([0-9]+)\]$} $name -> bit] ? [list $bit] : {}}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
   set key [list $bus [string tolower [$bterm getIoType]] $edge $layer]
   if {[dict exists $rows $key]} {
-    lassign [dict get $rows $key] count x0 x1 y0 y1
-    dict set rows $key [list [incr count] [expr {min($x0, $x)}] [expr {max($x1, $x)}] [expr {min($y0, $y)}] [expr {max($y1, $y)}]]
+    lassign [dict get $rows $key] count x0 x1 y0 y1 seen
+    dict set rows $key [list [incr count] [expr {min($x0, $x)}] [expr {max($x1, $x)}] [expr {min($y0, $y)}] [expr {max($y1, $y)}] \
+      [concat $seen $bits]]
   } else {
-    dict set rows $key [list 1 $x $x $y $y]
+    dict set rows $key [list 1 $x $x $y $y $bits]
   }
 }
 
@@ -67,9 +69,9 @@ puts $out ""
 foreach heading {port direction pins edge layer x y} {
   puts $out [format "   %s %s" [expr {$heading eq "port" ? "* -" : "  -"}] $heading]
 }
-foreach key [lsort -dictionary -index 0 [dict keys $rows]] {
+foreach key [lsort -dictionary [dict keys $rows]] {
   lassign $key bus direction edge layer
-  lassign [dict get $rows $key] count x0 x1 y0 y1
+  lassign [dict get $rows $key] count x0 x1 y0 y1 bits
   set x [format %.3f $x0]
   if {$x1 > $x0} {
     append x [format " to %.3f" $x1]
@@ -78,7 +80,17 @@ foreach key [lsort -dictionary -index 0 [dict keys $rows]] {
   if {$y1 > $y0} {
     append y [format " to %.3f" $y1]
   }
-  set port [expr {$count > 1 ? "``$bus\[[expr {$count - 1}]:0\]``" : "``$bus``"}]
+  # a bus split over two edges gets a row for each part, named by its bit range
+  set bits [lsort -integer $bits]
+  if {[llength $bits] == 0} {
+    set port "``$bus``"
+  } elseif {[llength $bits] == 1} {
+    set port "``$bus\[$bits\]``"
+  } elseif {[lindex $bits end] - [lindex $bits 0] + 1 == [llength $bits]} {
+    set port "``$bus\[[lindex $bits end]:[lindex $bits 0]\]``"
+  } else {
+    set port "``$bus\[[join [lreverse $bits] ,]\]``"
+  }
   foreach value [list $port $direction $count $edge $layer $x $y] first {1 0 0 0 0 0 0} {
     puts $out [format "   %s %s" [expr {$first ? "* -" : "  -"}] $value]
   }
