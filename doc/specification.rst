@@ -245,7 +245,7 @@ Row stores
      - four pixels, pixel ``4k+i`` at bits ``[16i+9:16i]``, upper bits 0
    * - ``u_l1a``, ``u_l1b``
      - ``fakeram_256x64``
-     - ring slots 0 and 1, one L1 row each
+     - ring slots 0 and 1, one slot each
      - one position, channel ``c`` at bits ``[8c+7:8c]``
    * - ``u_skipa``, ``u_skipb``
      - ``fakeram_256x128``
@@ -277,12 +277,17 @@ Slot rules:
   While odd line ``2r+1`` arrives, each of its words is written only after
   the word of line ``2r-1`` at the same address has been read for the stem
   (see `Stem feed`_).
-* Stem ring: stem row ``r`` goes to slot ``n mod 6``, where ``n`` counts the
-  stem rows whose last pass was issued since the core reset, across frames.
-  A partial row of a cut frame is not counted, and the next row reuses its
-  slot. enc2 reads its window from the ring, and dec1 reads its skip rows
-  from it. A slot is free once no remaining enc2 or dec1 pass reads the
-  row it holds.
+* Stem ring: six slots of 256 positions, used in turn. A frame whose stem
+  rows are ``P = W/2`` positions long puts ``m`` rows into a slot, ``m``
+  being the largest power of two with ``m P <= 256`` (1 for ``W`` above
+  256, 2 at 256, 4 at 128, 8 at 64 and 48, 32 at 16). Row ``k`` of a slot
+  starts at position ``k S`` with ``S = 256 / m``, the power of two at or
+  above ``P``, so the row's origin and the position within the row occupy
+  separate address bits. A frame's first row starts the slot after the one
+  that holds the last counted row, so rows of two frames never share a
+  slot. A partial row of a cut frame is not counted, and its place is used
+  again. enc2 reads its window from the ring, and dec1 reads its skip rows
+  from it. A row is live while a remaining enc2 or dec1 pass reads it.
 * L2: enc2 row ``r`` of a frame goes to slot ``r mod 3``. dec2 row ``2g`` is
   written in place over enc2 row ``2g`` (its skip, read word by word before
   the write). dec2 row ``2g+1`` goes to the slot of enc2 row ``2g-1``, never
@@ -314,13 +319,39 @@ Sequencer order
 
 The sequencer chooses its next pass at each pass boundary:
 
-#. a stem pass, whenever the stem feed holds the columns it needs and the
-   row's ring slot is free;
+#. a stem pass, whenever the stem feed holds the columns it needs and,
+   for the first pass of a row, the row may start;
 #. otherwise the next pass of the current deep job, which is queued only
    while fewer than two passes are queued or in issue.
 
 At most one deep pass is therefore queued ahead of issue, and a stem pass
-whose ring slot is free waits for at most about two deep passes.
+that may start waits for at most about two deep passes.
+
+Stem row ``n`` is the row that follows the ``n`` rows, across frames, whose
+last pass was issued since the core reset. Its first pass waits until all
+of the following hold:
+
+* if the row starts a slot, no live row is left in that slot;
+* if the row starts a group, fewer than three of the four entries of the
+  group list are in use, so one stays free for a cut;
+* if the deep work is on a frame of the stem's width, row ``n - 6 - s`` is
+  not live or belongs to a frame of another width.
+
+The last condition bounds the lag of the deep work within frames of one
+width as a ring of six rows would, so input faster than the line rule
+overruns the stem feed. ``s`` is 0 after a core reset. When the deep work
+starts a group whose width differs from that of the group it started
+before, ``s`` takes the number of stem rows issued since that group's first
+row. The rows that pile up while the deep work finishes a wider frame are
+thereby allowed for.
+
+After a change of width with no vertical blanking, the narrower frame's
+rows fill the slots and group entries that the wider frame's last group
+leaves free until that group is done. A narrower frame that starts a third
+group before then, or that needs more slots than are free, waits, and its
+stem feed overruns. At 16 lanes this is the case for a frame of ``W`` = 16
+and more than 16 lines after ``W`` = 128 or 512, and for ``W`` = 192 or 320
+after ``W`` = 512.
 
 Deep jobs run in this order, each row whole before the next starts:
 
@@ -642,7 +673,10 @@ Schedule model
 The schedule model (``model/schedule.py``) times each pass and asserts that
 no row slot is overwritten while it is live. :doc:`schedule` lists, for each
 pool at ``LANES`` 16 and 24, each slot's writer, its last reader and the
-margin to its next write.
+margin to its next write. The model runs frames of one width and places one
+stem row in each ring slot. This is the conservative case of the stem
+ring, because with ``m`` rows a slot a row's place is written again no
+sooner than six rows later.
 
 The model still uses an earlier cost model: ``terms + 4`` cycles a pass,
 31 cycles a mid_dw pass, ``max(12, 2 LANES)`` cycles a head pass and 24

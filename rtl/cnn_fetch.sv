@@ -129,20 +129,26 @@ module cnn_fetch
   end
 
   logic [3:0]  store;
+  logic [4:0]  offset;
+  logic [7:0]  origin;
   logic        zero_row;
   logic signed [10:0] position;
   logic [2:0]  requests;
 
   always_comb begin
     store = pass.in_store0;
+    offset = pass.offset0;
     zero_row = pass.in_zero[0];
     if (plan_ky == 2'd1) begin
       store = pass.in_store1;
+      offset = pass.offset1;
       zero_row = pass.in_zero[1];
     end else if (plan_ky == 2'd2) begin
       store = pass.in_store2;
+      offset = pass.offset2;
       zero_row = pass.in_zero[2];
     end
+    origin = (store < STORE_L2_0) ? {offset, 3'd0} : 8'd0;
     plan.stem = 1'b0;
     position = 11'(first_position) + 11'(plan_request);
     plan.block = 3'(plan_request) << 2;
@@ -193,13 +199,16 @@ module cnn_fetch
     plan.zero = zero_row || (position < 0) ||
                 ((pass.layer == LAYER_MID_DW) && (position >= 11'(row_positions(pass.layer, pass.w16))));
     plan.macro = store_macro(store);
+
+    // a ring row starts at a multiple of a power of two no smaller than the
+    // row, so its origin and the position share no bit
     if (store_paired(store)) begin
-      plan.address = store_base(store) + 8'(position >>> 1);
+      plan.address = store_base(store) + ({1'b0, origin[7:1]} | 8'(position >>> 1));
       if (pass.layer != LAYER_HEAD) begin
         plan.source = {1'b0, position[0]};
       end
     end else begin
-      plan.address = store_base(store) + 8'(position);
+      plan.address = store_base(store) + (origin | 8'(position));
     end
     plan.last_request = plan_request == requests - 3'd1;
     plan.depthwise_clear = (pass.layer == LAYER_MID_DW) && pass.first && (plan_ky == 2'd0) && (plan_kx == 2'd0) && (plan_request == 3'd0);
@@ -381,6 +390,7 @@ module cnn_fetch
   logic       skip_source_landing [3];
   logic [1:0] skip_count_landing [3];
   logic [11:0] skip_bytes;
+  logic [7:0]  skip_origin;
 
   logic [2:0] skip_head_next;
 
@@ -399,13 +409,15 @@ module cnn_fetch
   assign skip_blocks = ((skip_bytes[11:3] - skip_first) < 9'(BLOCKS)) ? skip_bytes[11:3] - skip_first : 9'(BLOCKS);
   assign skip_flat = skip_first + 9'(skip_index);
   assign skip_pairs = skip_pass.skip_store >= 4'd2;
+  assign skip_origin = (skip_pass.skip_store < STORE_L2_0) ? {skip_pass.offset0, 3'd0} : 8'd0;
 
   always_comb begin
     skip_count = 2'd1;
     if (skip_pairs && !skip_flat[0] && (9'(skip_index) + 9'd1 < skip_blocks)) begin
       skip_count = 2'd2;
     end
-    skip_address = store_base(skip_pass.skip_store) + (skip_pairs ? skip_flat[8:1] : skip_flat[7:0]);
+    skip_address = store_base(skip_pass.skip_store) +
+                   (skip_pairs ? ({1'b0, skip_origin[7:1]} | skip_flat[8:1]) : (skip_origin | skip_flat[7:0]));
     skip_last = 9'(skip_index) + 9'(skip_count) >= skip_blocks;
   end
 

@@ -35,6 +35,12 @@ package cnn_pkg;
     logic [3:0]  in_store2;
     logic [2:0]  in_zero;
     logic [3:0]  skip_store;
+    // first position of each ring row in its slot, in units of eight
+    // positions. offset0 also places the stem's out_store row and dec1's
+    // skip_store row
+    logic [4:0]  offset0;
+    logic [4:0]  offset1;
+    logic [4:0]  offset2;
   } pass_t;
 
   function automatic logic [2:0] log2_cout(input logic [2:0] layer);
@@ -197,6 +203,24 @@ package cnn_pkg;
       4'd14: return 8'd240;
       default: return 8'd0;
     endcase
+  endfunction
+
+  // ring row spacing in units of eight positions, the power of two at or
+  // above a stem row's W/2 positions
+  function automatic logic [5:0] ring_stride(input logic [5:0] w16);
+    if (w16 > 6'd16) begin
+      return 6'd32;
+    end
+    if (w16 > 6'd8) begin
+      return 6'd16;
+    end
+    if (w16 > 6'd4) begin
+      return 6'd8;
+    end
+    if (w16 > 6'd2) begin
+      return 6'd4;
+    end
+    return (w16 > 6'd1) ? 6'd2 : 6'd1;
   endfunction
 
   // two L1 positions in one word

@@ -156,6 +156,9 @@ module cnn_sequencer
   logic       stem_parameters;
   logic [7:0] stem_issued;
   logic [2:0] stem_slot;
+  logic [4:0] stem_offset;
+  logic [5:0] stem_stride;
+  logic [5:0] offset_next;
   logic [1:0] stem_group_mod3;
   logic [7:0] stem_done;
   logic [5:0] reserved;
@@ -169,13 +172,25 @@ module cnn_sequencer
   logic       group_push;
   logic       stem_retire;
   logic       ring_free;
+  logic       lag_free;
   logic       row_turned;
+  logic       slot_open;
+  logic       group_open;
+  logic       group_room;
 
   assign row_width = {stem_frame[0].w16, 3'd0};
   assign stem_positions = ((row_width - stem_position) < 9'(LANES / 8)) ? 3'(row_width - stem_position) : 3'(LANES / 8);
+  assign stem_stride = ring_stride(stem_frame[0].w16);
+  assign offset_next = {1'b0, stem_offset} + stem_stride;
+
+  // row starts: a row that opens a slot waits for the whole slot, a row that
+  // opens a group for a group entry (one stays free for a cut), and every
+  // row for the lag rule further down
+  assign slot_open = ((stem_offset != 5'd0) || ring_free) && lag_free && !row_turned;
+  assign group_open = (stem_row[1:0] != 2'd0) || group_room;
   assign stem_ready = (stem_frames != 2'd0) && stem_parameters && space && !frame_cut &&
                       ((column_count - reserved) >= {2'd0, stem_positions, 1'b0}) &&
-                      ((stem_position != 9'd0) || (ring_free && !row_turned));
+                      ((stem_position != 9'd0) || (slot_open && group_open));
   assign stem_enqueue = stem_ready;
   assign stem_row_last = stem_position + 9'(stem_positions) == row_width;
   assign stem_frame_last = stem_row_last && (stem_row == {stem_frame[0].h8, 2'd0} - 8'd1);
@@ -192,6 +207,7 @@ module cnn_sequencer
     stem_descriptor.last = stem_row_last;
     stem_descriptor.w16 = stem_frame[0].w16;
     stem_descriptor.out_store = {1'b0, stem_slot};
+    stem_descriptor.offset0 = stem_offset;
   end
 
   assign feed_truncate = cut_here;
@@ -207,6 +223,7 @@ module cnn_sequencer
       stem_parameters <= 1'b0;
       stem_issued <= '0;
       stem_slot <= '0;
+      stem_offset <= '0;
       stem_group_mod3 <= '0;
       stem_done <= '0;
       reserved <= '0;
@@ -231,13 +248,24 @@ module cnn_sequencer
           stem_position <= '0;
           stem_row <= stem_row + 8'd1;
           stem_issued <= stem_issued + 8'd1;
-          stem_slot <= mod6({1'b0, stem_slot} + 4'd1);
+          if (stem_frame_last || offset_next[5]) begin
+            stem_slot <= mod6({1'b0, stem_slot} + 4'd1);
+            stem_offset <= '0;
+          end else begin
+            stem_offset <= offset_next[4:0];
+          end
           if (stem_row[1:0] == 2'd3) begin
             stem_group_mod3 <= mod3({1'b0, stem_group_mod3} + 3'd1);
           end
         end else begin
           stem_position <= stem_position + 9'(stem_positions);
         end
+      end
+
+      // the next frame starts on a slot of its own
+      if (cut_here && (stem_offset != 5'd0)) begin
+        stem_slot <= mod6({1'b0, stem_slot} + 4'd1);
+        stem_offset <= '0;
       end
 
       // frame list: a finished or cut frame leaves, a new one joins
@@ -277,6 +305,7 @@ module cnn_sequencer
     logic [5:0] group;
     logic [1:0] group_mod3;
     logic [2:0] slot;
+    logic [4:0] offset;
     logic [7:0] first_row;
   } group_t;
 
@@ -288,6 +317,7 @@ module cnn_sequencer
   logic       group_pop;
 
   assign current = group_entry[group_head[1:0]];
+  assign group_room = (group_tail - group_head) < 3'd3;
 
   always_comb begin
     new_group = '0;
@@ -297,6 +327,7 @@ module cnn_sequencer
     new_group.group = stem_row[7:2];
     new_group.group_mod3 = stem_group_mod3;
     new_group.slot = stem_slot;
+    new_group.offset = stem_offset;
     new_group.first_row = stem_issued;
     new_group.last = stem_row[7:2] == stem_frame[0].h8 - 6'd1;
   end
@@ -321,7 +352,7 @@ module cnn_sequencer
       end else if (frame_cut) begin
         group_entry[group_tail[1:0]] <= '{cut: 1'b1, dead: 1'b0, aborted: frame_cut_aborted, last: 1'b0,
                                           tag: latest_tag, w16: '0, h8: '0, group: '0, group_mod3: '0,
-                                          slot: '0, first_row: '0};
+                                          slot: '0, offset: '0, first_row: '0};
       end
       if (group_push || frame_cut) begin
         group_tail <= group_tail + 3'd1;
@@ -399,6 +430,44 @@ module cnn_sequencer
     endcase
   end
 
+  // ring place of row first_row + j of a group, j from -1 to 3
+  typedef struct packed {
+    logic [2:0] slot;
+    logic [4:0] offset;
+  } place_t;
+
+  function automatic place_t ring_place(input group_t entry, input logic signed [2:0] j);
+    logic [7:0] stride;
+    logic [7:0] origin;
+    place_t     place;
+    stride = {2'd0, ring_stride(entry.w16)};
+    case (j)
+      -3'sd1: origin = {3'd0, entry.offset} - stride;
+      3'sd1: origin = {3'd0, entry.offset} + stride;
+      3'sd2: origin = {3'd0, entry.offset} + {stride[6:0], 1'b0};
+      3'sd3: origin = {3'd0, entry.offset} + stride + {stride[6:0], 1'b0};
+      default: origin = {3'd0, entry.offset};
+    endcase
+    place.slot = mod6({1'b0, entry.slot} + 4'd6 + {origin[7], origin[7:5]});
+    place.offset = origin[4:0];
+    return place;
+  endfunction
+
+  // ring rows of this step: enc2 row 2g+v reads rows 4g+2v-1 to 4g+2v+1,
+  // dec1 row 4g+k reads row 4g+k. registered, so a new step or group is seen
+  // a cycle late, well before DEEP_RUN
+  place_t ring_row [3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_row <= '{default: '0};
+    end else begin
+      ring_row[0] <= ring_place(current, (deep_layer == LAYER_DEC1) ? {1'b0, variant} : (variant[0] ? 3'sd1 : -3'sd1));
+      ring_row[1] <= ring_place(current, variant[0] ? 3'sd2 : 3'sd0);
+      ring_row[2] <= ring_place(current, variant[0] ? 3'sd3 : 3'sd1);
+    end
+  end
+
   // slots of this step
   always_comb begin
     logic [1:0] g3;
@@ -415,9 +484,12 @@ module cnn_sequencer
     deep_descriptor.w16 = current.w16;
     case (deep_layer)
       LAYER_ENC2: begin
-        deep_descriptor.in_store0 = {1'b0, mod6({1'b0, current.slot} + {1'b0, variant[0], 1'b0} + 4'd5)};
-        deep_descriptor.in_store1 = {1'b0, mod6({1'b0, current.slot} + {1'b0, variant[0], 1'b0})};
-        deep_descriptor.in_store2 = {1'b0, mod6({1'b0, current.slot} + {1'b0, variant[0], 1'b0} + 4'd1)};
+        deep_descriptor.in_store0 = {1'b0, ring_row[0].slot};
+        deep_descriptor.in_store1 = {1'b0, ring_row[1].slot};
+        deep_descriptor.in_store2 = {1'b0, ring_row[2].slot};
+        deep_descriptor.offset0 = ring_row[0].offset;
+        deep_descriptor.offset1 = ring_row[1].offset;
+        deep_descriptor.offset2 = ring_row[2].offset;
         deep_descriptor.in_zero = {2'b00, (current.group == 6'd0) && !variant[0]};
         deep_descriptor.out_store = STORE_L2_0 + 4'(mod3({1'b0, g23} + 3'(variant[0])));
       end
@@ -446,7 +518,8 @@ module cnn_sequencer
       end
       LAYER_DEC1: begin
         deep_descriptor.in_store0 = STORE_L2_0 + 4'(mod3({1'b0, g23} + {1'b0, variant[1], 1'b0}));
-        deep_descriptor.skip_store = {1'b0, mod6({1'b0, current.slot} + {2'b00, variant})};
+        deep_descriptor.skip_store = {1'b0, ring_row[0].slot};
+        deep_descriptor.offset0 = ring_row[0].offset;
         deep_descriptor.out_store = STORE_DEC1;
       end
       default: begin
@@ -620,39 +693,104 @@ module cnn_sequencer
     end
   end
 
-  // a new stem row takes the slot of row n - 6, which a group may still read:
-  // rows 4g-1 to 4g+3 by enc2, then row 4g+k by dec1 k (steps 6, 8, 11, 13).
-  // once the last reading step is in DEEP_DRAIN its passes are queued ahead
-  // of any stem pass, so the slot may be written
-  function automatic logic ring_slot_live(input group_t entry, input logic at_head);
-    logic [7:0] age;
+  // row first_row + j of a group (j from -1 to 3) is still to be read while
+  // issued and ahead of its last reading step: enc2 at step 0 for row 4g-1,
+  // dec1 at steps 6, 8, 11 and 13 for rows 4g to 4g+3. once that step is in
+  // DEEP_DRAIN its passes are queued ahead of any stem pass
+  function automatic logic row_pending(input group_t entry, input logic at_head, input int j);
+    logic [7:0] issued;
     logic [3:0] last_step;
-    age = stem_issued - 8'd6 - entry.first_row + 8'd1;
-    if (entry.cut || entry.dead || (age > 8'd4) || ((age == 8'd0) && (entry.group == 6'd0))) begin
+    issued = stem_issued - entry.first_row;
+    if (entry.cut || entry.dead || ((j < 0) && (entry.group == 6'd0)) || ((j >= 0) && (issued <= 8'(j)))) begin
       return 1'b0;
     end
     if (!at_head || (state == DEEP_IDLE)) begin
       return 1'b1;
     end
-    case (age)
-      8'd0: last_step = 4'd0;
-      8'd1: last_step = 4'd6;
-      8'd2: last_step = 4'd8;
-      8'd3: last_step = 4'd11;
+    case (j)
+      -1: last_step = 4'd0;
+      0: last_step = 4'd6;
+      1: last_step = 4'd8;
+      2: last_step = 4'd11;
       default: last_step = 4'd13;
     endcase
     return (step < last_step) || ((step == last_step) && (state != DEEP_DRAIN));
   endfunction
 
+  // the stem's slot holds a pending row of the group. rows 4g to 4g+3 take
+  // one slot each at a stride of 32, one slot a pair at 16 and a single slot
+  // below that, from the first row's slot on. row 4g-1 lies in the slot
+  // before when row 4g opens its slot
+  function automatic logic ring_slot_live(input group_t entry, input logic at_head);
+    logic [2:0] distance;
+    logic [2:0] row_slot;
+    logic       live;
+    distance = mod6({1'b0, stem_slot} + 4'd6 - {1'b0, entry.slot});
+    live = 1'b0;
+    for (int j = -1; j < 4; j++) begin
+      if (j < 0) begin
+        row_slot = (entry.offset == 5'd0) ? 3'd5 : 3'd0;
+      end else if (entry.w16 > 6'd16) begin
+        row_slot = 3'(j);
+      end else if (entry.w16 > 6'd8) begin
+        row_slot = 3'(j >> 1);
+      end else begin
+        row_slot = 3'd0;
+      end
+      if ((distance == row_slot) && row_pending(entry, at_head, j)) begin
+        live = 1'b1;
+      end
+    end
+    return live;
+  endfunction
+
+  // within frames of one width a new row n also waits for row n - 6 - slack,
+  // which bounds the lag of the deep work as the six-slot ring did, so that
+  // input faster than the line rule overruns the stem feed. the rule rests
+  // while the deep work is on a frame of another width, and slack takes the
+  // rows that piled up meanwhile, counted when the deep work reaches the
+  // first group of a new width
+  logic [7:0] slack;
+  logic [5:0] deep_w16;
+  logic [7:0] lag_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slack <= '0;
+      deep_w16 <= '0;
+    end else if ((state == DEEP_IDLE) && group_available && !current.cut && !current.dead) begin
+      deep_w16 <= current.w16;
+      if (current.w16 != deep_w16) begin
+        slack <= stem_issued - current.first_row;
+      end
+    end
+  end
+
+  assign lag_row = stem_issued - slack - 8'd5;
+
+  function automatic logic lag_live(input group_t entry, input logic at_head);
+    logic [7:0] age;
+    age = lag_row - entry.first_row;
+    if ((current.w16 != stem_frame[0].w16) || (entry.w16 != stem_frame[0].w16) || (age > 8'd4)) begin
+      return 1'b0;
+    end
+    return row_pending(entry, at_head, int'(age) - 1);
+  endfunction
+
   logic [3:0] entry_used;
   logic       ring_live;
+  logic       lag_behind;
 
   always_comb begin
     ring_live = 1'b0;
+    lag_behind = 1'b0;
     for (int i = 0; i < 4; i++) begin
       entry_used[i] = {1'b0, 2'(i) - group_head[1:0]} < (group_tail - group_head);
       if (entry_used[i] && ring_slot_live(group_entry[i], group_head[1:0] == 2'(i))) begin
         ring_live = 1'b1;
+      end
+      if (entry_used[i] && lag_live(group_entry[i], group_head[1:0] == 2'(i))) begin
+        lag_behind = 1'b1;
       end
     end
   end
@@ -662,16 +800,37 @@ module cnn_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_free <= 1'b0;
+      lag_free <= 1'b0;
       row_turned <= 1'b0;
     end else begin
       ring_free <= !ring_live;
+      lag_free <= !lag_behind;
       row_turned <= stem_enqueue && stem_row_last;
+    end
+  end
+
+  // every new row against the place and width of every pending row, so the
+  // check does not rest on the slot rule that the wait uses
+  logic overlap;
+
+  always_comb begin
+    overlap = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = -1; j < 4; j++) begin
+        place_t place;
+        place = ring_place(group_entry[i], 3'(j));
+        if (entry_used[i] && row_pending(group_entry[i], group_head[1:0] == 2'(i), j) && (place.slot == stem_slot) &&
+            ({2'd0, place.offset} < {2'd0, stem_offset} + {1'b0, stem_frame[0].w16}) &&
+            ({2'd0, stem_offset} < {2'd0, place.offset} + {1'b0, group_entry[i].w16})) begin
+          overlap = 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset && stem_enqueue && (stem_position == 9'd0)) begin
-      no_live_slot_overwritten: assert (!ring_live);
+      no_live_slot_overwritten: assert (!overlap);
     end
   end
 

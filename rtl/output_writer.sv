@@ -146,7 +146,7 @@ module output_writer
     end_word = end_block >> word_shift;
     new_job.layer = pass.layer;
     new_job.store = pass.out_store;
-    new_job.word = first_word[7:0];
+    new_job.word = first_word[7:0] | (stem_pass ? 8'({pass.offset0, 3'd0} >> word_shift) : 8'd0);
     new_job.count = (end_word > first_word) ? 3'(end_word - first_word) : 3'd0;
     new_job.row_last = pass.last;
   end
