@@ -312,8 +312,33 @@ taken of.
 Runs
 ----
 
-Every sign-off run used ``-j 4``, on the patches and cases in their present
-form.
+Every sign-off run used ``-j 4``. The patches were last written as a
+unified diff between two copies of the project made as ``eco_copy`` makes
+them, one with the ECO's changes and the cases that its own model writes.
+On the patches in their present form these were run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make eco_tree ECO=eco1``, ``ECO=eco2``
+     - both patches apply with ``--fuzz=0``, and ``python3 -m
+       model.generate`` in each copy writes exactly its cases
+   * - ``signoff run signoff/eye_tracker_eco1.toml -j 4 --only
+       design,bench`` in the copy (``eco2`` likewise)
+     - design PASS (14 of 14, 12 runs), bench PASS (16 of 16) for both,
+       ``rtl_simulation_s`` 23.5 (ECO 1) and 24.8 (ECO 2)
+   * - ``make eco_base_fails ECO=eco1``
+     - bench FAIL on the frozen RTL, as required: ``eco1_glints`` stops at
+       packet 0, word 1 (-2.7301 against -2.62635). The target passes.
+   * - ``make eco_base_fails ECO=eco2``
+     - bench FAIL on the frozen RTL: ``eco2_rounding`` stops at packet 0,
+       word 5 (12.8333 against 12.2105). The target passes.
+
+The runs below were made on the patches before ``truncate`` and
+``blanking`` gained their last frames, and ``eco_function`` has not been
+run on the present patches.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +356,6 @@ form.
        bench PASS (16 of 16, ``eco2_rounding`` included), coverage PASS
        (97.9%, 96.4%), mutants PASS (28 of 30, 18 of 20),
        ``rtl_simulation_s`` 38.4
-   * - ``make eco_base_fails ECO=eco1``
-     - bench FAIL on the frozen RTL, as required: ``eco1_glints`` stops at
-       packet 0, word 1 (-2.7301 against -2.62635). The target passes.
-   * - ``make eco_base_fails ECO=eco2``
-     - bench FAIL on the frozen RTL: ``eco2_rounding`` stops at packet 0,
-       word 5 (12.8333 against 12.2105). The target passes.
    * - ``make eco_base_fails ECO=eco1 ECO_RUNS=+test=labels``
      - bench PASS on the frozen RTL, so the target fails (exit 2), which is
        the target's own failing case
@@ -395,9 +414,9 @@ Open points
   ``+test=reset_pixel +fill=8``. Coverage and mutants do, and the tool says
   an extra bench does not count at a release.
 * The bench's budget is 40 s. On the loaded machine ``rtl_simulation_s``
-  came to 34.3 s (ECO 1), 38.4 s (ECO 2) and 42.0 s (base, in a later
-  run). The ECO runs take about 1 s each in place of the 2 s of the run
-  that they displace.
+  came to 36.8 s for the base with the present cases, and to 23.5 s
+  (ECO 1) and 24.8 s (ECO 2) in the copies. The ECO runs take about 1 s
+  each in place of the 2 s of the run that they displace.
 * The timing of the new logic is known only from its structure. ECO 1 adds
   one 10-bit comparison with ``frame_width - 2`` beside the existing one of
   ``has_right``. ECO 2 adds one gate in front of the rounding adder and the

@@ -29,7 +29,7 @@ def dump(case, directory):
     frame = next(f for f in result.frames if f.window is not None and not f.cut)
     os.makedirs(directory, exist_ok=True)
 
-    words = result.weight_store[:network.WEIGHT_WORDS]
+    words = frame.store[:network.WEIGHT_WORDS]
     write_lines(os.path.join(directory, "weights.hex"),
                 ["".join(f"{b:02x}" for b in word[::-1]) for word in words])
     height, width = frame.window.shape

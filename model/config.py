@@ -141,7 +141,7 @@ class ConfigDecoder:
             if len(self.word_bytes) == WORD_BYTES:
                 word = self.address + index // WORD_BYTES
                 self.store[word] = self.word_bytes
-                self.writes.append((time, word))
+                self.writes.append((time, word, self.store[word].copy()))
                 self.word_bytes = []
                 self.weights_valid = False
 

@@ -1,7 +1,7 @@
 import argparse
 import os
 from contextlib import contextmanager
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -25,6 +25,8 @@ class Run:
     events: list = field(default_factory=list)
     mask_dropped: bool = False
     rules: dict = field(default_factory=dict)
+    overruns: list = field(default_factory=list)
+    cut_counts: bool = False
 
 
 class Stimulus:
@@ -55,8 +57,11 @@ class Stimulus:
             self.weights(changed[0], count, store=new)
             changed = changed[count:]
 
-    def frame(self, pixels, line_gap=0, lines=None, last_line_pixels=None, frame_end=True):
+    def frame(self, pixels, line_gap=0, lines=None, last_line_pixels=None, frame_end=True, overrun=False):
         rows, cols = pixels.shape
+        if overrun:
+            starts = [entry for entry in self.events if entry >> 16 == stream.WORD and entry & (FRAME_START << 10)]
+            self.run.overruns.append(len(starts))
         lines = rows if lines is None else lines
         for y in range(lines):
             count = cols if y < lines - 1 or last_line_pixels is None else last_line_pixels
@@ -232,6 +237,7 @@ TWO_ROWS = dict(pupil_y=8.0, pupil_b=4.5, pupil_a=12.0, pupil_angle=0.0, lid=7.5
 
 def run_truncate():
     s = Stimulus("truncate")
+    s.run.cut_counts = True
     settings = calibrated(x0=8, y0=4, width=64, height=32, blink_threshold=40)
     s.marker()
     s.settings(settings)
@@ -257,6 +263,19 @@ def run_truncate():
     # no frame end, and the next frame starts after 24 lines
     s.frame(frames[2], lines=24, frame_end=False)
     s.frame(frames[3])
+
+    # frame end on the first pixel of window row 10, while the deep work of group 0
+    # runs; the wait leaves the network idle at the frame start
+    s.wait(4)
+    deep = Settings(x0=0, y0=2, width=48, height=24)
+    s.settings(deep)
+    eye = eyes.Eye(pupil_x=22.6, pupil_y=11.4, pupil_a=12.0, pupil_b=8.5, pupil_angle=0.2,
+                   iris_r=15.0, glints=[(31.0, 6.0, 1.8, 1020)])
+    cut, _ = eye_frame(eye, deep, 53, 28, seed=111)
+    s.frame(cut, line_gap=23, lines=13, last_line_pixels=1)
+    s.idle(2 * 76)
+    complete, _ = eye_frame(replace(eye, pupil_x=24.3, pupil_y=12.2), deep, 53, 28, seed=112)
+    s.frame(complete, line_gap=23)
     return s.end()
 
 
@@ -287,6 +306,40 @@ def run_blanking():
     s.frame(frame(3, second))
     s.weights()
     s.frame(frame(4, second))
+
+    # lines of exactly W pixels, too fast for the network at 16 lanes, then a frame
+    # within the line rule
+    s.wait(5)
+    fast = calibrated(x0=0, y0=0, width=64, height=32, blink_threshold=40)
+    s.settings(fast)
+    for k in range(2):
+        pixels, _ = eye_frame(small_eye(pupil_x=30.0 + 2 * k), fast, 64, 32, seed=131 + k)
+        s.frame(pixels, overrun=True)
+    s.wait(7)
+    pixels, _ = eye_frame(small_eye(), fast, 84, 32, seed=133)
+    s.frame(pixels)
+
+    # a narrow frame right behind a wide one, with only the settings packet
+    # between them; the painting weight set draws the narrow frame's labels exactly
+    s.wait(8)
+    wide = calibrated(x0=0, y0=0, width=128, height=16, blink_threshold=40)
+    narrow = calibrated(x0=0, y0=0, width=16, height=16, blink_threshold=40)
+    s.settings(wide)
+
+    # load only the six words in which that set differs, to keep the run short;
+    # the weights are then not valid, so both packets carry bit 5
+    s.changed_weights(weight_words(), pack_weights(paint_layers()))
+    level = {code: 4 * PAINT_LEVELS[code] + 2 for code in PAINT_LEVELS}
+    eye = eyes.Eye(pupil_x=60.4, pupil_y=7.6, pupil_a=12.5, pupil_b=5.5, pupil_angle=0.1, iris_r=30,
+                   glints=[(75.0, 4.0, 2.0, level["glint"])],
+                   levels={eyes.BACKGROUND: level["background"], eyes.IRIS: level["iris"],
+                           eyes.PUPIL: level["pupil"]})
+    pixels, _ = eye_frame(eye, wide, 164, 16, seed=121)
+    s.frame(pixels)
+    s.settings(narrow)
+    pixels = np.full((16, 24), level["background"], dtype=np.int64)
+    pixels[0:4, 0:16] = level["iris"]
+    s.frame(pixels)
     return s.end()
 
 
@@ -598,7 +651,7 @@ def build_run(name):
 
 def check_decisions(packet):
     frame = packet.frame
-    if frame.result is None:
+    if frame.result is None or frame.overrun:
         return
     single, double = frame.result
     assert (single.blink, single.fit_ok, single.failure) == (double.blink, double.fit_ok, double.failure), \
@@ -619,7 +672,7 @@ ACCURACY = {"gaze": (1, 2), "pupil centre": (3, 4), "iris centre": (5, 6), "iris
 
 def accuracy(packets, worst):
     for packet in packets:
-        if packet.frame.result is None:
+        if packet.frame.result is None or packet.frame.overrun:
             continue
         single, double = packet.frame.result
         for name, words in ACCURACY.items():
@@ -675,7 +728,7 @@ def main():
     for name in args.runs:
         run = build_run(name)
         with model_rules(**run.rules):
-            result = run_model(run.events)
+            result = run_model(run.events, run.overruns, run.cut_counts)
         check_weights_stable(result)
         for packet in result.packets:
             check_decisions(packet)

@@ -37,6 +37,8 @@ class Frame:
     store: np.ndarray = None
     packet_index: int = None
     lost: bool = False
+    overrun: bool = False
+    shortest_line: int = None
     labels: np.ndarray = None
     layers: dict = None
     sums: object = None
@@ -93,6 +95,16 @@ class Parser:
         self.line = 0
         self.pixel = 0
         self.line_fill = 0
+        self.line_time = time
+
+    def line_period(self, time):
+        # shortest period between line starts that both lie in the window
+        frame, context = self.frame, self.frame.context
+        if context.y0 < self.line < context.y0 + context.height:
+            period = time - self.line_time
+            if frame.shortest_line is None or period < frame.shortest_line:
+                frame.shortest_line = period
+        self.line_time = time
 
     def window_line_short(self):
         frame, context = self.frame, self.frame.context
@@ -130,6 +142,7 @@ class Parser:
                     return
                 self.line += 1
                 self.pixel = 0
+                self.line_period(time)
             self.pixel_word(data, time)
             self.pixel += 1
             if markers & FRAME_END:

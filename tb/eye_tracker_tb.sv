@@ -167,6 +167,7 @@ module eye_tracker_tb;
   int dropped_total = 0;
   int last_frame_number = -1;
   bit overflow_seen = 1'b0;
+  bit overflow_reported = 1'b0;
   longint latency_max = -1;
   bit core_reset_fell = 1'b0;
 
@@ -247,6 +248,17 @@ module eye_tracker_tb;
         fail($sformatf("packet %0d word %0d: %h, expected %h under mask %h",
                        packet_index, word, got, want, mask));
       end
+    end
+
+    // input lost at an open time is due by the packet whose word 0 reference has bit 10, and an
+    // earlier packet with bit 10 masked may have reported it
+    if (expected_reference(packet_index, 0)[INPUT_OVERFLOW] && !packet[0][INPUT_OVERFLOW] && !overflow_reported) begin
+      fail($sformatf("packet %0d: no input overflow reported since the last packet with a known bit 10", packet_index));
+    end
+    if (expected_mask(packet_index, 0)[INPUT_OVERFLOW] || expected_reference(packet_index, 0)[INPUT_OVERFLOW]) begin
+      overflow_reported = 1'b0;
+    end else if (packet[0][INPUT_OVERFLOW]) begin
+      overflow_reported = 1'b1;
     end
   endfunction
 
@@ -520,6 +532,7 @@ module eye_tracker_tb;
     frame_epoch++;
     in_frame = 1'b0;
     last_frame_number = -1;
+    overflow_reported = 1'b0;
   endtask
 
   longint wait_limit = 0;

@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -403,11 +403,21 @@
+@@ -439,11 +439,21 @@
  The last row is decided against a row of background below the window. The
  iris and glint accumulators are fed from the delayed row ``y`` as well.
  
@@ -98,7 +98,7 @@ diff -ruN a/rtl/boundary_unit.sv b/rtl/boundary_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -158,6 +158,15 @@
+@@ -176,6 +176,15 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -248,6 +248,51 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  420cca31 ffffffff 420cca31
  40befb1c ffffffff 40befb1c
  42afb490 ffffffff 42afb499
+@@ -66,10 +66,10 @@
+ 00300074 ffffffff 00000000
+ // packet 5, frame 5, fit
+ 00050000 fffff1f8 00000000
+-411a4993 00000000 411a4999
+-c0a43a2f 00000000 c0a43a2a
+-41f3dafc 00000000 41f3daf8
+-4182a812 00000000 4182a811
++411b2711 00000000 411b270d
++c0a4a7fc 00000000 c0a4a800
++41f357b3 00000000 41f357b4
++4182cb24 00000000 4182cb25
+ 41ec5ee3 00000000 41ec5ee3
+ 4182fb0f 00000000 4182fb0f
+ 428c39b8 00000000 428c39b6
+@@ -79,10 +79,10 @@
+ 003c00a9 00000000 00000000
+ // packet 6, frame 6, fit
+ 00060000 fffff1f8 00000400
+-41043c02 00000000 41043c02
+-c0a32351 00000000 c0a32354
+-42012a36 00000000 42012a36
+-4182a505 00000000 4182a506
++41042d2c 00000000 41042d29
++c0a34de6 00000000 c0a34dec
++42012e5f 00000000 42012e60
++4182b01b 00000000 4182b01c
+ 41fab326 00000000 41fab326
+ 418314ac 00000000 418314ac
+ 4286a660 00000000 4286a66b
+@@ -92,10 +92,10 @@
+ 003c00aa 00000000 00000000
+ // packet 7, frame 7, fit
+ 00070000 ffffffff 00000000
+-410ca24f ffffffff 410ca24d
+-c0a0fc00 ffffffff c0a0fc06
+-41fd6281 ffffffff 41fd6281
+-418246b1 ffffffff 418246b2
++410d5609 ffffffff 410d5607
++c0a169de ffffffff c0a169e0
++41fcf72e ffffffff 41fcf72f
++418268be ffffffff 418268be
+ 41f572a6 ffffffff 41f572a6
+ 418455db ffffffff 418455db
+ 4287f3b8 ffffffff 4287f3ae
 diff -ruN a/tests/cases/config/expected.hex b/tests/cases/config/expected.hex
 --- a/tests/cases/config/expected.hex
 +++ b/tests/cases/config/expected.hex
@@ -384,7 +429,7 @@ diff -ruN a/tests/cases/truncate/expected.hex b/tests/cases/truncate/expected.he
 --- a/tests/cases/truncate/expected.hex
 +++ b/tests/cases/truncate/expected.hex
 @@ -40,10 +40,10 @@
- 00000000 00000000 00000000
+ 00000000 ffffffff 00000000
  // packet 3, frame 3, fit
  00030000 ffffffff 00000000
 -40d04dc5 ffffffff 40d04dc1
@@ -398,3 +443,18 @@ diff -ruN a/tests/cases/truncate/expected.hex b/tests/cases/truncate/expected.he
  4203e261 ffffffff 4203e261
  4187f34e ffffffff 4187f34e
  42871d40 ffffffff 42871d31
+@@ -66,10 +66,10 @@
+ 00000000 ffffffff 00000000
+ // packet 5, frame 5, fit
+ 00050000 ffffffff 00000000
+-40cd84d4 ffffffff 40cd84d4
+-c0d82fcc ffffffff c0d82fcc
+-41c49ecb ffffffff 41c49ecb
+-414c17e6 ffffffff 414c17e6
++40cca1c8 ffffffff 40cca1c6
++c0d6bb88 ffffffff c0d6bb7e
++41c4d78e ffffffff 41c4d78f
++414b5dc4 ffffffff 414b5dbf
+ 41c54742 ffffffff 41c54742
+ 412e1a64 ffffffff 412e1a64
+ 42d00178 ffffffff 42d00171

@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -215,10 +215,44 @@
+@@ -218,10 +218,44 @@
  
     v = (acc + b)           as 32-bit two's complement
     P = v * m               signed 48 bits
@@ -138,7 +138,7 @@ diff -ruN a/rtl/requant_unit.sv b/rtl/requant_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -158,6 +158,14 @@
+@@ -176,6 +176,14 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -285,6 +285,40 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  00000001 ffffffff 00000000
  0030007d ffffffff 00000000
  // packet 3, frame 3, fit
+@@ -83,11 +83,11 @@
+ c0a32351 00000000 c0a32354
+ 42012a36 00000000 42012a36
+ 4182a505 00000000 4182a506
+-41fab326 00000000 41fab326
+-418314ac 00000000 418314ac
+-4286a660 00000000 4286a66b
+-41580600 00000000 41580630
+-42ad6274 00000000 42ad6273
++41fa8fde 00000000 41fa8fde
++41834196 00000000 41834196
++4286a8a0 00000000 4286a895
++4154a880 00000000 4154a881
++42ad7db0 00000000 42ad7db1
+ 00000001 ff000000 00000000
+ 003c00aa 00000000 00000000
+ // packet 7, frame 7, fit
+@@ -96,11 +96,11 @@
+ c0a0fc00 ffffffff c0a0fc06
+ 41fd6281 ffffffff 41fd6281
+ 418246b1 ffffffff 418246b2
+-41f572a6 ffffffff 41f572a6
+-418455db ffffffff 418455db
+-4287f3b8 ffffffff 4287f3ae
+-41283b20 ffffffff 41283af8
+-42af1908 ffffffff 42af1904
++41f541d4 ffffffff 41f541d4
++41843656 ffffffff 41843656
++42883af0 ffffffff 42883aef
++412ac1e0 ffffffff 412ac1fe
++42aef8d8 ffffffff 42aef8d9
+ 00000001 ffffffff 00000000
+ 003c00b1 ffffffff 00000000
+ // packet 8, frame 8, fit
 diff -ruN a/tests/cases/blink/expected.hex b/tests/cases/blink/expected.hex
 --- a/tests/cases/blink/expected.hex
 +++ b/tests/cases/blink/expected.hex
@@ -537,8 +571,8 @@ diff -ruN a/tests/cases/reset_pixel/expected.hex b/tests/cases/reset_pixel/expec
 diff -ruN a/tests/cases/truncate/expected.hex b/tests/cases/truncate/expected.hex
 --- a/tests/cases/truncate/expected.hex
 +++ b/tests/cases/truncate/expected.hex
-@@ -40,15 +40,15 @@
- 00000000 00000000 00000000
+@@ -40,17 +40,17 @@
+ 00000000 ffffffff 00000000
  // packet 3, frame 3, fit
  00030000 ffffffff 00000000
 -40d04dc5 ffffffff 40d04dc1
@@ -562,7 +596,9 @@ diff -ruN a/tests/cases/truncate/expected.hex b/tests/cases/truncate/expected.he
  00000001 ffffffff 00000000
 -003c009c ffffffff 00000000
 +003c009b ffffffff 00000000
- ffffffff 00000000 00000000
+ // packet 4, frame 4, cut
+ 0004000a ffffffff 00000000
+ 00000000 ffffffff 00000000
 diff -ruN a/tests/cases/workload/expected.hex b/tests/cases/workload/expected.hex
 --- a/tests/cases/workload/expected.hex
 +++ b/tests/cases/workload/expected.hex

@@ -13,6 +13,8 @@ LABELS := $(BUILD)/labels
 WIDE   := $(BUILD)/random128
 FULL   := $(BUILD)/random512
 NARROW := $(BUILD)/random16
+CUT    := $(BUILD)/random80
+SMALL  := $(BUILD)/random16x16
 
 # lines of 1.25 W, the shortest that the specification allows at 16 lanes
 RUNS := \
@@ -24,7 +26,16 @@ RUNS := \
   "+case=$(LABELS) +frames=1 +line_length=80 +burst=1 +burst_start=9 +burst_lines=1 +expect_overrun" \
   "+case=$(WIDE) +frames=2 +line_length=160" \
   "+case=$(FULL) +frames=1 +line_length=640" \
-  "+case=$(NARROW) +frames=2 +line_length=20"
+  "+case=$(NARROW) +frames=2 +line_length=20" \
+  "+case=$(WIDE) +frames=1 +line_length=164 +next_case=$(SMALL) +next_frames=1 +next_line_length=24" \
+  "+case=$(WIDE) +frames=2 +line_length=164 +next_case=$(SMALL) +next_frames=1 +next_line_length=24" \
+  "+case=$(SMALL) +frames=1 +line_length=24 +next_case=$(WIDE) +next_frames=1 +next_line_length=164"
+
+# a frame end on the first pixel of window row 9 reaches group 0's mid_dw row at 32 lanes
+ifeq ($(LANES),32)
+RUNS += "+case=$(CUT) +frames=1 +line_length=112 +cut_line=9 +cut_pixels=1"
+RUNS += "+case=$(WIDE) +frames=1 +line_length=160 +next_case=$(SMALL) +next_frames=1 +next_line_length=20"
+endif
 
 .PHONY: all test negative clean
 
@@ -50,7 +61,13 @@ $(FULL)/head.hex:
 $(NARROW)/head.hex:
 	cd $(ROOT) && python3 -m tests.unit.cnn.random_case --width 16 --height 8 --seed 7 --out $(NARROW)
 
-CASES := $(LABELS)/head.hex $(WIDE)/head.hex $(FULL)/head.hex $(NARROW)/head.hex
+$(CUT)/head.hex:
+	cd $(ROOT) && python3 -m tests.unit.cnn.random_case --width 80 --height 16 --seed 9 --out $(CUT)
+
+$(SMALL)/head.hex:
+	cd $(ROOT) && python3 -m tests.unit.cnn.random_case --width 16 --height 16 --seed 3 --pixel-seed 11 --out $(SMALL)
+
+CASES := $(LABELS)/head.hex $(WIDE)/head.hex $(FULL)/head.hex $(NARROW)/head.hex $(CUT)/head.hex $(SMALL)/head.hex
 
 test: $(SIM) $(CASES)
 	@status=0; for run in $(RUNS); do \

@@ -9,6 +9,7 @@ module cnn_tb;
 
   // stimulus settings
   string case_dir;
+  string next_case_dir;
   int    pixel_period;
   int    burst_period;
   int    burst_lines;
@@ -17,10 +18,15 @@ module cnn_tb;
   int    frames;
   int    consume_delay;
   int    cut_line;
+  int    cut_pixels;
+  int    next_frames;
+  int    next_line_length;
   bit    expect_overrun;
   bit    check_data;
   int    width;
   int    height;
+  int    next_width;
+  int    next_height;
 
   // dut
   logic         window_valid = 1'b0;
@@ -98,36 +104,51 @@ module cnn_tb;
   logic [511:0] weights [143];
   logic [9:0]   pixels [512*400];
   logic [255:0] expected [8*65536];
+  logic [9:0]   next_pixels [512*400];
+  logic [255:0] next_expected [8*65536];
   string        layer_name [8] = '{"stem", "enc2", "enc3", "mid_dw", "mid_pw", "dec2", "dec1", "head"};
   int           layer_cout [8] = '{8, 16, 32, 32, 32, 16, 8, 4};
   int           errors = 0;
   int           checked [8];
   int           overruns = 0;
 
-  task automatic load_case();
+  task automatic read_size(string folder, output int case_width, output int case_height);
     int fd;
     int n;
-    fd = $fopen({case_dir, "/size.txt"}, "r");
+    fd = $fopen({folder, "/size.txt"}, "r");
     if (fd == 0) begin
-      $fatal(1, "cannot open %s/size.txt", case_dir);
+      $fatal(1, "cannot open %s/size.txt", folder);
     end
-    n = $fscanf(fd, "%d %d", width, height);
+    n = $fscanf(fd, "%d %d", case_width, case_height);
     $fclose(fd);
+  endtask
+
+  // the frames of the next case follow with the weights of the first
+  task automatic load_case();
+    read_size(case_dir, width, height);
     $readmemh({case_dir, "/weights.hex"}, weights);
     $readmemh({case_dir, "/window.hex"}, pixels);
     for (int k = 0; k < 8; k++) begin
       $readmemh({case_dir, "/", layer_name[k], ".hex"}, expected, k * 65536);
+    end
+    if (next_frames > 0) begin
+      read_size(next_case_dir, next_width, next_height);
+      $readmemh({next_case_dir, "/window.hex"}, next_pixels);
+      for (int k = 0; k < 8; k++) begin
+        $readmemh({next_case_dir, "/", layer_name[k], ".hex"}, next_expected, k * 65536);
+      end
     end
   endtask
 
   // written words checked against the layer dumps
   int position_count [8];
 
-  function automatic int level_width(int layer);
+  // layer width or height from the window's
+  function automatic int level_size(int layer, int window_size);
     case (layer)
-      1, 5: return width / 4;
-      2, 3, 4: return width / 8;
-      default: return width / 2;
+      1, 5: return window_size / 4;
+      2, 3, 4: return window_size / 8;
+      default: return window_size / 2;
     endcase
   endfunction
 
@@ -150,18 +171,29 @@ module cnn_tb;
       automatic int cout = layer_cout[layer];
       for (int i = 0; i < bytes / cout; i++) begin
         automatic int flat = position_count[layer];
-        automatic int row_length = level_width(layer);
-        automatic int limit = row_length * (height / (layer == 1 || layer == 5 ? 4 : (layer >= 2 && layer <= 4) ? 8 : 2));
+        automatic int row_length = level_size(layer, width);
+        automatic int limit = row_length * level_size(layer, height);
+        automatic int next_length = level_size(layer, next_width);
+        automatic int next_limit = next_length * level_size(layer, next_height);
         automatic logic [255:0] got = '0;
+        automatic logic [255:0] want = '0;
+        automatic int index = -1;
         for (int c = 0; c < cout; c++) begin
           got[8*c +: 8] = u_cnn.row_write_data[8*(i*cout + c) +: 8];
         end
-        if ((flat % row_length) < row_length && flat < limit * frames) begin
-          automatic int index = flat % limit;
-          if (got != (expected[layer * 65536 + index] & ((256'd1 << (8*cout)) - 1))) begin
+        if (flat < limit * frames) begin
+          index = flat % limit;
+          want = expected[layer * 65536 + index];
+        end else if (flat - limit * frames < next_limit * next_frames) begin
+          index = (flat - limit * frames) % next_limit;
+          row_length = next_length;
+          want = next_expected[layer * 65536 + index];
+        end
+        if (index >= 0) begin
+          if (got != (want & ((256'd1 << (8*cout)) - 1))) begin
             if (errors < 20) begin
               $display("mismatch %s row %0d position %0d: got %h expected %h", layer_name[layer],
-                       index / row_length, index % row_length, got, expected[layer * 65536 + index]);
+                       index / row_length, index % row_length, got, want);
             end
             errors++;
           end
@@ -180,6 +212,10 @@ module cnn_tb;
   int         queue_rows [$];
   int         queue_tags [$];
   int         row_tag;
+  int         row_width;
+  int         row_height;
+  bit         row_next;
+  int         whole_frames = 0;
   bit         row_held [4];
   int         row_index;
   int         word_count;
@@ -214,9 +250,10 @@ module cnn_tb;
       awaiting <= 1'b0;
     end
     if (logit_read_data_valid) begin
-      for (int p = 16 * word_count; p < 16 * word_count + 16 && p < width / 2; p++) begin
+      for (int p = 16 * word_count; p < 16 * word_count + 16 && p < row_width / 2; p++) begin
+        automatic int position = (row_index * (row_width / 2) + p) % ((row_width / 2) * (row_height / 2));
         automatic logic [31:0] got = logit_read_data[32*(p%16) +: 32];
-        automatic logic [31:0] want = expected[7 * 65536 + (row_index * (width / 2) + p) % ((width / 2) * (height / 2))][31:0];
+        automatic logic [31:0] want = row_next ? next_expected[7 * 65536 + position][31:0] : expected[7 * 65536 + position][31:0];
         if ((got !== want) && (check_data || ((cut_line > 0) && (row_tag != 2)))) begin
           if (errors < 20) begin
             $display("logit mismatch row %0d position %0d: got %h expected %h", row_index, p, got, want);
@@ -225,13 +262,13 @@ module cnn_tb;
         end
       end
       awaiting <= 1'b0;
-      if (16 * (word_count + 1) >= width / 2) begin
+      if (16 * (word_count + 1) >= row_width / 2) begin
         reading <= 1'b0;
         if ((cut_line == 0) || (row_tag != 2)) begin
           rows_read <= rows_read + 1;
         end
-        release_count <= release_count + ((row_index > 0) ? 4'd1 : 4'd0) + ((row_index == height / 2 - 1) ? 4'd1 : 4'd0);
-        if (row_index == height / 2 - 1) begin
+        release_count <= release_count + ((row_index > 0) ? 4'd1 : 4'd0) + ((row_index == row_height / 2 - 1) ? 4'd1 : 4'd0);
+        if (row_index == row_height / 2 - 1) begin
           row_held[row_tag] <= 1'b0;
         end
       end else begin
@@ -253,8 +290,16 @@ module cnn_tb;
       automatic int index = queue_rows.pop_front();
       automatic int tag = queue_tags.pop_front();
       if (index >= 0) begin
+        automatic bit cut_row = (cut_line > 0) && (tag == 2);
+        automatic bit next_row = !cut_row && (whole_frames + ((index == 0) ? 1 : 0) > frames);
+        if (!cut_row && (index == 0)) begin
+          whole_frames <= whole_frames + 1;
+        end
         row_index <= index;
         row_tag <= tag;
+        row_width <= next_row ? next_width : width;
+        row_height <= next_row ? next_height : height;
+        row_next <= next_row;
         word_count <= 0;
         delay <= consume_delay;
         reading <= 1'b1;
@@ -300,25 +345,32 @@ module cnn_tb;
     end
   endtask
 
-  task automatic send_frame(int tag, int lines);
+  // whole lines, then the first pixels of the next line
+  task automatic send_frame(int tag, int lines, int tail_pixels = 0, bit next = 1'b0);
+    automatic int frame_w = next ? next_width : width;
+    automatic int frame_h = next ? next_height : height;
+    automatic int length = next ? next_line_length : line_length;
     frame_begin <= 1'b1;
     frame_tag <= 2'(tag);
-    frame_width <= 10'(width);
-    frame_height <= 9'(height);
+    frame_width <= 10'(frame_w);
+    frame_height <= 9'(frame_h);
     @(posedge clk);
     frame_begin <= 1'b0;
-    for (int y = 0; y < lines; y++) begin
+    for (int y = 0; y <= lines && (y < lines || tail_pixels > 0); y++) begin
       automatic int period = ((y >= burst_start) && (y < burst_start + burst_lines)) ? burst_period : pixel_period;
-      for (int x = 0; x < width; x++) begin
+      automatic int count = (y < lines) ? frame_w : tail_pixels;
+      for (int x = 0; x < count; x++) begin
         window_valid <= 1'b1;
-        window_pixel <= pixels[y * width + x];
+        window_pixel <= next ? next_pixels[y * frame_w + x] : pixels[y * frame_w + x];
         window_x <= 9'(x);
         window_y <= 9'(y);
         @(posedge clk);
         window_valid <= 1'b0;
         repeat (period - 1) @(posedge clk);
       end
-      repeat ((line_length - width) * period) @(posedge clk);
+      if (y < lines) begin
+        repeat ((length - frame_w) * period) @(posedge clk);
+      end
     end
   endtask
 
@@ -354,11 +406,20 @@ module cnn_tb;
     if (!$value$plusargs("cut_line=%d", cut_line)) begin
       cut_line = 0;
     end
+    if (!$value$plusargs("cut_pixels=%d", cut_pixels)) begin
+      cut_pixels = 0;
+    end
+    if (!$value$plusargs("next_case=%s", next_case_dir) || !$value$plusargs("next_frames=%d", next_frames)) begin
+      next_frames = 0;
+    end
     trace = $test$plusargs("trace");
     expect_overrun = $test$plusargs("expect_overrun");
     load_case();
     if (!$value$plusargs("line_length=%d", line_length)) begin
       line_length = width;
+    end
+    if (!$value$plusargs("next_line_length=%d", next_line_length)) begin
+      next_line_length = next_width;
     end
     check_data = (cut_line == 0) && !expect_overrun;
     repeat (6) @(posedge clk);
@@ -368,18 +429,22 @@ module cnn_tb;
 
     // a cut frame ahead of the whole ones
     if (cut_line > 0) begin
-      send_frame(2, cut_line);
+      send_frame(2, cut_line, cut_pixels);
       frame_cut <= 1'b1;
       @(posedge clk);
       frame_cut <= 1'b0;
       repeat (40) @(posedge clk);
     end
 
-    for (int f = 0; f < frames; f++) begin
-      send_frame(f % 3, height);
+    for (int f = 0; f < frames + next_frames; f++) begin
+      if (f < frames) begin
+        send_frame(f % 3, height);
+      end else begin
+        send_frame(f % 3, next_height, 0, 1'b1);
+      end
       repeat (8 * pixel_period) @(posedge clk);
     end
-    expected_rows = frames * height / 2;
+    expected_rows = frames * height / 2 + next_frames * next_height / 2;
     fork
       wait (rows_read == expected_rows);
       repeat (400000) @(posedge clk);
@@ -389,8 +454,8 @@ module cnn_tb;
       $display("only %0d of %0d logit rows arrived", rows_read, expected_rows);
       errors++;
     end
-    if (last_rows != frames) begin
-      $display("%0d last-row flags for %0d frames", last_rows, frames);
+    if (last_rows != frames + next_frames) begin
+      $display("%0d last-row flags for %0d frames", last_rows, frames + next_frames);
       errors++;
     end
     if ((cut_line > 0) && (cuts != 1)) begin

@@ -41,11 +41,14 @@ def main():
     parser.add_argument("--width", type=int, default=128)
     parser.add_argument("--height", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pixel-seed", type=int, help="draw the pixels apart, so that cases of another size share the weights")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
     layers = random_layers(rng)
+    if args.pixel_seed is not None:
+        rng = np.random.default_rng(args.pixel_seed)
     window = rng.integers(0, 1024, size=(args.height, args.width))
     out = network.run_network(window, layers)
 
