@@ -1,7 +1,7 @@
 Functional ECOs
 ===============
 
-The base RTL is frozen at commit ``54d6e9a``, and its routed database is
+The base RTL is frozen at commit ``078858e``, and its routed database is
 ``build/flow/results/asap7/eye_tracker/east_base/6_final.odb`` (the routed
 layout ``east`` after the timing ECO stage, ``make base``). Two changes of
 function follow it as ECOs on that database. Each starts from the base, so

@@ -433,3 +433,21 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - 0 (router, ``east``)
      - \-
+   * - ``east`` of the mended RTL and pin plan (at ``078858e``, flow of ``cd2a62e``): synthesis to GDS, every pin reached
+     - :doc:`mend`
+     - GDS of ``east``
+     - -0.0313 (final step)
+     - -1.110
+     - -0.0094 (final step)
+     - 0
+     - 0 (router)
+     - 38,786 (synthesis)
+   * - threshold-voltage swap on a copy of that ``east`` as the base's last step (trial): 108 SLVT and 58 RVT swaps, stopped with nine hold endpoints left
+     - :doc:`mend`
+     - swap stage, stopped
+     - within the 3 ps margin
+     - \-
+     - -0.0039
+     - \-
+     - \-
+     - \-

@@ -1,0 +1,150 @@
+Mended RTL and pin plan: bench runs and the new layout
+======================================================
+
+Three faults of the RTL frozen at ``54d6e9a`` and two pin groups off their
+required edges made a new layout of every revision necessary. The RTL was
+mended in ``bac080e`` and ``078858e``, and the pin plan in ``cd2a62e``.
+
+Cut in a mid_dw row
+-------------------
+
+A frame cut (frame end, short window line or ``rst_pixel_n``) while the
+sequencer was in ``DEEP_RUN`` of a mid_dw row hung the engine. The group
+was marked dead and the sequencer waited in ``DEEP_DRAIN`` for the deep
+queue to empty, but ``output_writer`` held each mid_dw word until later
+passes of the same row had fetched its neighbours, and the abandoned row
+issued none. The cut was never reported, and the next frame tripped
+``no_group_overflow``. The sequencer now raises ``depthwise_release`` once a
+dead group has no pass in flight, and the writer lets the held words go.
+
+Stem ring
+---------
+
+The sequencer wrote each stem row into ring slot ``n mod 6`` without
+checking that the row there had been read, and stem passes always won. When
+the deep work fell behind, the stem wrote over a skip row that dec1 had
+still to read, and the stem feed never filled, so bit 10 was never set. The
+assertion meant to catch it compared a 2-bit entry index with 3-bit
+pointers and skipped the entries in use while ``group_head[2]`` was set.
+
+In ``bac080e`` the stem waits for a free slot, and the assertion checks
+every entry in use. A narrow frame right after a wide one then waited for
+the wide frame's last group, which holds four of the six slots until its
+dec1 steps (about 6,200 core cycles after a W = 128 frame and 50,000 after
+W = 512), and its 32-column feed overran. In ``078858e`` the ring packs
+the rows of a narrow frame into a slot (specification, section Slot
+rules), which gives the narrow frame the free positions that
+whole-row slots left unused.
+
+Bench runs
+----------
+
+The three cases are scenarios of the bench runs ``truncate`` and
+``blanking`` (``tb/README.rst``). Each failed on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (16 lanes)
+     - frozen RTL
+     - ``bac080e``
+     - ``078858e``
+   * - frame end at the first pixel of window row 10, W = 48, 76-cycle lines
+     - ``no_group_overflow`` fires; with assertions off no packet within
+       350,000 cycles
+     - status bits 1 and 3, zero counts, next frame exact
+     - same
+   * - W = 16 frame right after a W = 128 frame, shortest legal lines
+     - ring-slot assertion; with assertions off word 5 is 0 where 7.5 is due
+     - wide packet carries bit 10, narrow packet wrong
+     - both exact (latency 15,239 cycles)
+   * - two frames of W = 64 with lines of exactly 64 words
+     - ring-slot assertion; with assertions off no bit 10
+     - bit 10 in both packets, a later legal frame exact
+     - same
+
+Scratch cases of width changes at the shortest legal lines, with both frames
+16 lines high, were run on the unit and top-level benches. On ``078858e``
+128 to 16, 512 to 16, 256 to 16, 512 to 128, 256 to 128, 128 to 64 and 96
+to 32 are exact at 16 and 32 lanes, as are 16 to 128 and 512 to 64, 256
+and 448. These still overrun with bit 10 on legal input, as the
+specification states: a W = 16 frame of more than 16 lines right after
+W = 128 or 512 (the four-entry group list fills), and W = 192 or 320 right
+after W = 512 at 16 lanes (the wide group's tail leaves 512 free positions
+in the ring against about 576 to 640 needed). The workload run still gives
+16.0 core cycles a pixel and a latency of 54,785 cycles.
+
+Pin plan
+--------
+
+All 35 gaze pins stood on the notch's south edge, because the router had
+found no access to the M4 stubs on the notch's west edge, and ``clk_pixel``
+entered on the south edge 255 um from the pixel pins. The west-edge stubs
+were centred half a track off the M4 grid (y 196.560 between tracks at
+196.524 and 196.572), which left only via access. A detailed route of the 52
+pixel and gaze nets alone on a placed database reproduced the failure
+(``gaze_tdata[14]`` to ``[31]`` not visited, then DRT-0206). With every stub
+centred on a track of its layer it reached all 52 ports with no violation,
+also with 7,279 nets near the pins kept. The gaze stream now has 17 pins on
+the notch's south edge and 18 on its west edge, and ``clk_pixel`` stands on
+the west edge 1.92 um below ``pixel_data[0]``. The floorplan check holds
+all three and failed with four violations on the old pin positions.
+
+Layout of the mended RTL
+------------------------
+
+``make -f flow/flow.mk layout`` built ``east`` from the RTL of ``078858e``
+(the flow of ``cd2a62e``) from 21:24 to 00:42 on 2026-12-24, at the pinned
+counts (4 threads, the detailed route at 14 with jemalloc). A first start
+on the RTL of ``cd2a62e`` was stopped in global placement when the packed
+ring was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+     - elapsed
+   * - synthesis
+     - 38,786 um\ :sup:`2` of cells; 148,160 cells with buffers and ties
+       aside (sign-off's ``size``, at most 150,000; 145,349 on the RTL of
+       ``54d6e9a``)
+     - 6 min
+   * - placement, clock tree and its repair
+     - setup -16.4 ps, TNS -117.6 ps after the tree's repair
+     - 55 min
+   * - global route with repair
+     - 0 overflow, 1,490,687 um; the setup repair ended at -19.5 ps with 89
+       endpoints (worst ``u_cnn/u_fetch/pass[58]``), 375 hold buffers
+     - 28 min
+   * - detailed route
+     - 69,851, 7,462, 4,294, 134 and 0 violations after iterations 0 to 4,
+       0 antenna violations, peak 43.8 GB. Every pin was reached, the 18
+       gaze pins on the notch's west edge and ``clk_pixel`` among them.
+     - 1 h 41 min (1,729, 2,548, 1,207, 524 and 93 s)
+   * - fill, final step, GDS
+     - setup -31.3 ps, hold -9.4 ps, TNS -1,109.7 ps (final step's
+       extraction)
+     - 5 min
+
+The routed layout misses setup by more than the earlier RTL's
+(-13.3 ps, TNS -161.3 ps, :doc:`base`), and its worst paths end in the
+fetch unit's pass register, which now carries the ring row origins.
+
+A threshold-voltage swap on a copy of this layout was tried as the base
+revision's last step, in place of the timing ECO stage and its second
+detailed route (``flow/eco_vt_swap.tcl`` through a trial make target, not
+committed). Setup reached the 3 ps margin after 14 rounds and 108 cells
+swapped to SLVT. Hold went from -9.4 to -3.9 ps after 58 cells swapped to
+RVT, and then stopped: nine endpoints stayed under 3 ps with no LVT cell
+left on their paths, the worst at SRAM address pins.
+
+.. code-block:: text
+
+   eco_vt_swap: hold round 5: u_cnn/u_memories/u_l1a/u_macro/addr_in[0] -3.9 ps, 0 LVT logic cells
+   eco_vt_swap: hold round 5, 9 endpoints under 3.0 ps, 0 cells to RVT
+   Error: eco_vt_swap.tcl, 228 eco_vt_swap: 9 endpoints under 3.0 ps of hold slack, and no cell on their paths can take its RVT twin
+
+The base revision therefore keeps ``make base`` as it is: the sign-off
+run's extraction of ``east`` (``--only slack``) and the timing ECO stage
+with its detailed route.

@@ -11,111 +11,93 @@ the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![layout by unit](runs/layout.png)
 
-The picture is the base revision's routed database (`east_base`), each
-standard cell coloured by its unit, the SRAM macros in blue and the signal
-pins marked on the edges, drawn by `make layout_picture ET_VARIANT=east_base`
-from the layout of [runs/base.rst](runs/base.rst) (flow of `9ef6330`).
+The picture is the routed layout `east` of the present RTL (`078858e`,
+before the base revision's timing ECO stage), each standard cell coloured
+by its unit, the SRAM macros in blue and the signal pins marked on the
+edges, with the gaze pins on both notch edges. It was drawn by
+`make -f flow/flow.mk layout_picture ET_VARIANT=east` from the layout of
+[runs/mend.rst](runs/mend.rst).
 
-**The base revision is signed off; the ECO revisions are not.** The
-whole `signoff run --release` on the base revision's second build
-(`east_base`, at `6e0d635`) ends SIGNOFF PASS, with `signoff/pending`
-empty for it ([runs/base.rst](runs/base.rst)). That run judged the layout
-that the flow built from the committed files; a `make signoff` from a
-clean checkout, which rebuilds all three revisions first, has not been
-run. ECO 1 failed its first sign-off run on equivalence and on its own
-gate-level case, because the functional ECO stage had reused two base nets
-for the glint filter that only agree on random patterns
-([runs/eco.rst](runs/eco.rst), Sign-off of ECO 1). The stage now proves
-every reuse, and ECO 1 was built again; its second sign-off run passed
-`equiv`, `gatesim` and 15 more checks before it was cut off unfinished,
-so it has no verdict. ECO 2 was taken by the new stage to its global
-route and not routed. The machine was then replaced and every database
-under `build/` was lost ([runs/eco.rst](runs/eco.rst), Second sign-off run
-of ECO 1, cut off). `make base` then built the base again from the RTL at
-`1395da7` up to the global route of its timing ECO stage, and every figure
-it reached repeats the earlier builds exactly ([runs/base.rst](runs/base.rst),
-Third build on a replaced machine).
+**No revision of the present RTL is signed off.** The RTL was mended after
+the earlier base revision's sign-off and is frozen again at `078858e`: a
+frame cut during a mid_dw row hung the engine, and the stem wrote over ring
+rows that the deep work still read, which also left input too fast for the
+network unreported ([runs/mend.rst](runs/mend.rst)). The pin plan now puts
+the gaze stream on both notch edges and `clk_pixel` on the west edge
+(`cd2a62e`). Every sign-off figure in the last column below belongs to
+the earlier RTL at `54d6e9a` and is superseded. Its base
+revision ended SIGNOFF PASS; its ECO revisions were never signed off.
+The base revision's routed layout `east` of the present RTL was built
+from the committed files (0 router violations, setup -31.3 ps and hold
+-9.4 ps at the final step's own extraction); its sign-off extraction and
+timing ECO stage come next ([runs/mend.rst](runs/mend.rst)).
 
 ## Targets and results
 
-Base figures come from the whole `signoff run --release` on the second
-build of `east_base` at `6e0d635` (the layout built by the flow of
-`5f3291c`; [runs/base.rst](runs/base.rst)), unless the row names another
-run; the run before it, at `6d96925`, gave the same figures. ECO
-figures come from the runs named in their cells.
+The present RTL's figures come from `make function` (the sign-off
+command's lock, design, bench, coverage and mutants) at `6f0b55d` and
+from the runs named in their cells. The earlier base revision's figures come
+from the whole `signoff run --release` on `east_base` at `6e0d635`
+(layout of the flow of `5f3291c`, [runs/base.rst](runs/base.rst)).
 
-| target | requirement | base revision (`east_base`) | ECO 1 (`east_eco1`) | ECO 2 (`east_eco2`) |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; release bars applied) | no verdict: the first run failed `equiv` and `gatesim` on two wrongly reused nets; on the layout built again, the second run passed 17 checks, `equiv` and `gatesim` among them, and was cut off before `rtl`, `drc`, `ir`, `routing` and the goals ([runs/eco.rst](runs/eco.rst)) | not run (the stage with proved reuse reached global route) |
-| function | the bench passes on the RTL and the netlists | bench 16 of 16 items; gate-level 24 of 24 runs on the synthesized and routed netlists | bench 16 of 16 items with `eco1_glints`, which fails on the frozen RTL (`make eco_function`, `make eco_base_fails` at `7239ef1`; [eco/README.rst](eco/README.rst)) | bench 16 of 16 items with `eco2_rounding`, which fails on the frozen RTL (same runs) |
-| coverage | 90% of lines and branches | 97.9% of lines, 96.4% of branches | 97.9%, 96.4% (same runs) | 97.9%, 96.4% (same runs) |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (same runs) | 28 of 30, 18 of 20 (same runs) |
-| equivalence | layout netlist equals its own RTL | pass (`equiv`, `rtl`) | `equiv` passes on the layout built again (second run, cut off); `rtl` not reached (the first layout failed it at 1,358 registers in `u_cnn`) | not run |
-| throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 | \- | \- |
-| outline | 122,000 to 122,612 um2, notched | 315.36 x 388.80 um, 122,612 um2 (goal passes) | the base's (frozen) | the base's (frozen) |
-| setup at SS | met, 1.0 GHz | +3.7 ps (TT +195.7, FF +266.1) | +5.7 ps after 1 SLVT and 3 RVT swaps, final step's own extraction of the layout built again; sign-off `slack` 42 of 42 items passed in the cut-off run ([runs/eco.rst](runs/eco.rst)) | not routed |
-| hold | met at SS, TT, FF | +4.6 ps at FF; SS +16.7, TT +12.1 | +3.1 ps, final step's own extraction (same layout and run) | not routed |
-| slew and capacitance | slew at most 320 ps | pass at every corner, worst 296.3 ps | `electrical` 13 of 13 items passed (cut-off run) | not routed |
-| clock slew at TT | at most 60 ps | 45.0 ps, none over | `clocks` not reached (cut-off run) | not routed |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | 68.2 ps; port registers within 15.1 ps (sign-off: 15.1 / 16.9 / 19.2 ps at SS / TT / FF); SRAM clocks -27.5 to +44.7 ps from the mean ([runs/skew_map.png](runs/skew_map.png)) | \- | \- |
-| static IR drop | at most 3% per rail | VSS 1.899%, VDD 1.361% | `ir` not reached (cut-off run) | not run |
-| DRC, LVS | clean | pass (the deck ran on 250 of 1,248 windows), pass | `lvs` passed, `drc` not reached (cut-off run) | not run |
-| power | reported | 68.97 mW on the workload run at TT | `power` passed (cut-off run; its figure was lost with the run) | not run |
-| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check | all pass, SLVT 0% (`make final_checks` on `east_base`) | \- | \- |
-| cells | about 50,000 planned | 145,349 logic cells, buffers and ties aside (the size check allows 150,000; [runs/sizing.rst](runs/sizing.rst)) | 97 added, 18 removed, 0 moved by the stage with proved reuse (limit 300 added, 2% moved) | 190 added, 6 removed, 0 moved by the same stage |
+| target | requirement | present RTL (`078858e`) | earlier base revision (`54d6e9a`, superseded) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | not run on a layout | SIGNOFF PASS (29 checks passed, 5 not applicable; release bars applied) |
+| function | the bench passes on the RTL and the netlists | bench 16 of 16 items; no netlist simulated yet | bench 16 of 16 items; gate-level 24 of 24 runs |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | 97.9%, 96.4% |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 |
+| equivalence | layout netlist equals its own RTL | not run | pass (`equiv`, `rtl`) |
+| throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 | 16; 54,785 |
+| frames in a row | exact results for input within the line rule, any blanking, any window sizes | exact for width changes of 16-line frames down to W = 16 from W = 128, 256 and 512; a W = 16 frame of more than 16 lines right after W = 128 or 512, and W = 192 or 320 right after W = 512, overrun with bit 10 (specification, section Sequencer order) | a narrower frame right after a wider one was wrong without a flag |
+| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge (floorplan check); the detailed route of `east` reached every pin with 0 violations | every gaze pin on the notch's south edge, `clk_pixel` on the south edge |
+| outline | 122,000 to 122,612 um2, notched | 315.36 x 388.80 um, 122,612 um2 (unchanged) | the same |
+| setup at SS | met, 1.0 GHz | -31.3 ps, TNS -1,109.7 ps on `east` before the timing ECO stage (final step's extraction, [runs/mend.rst](runs/mend.rst)) | +3.7 ps (TT +195.7, FF +266.1) |
+| hold | met at SS, TT, FF | -9.4 ps (same run) | +4.6 ps at FF; SS +16.7, TT +12.1 |
+| slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 296.3 ps |
+| clock slew at TT | at most 60 ps | not run | 45.0 ps, none over |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | not run | 68.2 ps; port registers within 15.1 ps |
+| static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.899%, VDD 1.361% (judged then against 3%) |
+| DRC, LVS | clean | not run | pass, pass |
+| power | reported | not run | 68.97 mW on the workload run at TT |
+| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check passes on the new floorplan and placement; the others not run on a layout | all pass, SLVT 0% |
+| cells | about 50,000 planned | 148,160 logic cells, buffers and ties aside (sign-off's `size` on the synthesized netlist of `east`; the size check allows 150,000) | 145,349 logic cells, buffers and ties aside |
+| ECO revisions | each ECO signed off, macros, pins, grid and clock tree kept | patches regenerated on the present RTL (`make eco_tree`, `make eco_base_fails` pass for both); not laid out | not signed off |
 
 ## Status
 
-The RTL is frozen at commit `54d6e9a`: every run since uses it unchanged,
-and changes of function are ECOs ([eco/README.rst](eco/README.rst)).
+The RTL is frozen at commit `078858e`, and changes of function are ECOs
+([eco/README.rst](eco/README.rst)).
 
 Closed: the specification ([doc/](doc/index.rst)), the bit-exact reference
-model and its vectors, the RTL at 16 lanes, the self-checking testbench
-with coverage and mutants in CI, constraints for `func` and `shift`, the
-fixed outline with its floorplan check, the own `clk_core` distribution
-([runs/clock.rst](runs/clock.rst)), the power grid (IR drop within 2% on
-both rails), the detailed route within the machine's 47 GB
-([runs/pass4.rst](runs/pass4.rst)), and the base revision's sign-off: its
-second build ends the whole sign-off run at SIGNOFF PASS with the release
-bars (DRC, LVS, equivalence, gate-level runs, setup, hold, slew,
-capacitance, clock slew, port skew, IR drop, power, crossings, the goals
-and the record; [runs/base.rst](runs/base.rst)), with the project's own
-checks passing on it. The function side of both ECOs (rules,
-model, vectors, patches, bench, coverage, mutants) is closed, and both ECO
-stages run on the routed base up to the global route.
+model and its vectors, the RTL at 16 lanes with the mends of
+[runs/mend.rst](runs/mend.rst), the self-checking testbench with coverage
+and mutants in CI, constraints for `func` and `shift`, the fixed outline
+with its floorplan check, the pin plan on the required edges, the own
+`clk_core` distribution ([runs/clock.rst](runs/clock.rst)), the power grid
+(IR drop within 2% on both rails on the earlier layout), the detailed route
+within the machine's 47 GB ([runs/pass4.rst](runs/pass4.rst)), and the
+function side of both ECOs (rules, model, vectors, patches, bench).
 
 Open:
 
-- a `make signoff` from a clean checkout, which rebuilds the three
-  revisions before judging them (the base's SIGNOFF PASS judged the
-  layout built in earlier sessions from the same files);
-- aims of the clock plan still missed: register skew 68.2 ps at SS (aim
-  60), insertion about 488 ps (aim 400), one SRAM clock (`u_wgta`) 44.7 ps
+- the layouts of the present RTL: the base revision's timing ECO stage and its second detailed route (about 2 h 30 min), then both
+  ECO revisions from it (a full detailed route of about 2 h each) and the
+  three whole sign-off runs (about 1.5 to 2 h each), which the 47 GB machine
+  runs one at a time;
+- a `make signoff` from a clean checkout, and the release (`v1.0`);
+- legal width changes that still overrun (row "frames in a row" above);
+- aims of the clock plan missed on the earlier layout: register skew 68.2 ps
+  at SS (aim 60), insertion about 488 ps (aim 400), one SRAM clock 44.7 ps
   from the register mean (aim 30), 3,722 hold buffers after the tree (aim
   under 2,000);
-- the ECO revisions: both are built again by the stage with proved reuse
-  (stage, full route of about 1 h 36 min with a 43 GB peak, swap stage,
-  GDS) and need a whole sign-off run to its end (about 2 h at `-j 6`, which
-  can't share the machine with a route; a route that keeps the base's
-  wires, tried to save time, held 45 GB a fifth of the way into its first
-  iteration and stopped on pins without access point, [runs/eco.rst](runs/eco.rst));
-  whether ECO 1's earlier `rtl` failure in `u_cnn` came from the wrongly
-  reused nets is not yet known;
-- the databases of all three revisions, lost with the machine on
-  2026-12-24: the base is built again up to `east_base/5_1_grt.odb`; its
-  detailed route (about 2 h on the replaced machine), both ECO stages and
-  routes (about 2 h each) and the three sign-off runs (about 1.5 h and 2 h
-  each) remain, about 11 h of the machine alone;
-- the hand-off views: `make views ET_VARIANT=east_base` built all twelve
-  on the base's second build and on ECO 1's current layout
-  ([runs/views.rst](runs/views.rst)); ECO 2's views and views of the
-  rebuilt ECO revisions are not made;
-- the cell count is about three times the requirement's estimate
+- the cell count, about three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
-- mutant survivors: two of 30 and two of 20 survive, none of which changes
-  the ports in specified operation ([tb/README.rst](tb/README.rst), section
-  Status);
-- the release (`v1.0`).
+- mutant survivors: two of 30 and three of 20 survive
+  ([tb/README.rst](tb/README.rst), section Status);
+- the hand-off views of the new revisions.
+
+`flow/move_gaze_pins.tcl` moved the gaze pins of a clock-tree database of
+the old pin plan; no build runs it, and it ran at `9feeb7b`.
 
 ## Tools
 
