@@ -148,3 +148,35 @@ left on their paths, the worst at SRAM address pins.
 The base revision therefore keeps ``make base`` as it is: the sign-off
 run's extraction of ``east`` (``--only slack``) and the timing ECO stage
 with its detailed route.
+
+``signoff run signoff/eye_tracker.toml -D variant=east --only slack -j 8``
+(``build/signoff/layout_slack``, 15 min) read the layout as the final step
+did for setup and a little better for hold:
+
+.. code-block:: text
+
+   setup/func/SS fail -0.031282 ns (at least 0), u_fit/state[0]$_SDFFE_PP0P_/QN to u_fit/operand_b[0]$_SDFFE_PP0P_/D; 104 of 50324 endpoints miss, by 1.11 ns in all
+   hold/func/FF fail -0.008259 ns (at least 0), u_stats/u_glint/glint_used[7]$_SDFFE_PP0P_/QN to u_fit/frame_glint_used[7]$_SDFFE_PP0P_/D; 29 of 50307 endpoints miss, by 0.08305 ns
+
+Setup at TT and FF passes (+203.6 and +303.3 ps), and hold at SS and TT
+(+2.1 and +5.7 ps).
+
+The timing ECO stage on these parasitics (``make -f flow/flow.mk
+eco_stage_grt ET_VARIANT=east_base``, from 01:13) moved clock sinks for
+useful skew, delayed 26 leaves, removed 5 emptied clock buffers and
+estimated the 81 changed clock nets from placement. Its setup repair then
+found 124 endpoints (WNS -23.5 ps, TNS -508.2 ps) and stopped at once in
+the global router:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_timing.tcl, 385 GRT-0703
+
+The stage had run without this error on the earlier RTL's layouts. Which
+net and pin the router could not reach was not found before the end of
+the session. ``east/6_final.odb`` and ``build/signoff/layout_slack`` are
+kept, so the stage can be run again from them once the cause is mended.
+
+``.ci/run`` passed on a clone of ``d25d206`` with an empty ``HOME``
+(30 min 32 s).

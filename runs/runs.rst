@@ -451,3 +451,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - timing ECO stage on that ``east`` with sign-off's parasitics (``layout_slack``: setup -31.3 ps, hold -8.3 ps): stopped on GRT-0703 in its setup repair
+     - :doc:`mend`
+     - timing ECO stage, stopped
+     - -0.0313 (sign-off ``slack``)
+     - -1.11
+     - -0.0083 (sign-off ``slack``)
+     - \-
+     - \-
+     - \-

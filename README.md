@@ -29,8 +29,10 @@ the earlier RTL at `54d6e9a` and is superseded. Its base
 revision ended SIGNOFF PASS; its ECO revisions were never signed off.
 The base revision's routed layout `east` of the present RTL was built
 from the committed files (0 router violations, setup -31.3 ps and hold
--9.4 ps at the final step's own extraction); its sign-off extraction and
-timing ECO stage come next ([runs/mend.rst](runs/mend.rst)).
+-9.4 ps at the final step's own extraction; sign-off's `slack` read
+-31.3 ps setup and -8.3 ps hold). Its timing ECO stage stopped in the
+setup repair on GRT-0703 ([runs/mend.rst](runs/mend.rst)), which is the
+next work.
 
 ## Targets and results
 
@@ -80,7 +82,9 @@ function side of both ECOs (rules, model, vectors, patches, bench).
 
 Open:
 
-- the layouts of the present RTL: the base revision's timing ECO stage and its second detailed route (about 2 h 30 min), then both
+- the layouts of the present RTL: the base revision's timing ECO stage, which stops on GRT-0703 (a pin
+  that the incremental global route does not reach), and its second
+  detailed route (about 2 h 30 min), then both
   ECO revisions from it (a full detailed route of about 2 h each) and the
   three whole sign-off runs (about 1.5 to 2 h each), which the 47 GB machine
   runs one at a time;
