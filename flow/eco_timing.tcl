@@ -382,7 +382,10 @@ set setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO
 set hold_margin [expr {[info exists ::env(ET_ECO_HOLD_MARGIN)] ? $::env(ET_ECO_HOLD_MARGIN) : 10}]
 # slew and capacitance first (sign-off found pins over the 320 ps slew limit), then setup, then hold
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# no buffer removal: it joins the global routes of a buffer's two nets while the incremental route is open,
+# and on the layout of 078858e the setup repair stopped in its first iteration with GRT-0703 (no route segment
+# ends at the pin position); without it the stage runs to its end (runs/mend.rst)
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # the registers on a changed clock net get more hold margin at their data and scan inputs: at the scan input
 # of a moved register (u_cnn/u_memories/row_address_q[0][2]), clocked 64 ps after the register before it in

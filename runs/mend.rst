@@ -173,10 +173,45 @@ the global router:
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
    Error: eco_timing.tcl, 385 GRT-0703
 
-The stage had run without this error on the earlier RTL's layouts. Which
-net and pin the router could not reach was not found before the end of
-the session. ``east/6_final.odb`` and ``build/signoff/layout_slack`` are
-kept, so the stage can be run again from them once the cause is mended.
+The stage had run without this error on the earlier RTL's layouts. The
+setup repair's first move is buffer removal, which joins the global routes
+of the buffer's two nets while the incremental global route is open, and
+GRT-0703 is the router's message for a pin position that no segment of a
+route reaches. Which buffer the repair tried to remove was not found. The
+setup repair now skips buffer removal (``-skip_buffer_removal``), and the
+stage ran to its end on the same inputs (02:12 to 02:27 on 2026-12-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the stage
+     - setup WNS
+     - hold WNS
+     - setup TNS
+   * - sign-off extraction of ``east``
+     - -31.3 ps
+     - -8.3 ps
+     - -1,109.7 ps
+   * - 47 sinks moved to a nearer leaf, 16 leaf copies, 5 emptied
+       buffers removed, 26 leaves delayed (new wires not estimated)
+     - -22.5 ps
+     - -14.6 ps
+     - -400.6 ps
+   * - 81 changed clock nets estimated from placement
+     - -23.5 ps
+     - -38.3 ps
+     - -508.2 ps
+   * - after repair (45 resized, 12 buffers, 2 clones, 38 pin swaps for
+       setup; 351 hold buffers and 182 inputs of moved registers brought
+       to 20 ps)
+     - +0.4 ps
+     - +10.0 ps
+     - 0
+
+Setup did not reach the 8 ps margin that the stage asks (14 endpoints stay
+under it), so the detailed route may leave a few picoseconds of setup
+misses. The stage changed 642 instances, removed 5 and routed 1,254 nets
+again.
 
 ``.ci/run`` passed on a clone of ``d25d206`` with an empty ``HOME``
 (30 min 32 s).
