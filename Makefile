@@ -116,7 +116,7 @@ judge_revisions:
 	status=0; \
 	signoff run $(CONFIG) -D variant=$(ET_BASE_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/eye_tracker || status=1; \
-	$(MAKE) -k final_checks ET_VARIANT=$(ET_BASE_VARIANT) FINAL_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker/parasitics \
+	$(MAKE) -k final_checks ET_VARIANT=$(ET_BASE_VARIANT) ET_VT_TWINS=1 FINAL_SPEF_DIR=$(CURDIR)/build/signoff/eye_tracker/parasitics \
 	  || status=1; \
 	for eco in eco1 eco2; do $(MAKE) --no-print-directory eco_signoff ECO=$$eco || status=1; done; \
 	$(MAKE) --no-print-directory views_all || status=1; \

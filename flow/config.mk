@@ -35,9 +35,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS) $(RVT_SLOW_LIBS)
 export ADDITIONAL_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_FAST_LIBS)
-# the functional ECO revisions may give cells on their last setup paths the SLVT twin and cells on their last
-# hold paths the RVT twin (flow/eco_vt_swap.tcl); the swap, their GDS merge, their views and their checks then
-# need the twins' Liberty, LEF and GDS (the RVT LEF, GDS, sequential and buffer Liberty are there already)
+# every revision may give cells on its last setup paths the SLVT twin and cells on its last hold paths the
+# RVT twin (flow/eco_vt_swap.tcl); the swap and every later step, GDS merge, views and checks, then need the
+# twins' Liberty, LEF and GDS (the RVT LEF, GDS, sequential and buffer Liberty are there already)
 ifeq ($(ET_VT_TWINS),1)
 export ADDITIONAL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS += $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

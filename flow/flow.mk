@@ -145,8 +145,8 @@ gds_from_final:
 	$(ORFS) do-gds
 
 # the last setup endpoints of a routed revision by threshold-voltage swap (flow/eco_vt_swap.tcl): the SLVT twin
-# of a cell has its footprint and pins, so no wire changes; run on the functional ECO revisions with ET_VT_TWINS=1,
-# which gives their GDS merge the SLVT cells
+# of a cell has its footprint and pins, so no wire changes; run on every revision with ET_VT_TWINS=1, which gives
+# its GDS merge the SLVT cells, and every later step on the revision keeps ET_VT_TWINS=1
 ET_VT_SETUP_MARGIN ?= 3.0
 .PHONY: eco_vt_swap
 eco_vt_swap:
@@ -177,7 +177,8 @@ eco_stage_grt:
 	grep -q "eco_timing: done" $(FLOW_LOGS)/5_eco.log
 
 eco_stage: eco_stage_grt
-	$(MAKE) --no-print-directory -f flow/flow.mk route_from_grt finish_from_route gds_from_final
+	$(MAKE) --no-print-directory -f flow/flow.mk route_from_grt finish_from_route
+	$(MAKE) --no-print-directory -f flow/flow.mk eco_vt_swap gds_from_final ET_VT_TWINS=1
 	# the sign-off configuration reads the synthesized netlist beside the variant's layout
 	cp $(ET_ECO_FROM)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v
 
@@ -287,9 +288,9 @@ eco2_from_base:
 eco_functional:
 	$(MAKE) --no-print-directory eco_tree ECO=$(ET_ECO)
 	$(MAKE) --no-print-directory -f flow/flow.mk eco_synth ET_VARIANT=$(ET_ARRANGEMENT)_$(ET_ECO)
-	$(MAKE) --no-print-directory -f flow/flow.mk eco_functional_stage ET_VARIANT=$(ET_ARRANGEMENT)_$(ET_ECO)
+	$(MAKE) --no-print-directory -f flow/flow.mk eco_functional_stage ET_VARIANT=$(ET_ARRANGEMENT)_$(ET_ECO) ET_VT_TWINS=1
 	$(MAKE) --no-print-directory -f flow/flow.mk route_from_grt finish_from_route \
-	  ET_VARIANT=$(ET_ARRANGEMENT)_$(ET_ECO)
+	  ET_VARIANT=$(ET_ARRANGEMENT)_$(ET_ECO) ET_VT_TWINS=1
 	$(MAKE) --no-print-directory -f flow/flow.mk eco_vt_swap gds_from_final \
 	  ET_VARIANT=$(ET_ARRANGEMENT)_$(ET_ECO) ET_VT_TWINS=1
 

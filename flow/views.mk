@@ -6,7 +6,7 @@ ET_VIEW_WORK ?= $(FLOW_WORK)/objects/asap7/eye_tracker/$(ET_VARIANT)/views
 ET_VIEW_SDCS ?= $(CURDIR)/flow/eye_tracker_func.sdc $(CURDIR)/flow/eye_tracker_shift.sdc
 ET_VIEW_FUNC_SDC ?= $(firstword $(ET_VIEW_SDCS))
 ET_VIEW_DIE_BOX ?=
-# the functional ECO revisions may hold SLVT cells (flow/eco_vt_swap.tcl), whose Liberty ET_VT_TWINS=1 adds
+# every revision may hold SLVT cells (flow/eco_vt_swap.tcl), whose Liberty ET_VT_TWINS=1 adds
 ET_VIEW_VARIANTS ?= $(ET_BASE_VARIANT) $(ET_ARRANGEMENT)_eco1 $(ET_ARRANGEMENT)_eco2
 ET_VIEW_CORNERS = SS TT FF
 
@@ -51,6 +51,5 @@ views:
 
 views_all:
 	for variant in $(ET_VIEW_VARIANTS); do \
-	  twins=0; case $$variant in *_eco1|*_eco2) twins=1;; esac; \
-	  $(MAKE) --no-print-directory -f flow/flow.mk views ET_VARIANT=$$variant ET_VT_TWINS=$$twins || exit 1; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk views ET_VARIANT=$$variant ET_VT_TWINS=1 || exit 1; \
 	done
