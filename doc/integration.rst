@@ -145,21 +145,19 @@ for each 256x256, 0.8 mW for each 256x128 and 0.5 mW for each 16 Kb macro.
      - 34.4 mW
      - ``power/instances.tsv`` of the sign-off run, the twelve macro rows
    * - standard cells and clock tree
-     - 26.0 mW
+     - 26.3 mW
      - the other rows of ``power/instances.tsv``
    * - block
-     - 68.97 mW
-     - ``power_mw`` (``clock_power_mw`` 11.4 mW of it)
+     - 69.33 mW
+     - ``power_mw`` (``clock_power_mw`` 11.6 mW of it)
 
-The figures come from the whole sign-off run on the second build of the
-base revision ``east_base`` (``runs/base.rst``, layout of flow
-``5f3291c``); the first build's run read 68.96 mW with the same parts to
-0.1 mW. The tool's
-``macro_power_mw`` (42.98 mW) is the sum of the macros' Liberty power and
-the fixed figures, as the instance table adds up to 60.37 mW without the
-fixed figures. The macros' Liberty views are typical-only estimates. Whether
+The figures come from the whole sign-off run on the base revision
+``east_base`` of ``078858e`` (``runs/mend.rst``, flow of ``998229e``). The
+tool's ``macro_power_mw`` (42.98 mW) is the sum of the macros' Liberty
+power and the fixed figures, as the instance table adds up to 60.73 mW
+without the fixed figures. The macros' Liberty views are typical-only estimates. Whether
 the fixed figures should stand in place of the Liberty power rather than
-beside it was not settled here; without them the block reads 60.37 mW.
+beside it was not settled here; without them the block reads 60.73 mW.
 The workload's frames are shorter than a full 400-line frame, so its figure
 is an average over that run and not over a full frame.
 
@@ -180,9 +178,10 @@ so either ECO can ship without the other.
      - sign-off configuration
    * - base
      - ``east_base``
-     - the frozen RTL (commit ``54d6e9a``)
+     - the frozen RTL (commit ``078858e``)
      - ``make base``: the layout ``east`` (``make layout``), the sign-off
-       run's extraction of it and the timing ECO stage
+       run's extraction of it, then the timing ECO stage, a second detailed
+       route and the threshold-voltage swap stage
        (``make -f flow/flow.mk eco_from_final``)
      - ``signoff/eye_tracker.toml``
    * - ECO 1

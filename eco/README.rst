@@ -303,11 +303,10 @@ the clock tree, the pins, their order and the outline. ECO 2 lists its new
 registers (``u_cnn/g_requant*u_requant/sticky*``) under ``except``, as the
 tree gains them as sinks. ECO 1 adds no register. Two goals follow the
 requirements: ``cells_added`` at most 300, and ``cells_moved_pct``, which is
-``100 cells_moved / 174257`` at most 2. The base revision's ``6_final.odb``
-(``east_base``, the timing ECO stage of ``5f3291c`` on the fourth pass)
-holds 460,112 instances, of which 285,855 are filler and decap cells, so
-174,257 (taps and the twelve macros included) is the count the share is
-taken of.
+``100 cells_moved / 174914`` at most 2. The base revision's ``6_final.odb``
+(``east_base`` of ``078858e``, flow of ``998229e``) holds 461,440
+instances, of which 286,526 are filler and decap cells, so 174,914 (taps
+and the twelve macros included) is the count the share is taken of.
 
 Runs
 ----
@@ -336,26 +335,26 @@ On the patches in their present form these were run:
      - bench FAIL on the frozen RTL: ``eco2_rounding`` stops at packet 0,
        word 5 (12.8333 against 12.2105). The target passes.
 
-The runs below were made on the patches before ``truncate`` and
-``blanking`` gained their last frames, and ``eco_function`` has not been
-run on the present patches.
+``make eco_function`` ran on the present patches at ``f79e895`` with
+``ECO_CORES=1``, beside a detailed route. The other runs in this table were
+made on the patches before ``truncate`` and ``blanking`` gained their last
+frames.
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - result
-   * - ``make eco_function ECO=eco1``
+   * - ``make eco_function ECO=eco1 ECO_CORES=1``
      - lock PASS (from the root), ``vectors-check`` without a difference,
        design PASS (14 of 14, 12 runs), bench PASS (16 of 16,
-       ``eco1_glints`` included), coverage PASS (lines 97.9%, branches
-       96.4%), mutants PASS (28 of 30 over all modules, 18 of 20 in control
-       logic), ``rtl_simulation_s`` 34.3
-   * - ``make eco_function ECO=eco2``
+       ``eco1_glints`` included), coverage PASS (lines 98.3%, branches
+       97.1%), mutants PASS (28 of 30 over all modules, 17 of 20 in control
+       logic), 1 h 7 min
+   * - ``make eco_function ECO=eco2 ECO_CORES=1``
      - lock PASS, ``vectors-check`` without a difference, design PASS,
        bench PASS (16 of 16, ``eco2_rounding`` included), coverage PASS
-       (97.9%, 96.4%), mutants PASS (28 of 30, 18 of 20),
-       ``rtl_simulation_s`` 38.4
+       (98.3%, 97.1%), mutants PASS (28 of 30, 17 of 20), 1 h 2 min
    * - ``make eco_base_fails ECO=eco1 ECO_RUNS=+test=labels``
      - bench PASS on the frozen RTL, so the target fails (exit 2), which is
        the target's own failing case
@@ -369,10 +368,10 @@ run on the present patches.
        ``rtl_simulation_s`` 42.0, with the tool's note that the runs took
        over 40 s
 
-The mutant draws of both ECOs leave the same four survivors as the base
+The mutant draws of both ECOs leave the same five survivors as the base
 (``compare_y`` in ``glint_slots``, the deep refresh in ``cnn_param_file``,
-``byte_index[5]`` in ``config_decoder`` and ``stem_frame`` in
-``cnn_sequencer``, which ``tb/README.rst`` explains). No drawn mutant fell
+``byte_index[5]`` in ``config_decoder``, and ``ring_live`` and the stem's
+frame count in ``cnn_sequencer``, which ``tb/README.rst`` explains). No drawn mutant fell
 in the new lines. The new logic was therefore mutated by hand in copies of
 the ECO RTL, each run with the ECO's case in Verilator outside the sign-off
 tool:
@@ -399,15 +398,13 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The physical stage (``flow/eco_functional.tcl``, ``make eco1_from_base``
-  and ``make eco2_from_base``) has run on the signed-off base revision's
-  routed layout and both ECO layouts are routed to GDS, with the setup and
-  hold swap stage (``flow/eco_vt_swap.tcl``) after the final step
-  (``runs/eco.rst``): 60 cells added for ECO 1 and 182 for ECO 2, none
-  moved. Their sign-off runs are recorded in ``runs/eco.rst`` as they are
-  made; until then equivalence, ``frozen``, the goals and the layout
-  checks of the ECO revisions are open.
-* ``cells_moved_pct`` takes the 174,257 instances other than filler and
+* The physical stage (``flow/eco_functional.tcl``) has run on the base
+  revision of ``078858e`` up to the global route (``runs/mend.rst``): 97
+  cells added and 18 removed for ECO 1, 192 added and 6 removed for ECO 2,
+  none moved. The detailed routes, the swap stages, GDS and the sign-off
+  runs of both ECO revisions are open, and with them equivalence,
+  ``frozen``, the goals, the 2% IR bar and the layout checks.
+* ``cells_moved_pct`` takes the 174,914 instances other than filler and
   decap cells. Whether ``cells_moved`` counts filler cells that the ECO
   moves or replaces was not found out. If it does, the figure is too high.
 * In an ECO copy the bench check does not play

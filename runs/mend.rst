@@ -213,5 +213,81 @@ under it), so the detailed route may leave a few picoseconds of setup
 misses. The stage changed 642 instances, removed 5 and routed 1,254 nets
 again.
 
+Second detailed route and threshold-voltage swap
+-------------------------------------------------
+
+``make -f flow/flow.mk route_from_grt finish_from_route gds_from_final
+ET_VARIANT=east_base`` at ``f79e895`` (02:28 to 04:16) routed the stage's
+database again from its guides at 14 threads:
+
+.. code-block:: text
+
+   route: iteration 0 (size 5, mode 1) 70949 violations, 1842 s, peak 41.0 GB
+   route: iteration 1 (size 5, mode 1) 7457 violations, 2486 s, peak 44.1 GB
+   route: iteration 2 (size 5, mode 1) 4168 violations, 1044 s, peak 44.1 GB
+   route: iteration 3 (size 7, mode 0) 140 violations, 498 s, peak 44.1 GB
+   route: iteration 4 (size 7, mode 0) 0 violations, 94 s, peak 44.1 GB
+   route: 0 rounds of antenna repair
+
+The final step's extraction read setup -20.7 ps (TNS -155.1 ps) and hold
++0.8 ps, so setup lost 21 ps between the stage's placement estimate and
+the routed wires. The threshold-voltage swap stage
+(``make -f flow/flow.mk eco_vt_swap ET_VARIANT=east_base ET_VT_TWINS=1``,
+7 min) closed it without touching a wire, and the base revision now ends
+with it (``998229e``):
+
+.. code-block:: text
+
+   eco_vt_swap: setup round 1, 42 endpoints under 3.0 ps, 28 cells to SLVT
+   eco_vt_swap: setup round 4, 2 endpoints under 3.0 ps, 1 cells to SLVT
+   eco_vt_swap: hold round 1: u_cnn/u_parameters/stem_entry[0][143]$_SDFFCE_PN0P_/SI 0.8 ps, 0 LVT logic cells
+   eco_vt_swap: no cell left on the paths under 3.0 ps; worst hold 0.8 ps
+   eco_vt_swap: after the swaps (39 cells)
+   worst slack max 3.8
+   worst slack min 0.8
+   eco_vt_swap: SLVT share 0.024%
+
+Of the 39 swapped cells, 31 are ``OA211x2``, all of them in ``u_cnn/u_weight``
+and ``u_fit/u_regfile``. The GDS was merged again with the SLVT views.
+
+Sign-off of the base revision
+-----------------------------
+
+``signoff run signoff/eye_tracker.toml -D variant=east_base -j 10 --record
+--out build/signoff/eye_tracker`` at ``998229e`` (04:39 to 06:28) ended
+SIGNOFF PASS, with 28 checks passed and ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. Its
+figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   slack | setup/func/SS | 0.003805 ns (at least 0), u_fit/state[2]$_SDFFE_PP0P_/QN to u_fit/operand_b[3]$_SDFFE_PP0P_/D
+   slack | hold/func/FF | 0.001102 ns (at least 0), u_cnn/u_parameters/stem_entry[0][98]$_SDFFCE_PN0P_/QN to u_cnn/u_parameters/stem_entry[0][143]$_SDFFCE_PN0P_/SI
+   ir | drop/VSS | 1.9053 % (at most 2), 13.3 mV at u_cnn/u_memories/u_l3b/u_macro (18.785, 25.248)
+   ir | drop/VDD | 1.3556 % (at most 2), 9.49 mV at u_skipb_clock_buffer (59.67, 386.37)
+   clocks | slew/func/TT | 54.386 ps (at most 60), u_cnn/u_parameters/deep_entry[0][53]$_DFFE_PP_/CLK; 0 of 24063 pins over
+   electrical | slew/func/SS | 0 pins over; worst u_cnn/u_memories/_3280_/A 0.2839 ns (at most 0.32)
+   power | total | 69.33 mW on the run test=workload, mode func, corner TT
+   size | cells | 1.4816e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+Setup at TT and FF passes by 201.1 and 288.1 ps, and hold at SS and TT by
+15.9 and 8.0 ps. Equivalence proved all 24,063 registers and 34 outputs,
+and the 24 gate-level runs passed on the synthesized and the final
+netlists.
+
+``make -k final_checks ET_VARIANT=east_base ET_VT_TWINS=1`` with this
+run's extraction (7 min) passed the four-state reset run, the scan flush of
+nine chains (2,971 or 2,972 flops on ``clk_core`` each, 252 on
+``clk_pixel``), the SLVT share (0.02%) and the floorplan check (0
+violations). Its clock report reads a register skew of 72.0 ps at SS
+(aim 60), a mean insertion of 486.0 ps, port registers within 10.7 ps, and
+SRAM clocks from -45.4 to +16.5 ps off the register mean.
+
+The ECO revisions are not yet built on this base. Both functional ECO
+stages ran on it up to the global route (``east_eco1``: 97 cells added, 18
+removed, none moved; ``east_eco2``: 192 added, 6 removed, none moved, the
+two new ``sticky`` registers on leaves 4.7 and 8.7 um away). Their detailed
+routes, swap stages, GDS and sign-off runs come next.
+
 ``.ci/run`` passed on a clone of ``d25d206`` with an empty ``HOME``
 (30 min 32 s).

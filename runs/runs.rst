@@ -460,3 +460,39 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - the same stage with buffer removal left out of its setup repair (flow of ``f79e895``): 642 instances changed, 5 removed, 1,254 nets to route again
+     - :doc:`mend`
+     - ``east_base/5_1_grt.odb``
+     - +0.0004 (placement estimate)
+     - 0
+     - +0.0100 (placement estimate)
+     - \-
+     - \-
+     - \-
+   * - ``east_base``: second detailed route (1 h 43 min, peak 44.1 GB), fill and final step
+     - :doc:`mend`
+     - final step
+     - -0.0207 (final step)
+     - -0.155
+     - +0.0008 (final step)
+     - \-
+     - 0 (router)
+     - \-
+   * - ``east_base``: threshold-voltage swap stage (39 cells to SLVT, 0.02% SLVT), GDS (flow of ``998229e``)
+     - :doc:`mend`
+     - GDS of ``east_base``
+     - +0.0038 (final step's extraction)
+     - 0
+     - +0.0008 (final step's extraction)
+     - \-
+     - 0 (router)
+     - \-
+   * - ``east_base``: whole ``signoff run`` at ``-j 10`` with ``--record`` (1 h 50 min), SIGNOFF PASS; IR drop VSS 1.905%, VDD 1.356% against 2%; ``make final_checks`` passes
+     - :doc:`mend`
+     - sign-off
+     - +0.0038
+     - 0
+     - +0.0011
+     - \-
+     - 0 (``routing``)
+     - 23,390.2

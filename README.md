@@ -11,59 +11,54 @@ the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![layout by unit](runs/layout.png)
 
-The picture is the routed layout `east` of the present RTL (`078858e`,
-before the base revision's timing ECO stage), each standard cell coloured
-by its unit, the SRAM macros in blue and the signal pins marked on the
-edges, with the gaze pins on both notch edges. It was drawn by
-`make -f flow/flow.mk layout_picture ET_VARIANT=east` from the layout of
-[runs/mend.rst](runs/mend.rst).
+The picture is the base revision `east_base` of the present RTL
+(`078858e`), each standard cell coloured by its unit, the SRAM macros in
+blue and the signal pins marked on the edges, with the gaze pins on both
+notch edges. It was drawn by
+`make -f flow/flow.mk layout_picture ET_VARIANT=east_base` from the layout
+of [runs/mend.rst](runs/mend.rst).
 
-**No revision of the present RTL is signed off.** The RTL was mended after
-the earlier base revision's sign-off and is frozen again at `078858e`: a
-frame cut during a mid_dw row hung the engine, and the stem wrote over ring
-rows that the deep work still read, which also left input too fast for the
-network unreported ([runs/mend.rst](runs/mend.rst)). The pin plan now puts
-the gaze stream on both notch edges and `clk_pixel` on the west edge
-(`cd2a62e`). Every sign-off figure in the last column below belongs to
-the earlier RTL at `54d6e9a` and is superseded. Its base
-revision ended SIGNOFF PASS; its ECO revisions were never signed off.
-The base revision's routed layout `east` of the present RTL was built
-from the committed files (0 router violations, setup -31.3 ps and hold
--9.4 ps at the final step's own extraction; sign-off's `slack` read
--31.3 ps setup and -8.3 ps hold). Its timing ECO stage stopped in the
-setup repair on GRT-0703 ([runs/mend.rst](runs/mend.rst)), which is the
-next work.
+**The base revision is signed off; the two ECO revisions are not.** The
+RTL was mended after the earlier base revision's sign-off and is frozen
+again at `078858e` ([runs/mend.rst](runs/mend.rst)). Its base revision
+`east_base` (the layout `east`, the timing ECO stage, a second detailed
+route and the threshold-voltage swap stage, flow of `998229e`) ended
+SIGNOFF PASS in the whole sign-off run with `--record`, and the project's
+own checks pass on it. The release bars have not been applied to it. Both
+functional ECO stages have run on this base up to the global route; their
+detailed routes, GDS and sign-off runs are open.
 
 ## Targets and results
 
-The present RTL's figures come from `make function` (the sign-off
-command's lock, design, bench, coverage and mutants) at `6f0b55d` and
-from the runs named in their cells. The earlier base revision's figures come
-from the whole `signoff run --release` on `east_base` at `6e0d635`
-(layout of the flow of `5f3291c`, [runs/base.rst](runs/base.rst)).
+The base revision's figures come from the whole
+`signoff run signoff/eye_tracker.toml -D variant=east_base --record` at
+`998229e` and from `make final_checks` on the same layout
+([runs/mend.rst](runs/mend.rst), section Sign-off of the base revision).
+The ECO revisions' figures come from `make eco_function` at `f79e895` and
+from their functional ECO stages at `998229e`.
 
-| target | requirement | present RTL (`078858e`) | earlier base revision (`54d6e9a`, superseded) |
+| target | requirement | base revision `east_base` (`078858e`) | ECO revisions `east_eco1`, `east_eco2` |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run on a layout | SIGNOFF PASS (29 checks passed, 5 not applicable; release bars applied) |
-| function | the bench passes on the RTL and the netlists | bench 16 of 16 items; no netlist simulated yet | bench 16 of 16 items; gate-level 24 of 24 runs |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | 97.9%, 96.4% |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 |
-| equivalence | layout netlist equals its own RTL | not run | pass (`equiv`, `rtl`) |
-| throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 | 16; 54,785 |
-| frames in a row | exact results for input within the line rule, any blanking, any window sizes | exact for width changes of 16-line frames down to W = 16 from W = 128, 256 and 512; a W = 16 frame of more than 16 lines right after W = 128 or 512, and W = 192 or 320 right after W = 512, overrun with bit 10 (specification, section Sequencer order) | a narrower frame right after a wider one was wrong without a flag |
-| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge (floorplan check); the detailed route of `east` reached every pin with 0 violations | every gaze pin on the notch's south edge, `clk_pixel` on the south edge |
-| outline | 122,000 to 122,612 um2, notched | 315.36 x 388.80 um, 122,612 um2 (unchanged) | the same |
-| setup at SS | met, 1.0 GHz | -31.3 ps, TNS -1,109.7 ps on `east` before the timing ECO stage (final step's extraction, [runs/mend.rst](runs/mend.rst)) | +3.7 ps (TT +195.7, FF +266.1) |
-| hold | met at SS, TT, FF | -9.4 ps (same run) | +4.6 ps at FF; SS +16.7, TT +12.1 |
-| slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 296.3 ps |
-| clock slew at TT | at most 60 ps | not run | 45.0 ps, none over |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | not run | 68.2 ps; port registers within 15.1 ps |
-| static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.899%, VDD 1.361% (judged then against 3%) |
-| DRC, LVS | clean | not run | pass, pass |
-| power | reported | not run | 68.97 mW on the workload run at TT |
-| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check passes on the new floorplan and placement; the others not run on a layout | all pass, SLVT 0% |
-| cells | about 50,000 planned | 148,160 logic cells, buffers and ties aside (sign-off's `size` on the synthesized netlist of `east`; the size check allows 150,000) | 145,349 logic cells, buffers and ties aside |
-| ECO revisions | each ECO signed off, macros, pins, grid and clock tree kept | patches regenerated on the present RTL (`make eco_tree`, `make eco_base_fails` pass for both); not laid out | not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable), without the release bars | not run |
+| function | the bench passes on the RTL and the netlists | bench 16 of 16 items; gate-level 24 of 24 runs on the synthesized and final netlists | bench 16 of 16 on each patched RTL; netlists not simulated |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | 98.3%, 97.1% for each |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 for each |
+| equivalence | layout netlist equals its own RTL | pass (`equiv`: 24,063 registers and 34 outputs; `rtl`) | not run |
+| throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 | not run |
+| frames in a row | exact results for input within the line rule, any blanking, any window sizes | exact for width changes of 16-line frames down to W = 16 from W = 128, 256 and 512; a W = 16 frame of more than 16 lines right after W = 128 or 512, and W = 192 or 320 right after W = 512, overrun with bit 10 (specification, section Sequencer order) | the same RTL |
+| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout | kept by the ECO configurations' `[frozen]` table; not judged yet |
+| outline | 122,000 to 122,612 um2, notched | 315.36 x 388.80 um, 122,612 um2 | the same outline |
+| setup at SS | met, 1.0 GHz | +3.8 ps (TT +201.1, FF +288.1) | not routed |
+| hold | met at SS, TT, FF | +1.1 ps at FF; SS +15.9, TT +8.0 | not routed |
+| slew and capacitance | slew at most 320 ps | pass at every corner, worst 294.1 ps | not routed |
+| clock slew at TT | at most 60 ps | 54.4 ps, none over | not routed |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` | not routed |
+| static IR drop | at most 2% per rail (the block's share of 3%) | VSS 1.905%, VDD 1.356% | not run |
+| DRC, LVS | clean | pass, pass | not run |
+| power | reported | 69.33 mW on the workload run at TT | not run |
+| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | all pass, SLVT 0.02% | the macro and grid check passes its CI self-test and has not run on an ECO layout |
+| cells | about 50,000 planned | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) | not run |
+| ECO changes | at most 300 cells added and 2% of instances moved | | stage to global route: ECO 1 97 cells added, 18 removed, none moved; ECO 2 192 added, 6 removed, none moved |
 
 ## Status
 
@@ -76,29 +71,30 @@ model and its vectors, the RTL at 16 lanes with the mends of
 and mutants in CI, constraints for `func` and `shift`, the fixed outline
 with its floorplan check, the pin plan on the required edges, the own
 `clk_core` distribution ([runs/clock.rst](runs/clock.rst)), the power grid
-(IR drop within 2% on both rails on the earlier layout), the detailed route
-within the machine's 47 GB ([runs/pass4.rst](runs/pass4.rst)), and the
-function side of both ECOs (rules, model, vectors, patches, bench).
+(IR drop within 2% on both rails of the base revision), the detailed route
+within the machine's 47 GB ([runs/pass4.rst](runs/pass4.rst)), the base
+revision of the present RTL (SIGNOFF PASS), and the function side of both
+ECOs (rules, model, vectors, patches, bench, coverage and mutants).
 
 Open:
 
-- the layouts of the present RTL: the base revision's timing ECO stage, which stops on GRT-0703 (a pin
-  that the incremental global route does not reach), and its second
-  detailed route (about 2 h 30 min), then both
-  ECO revisions from it (a full detailed route of about 2 h each) and the
-  three whole sign-off runs (about 1.5 to 2 h each), which the 47 GB machine
-  runs one at a time;
-- a `make signoff` from a clean checkout, and the release (`v1.0`);
+- both ECO revisions on the present base: the detailed route of each
+  (about 1 h 45 min), its swap stage and GDS, then its whole sign-off run
+  (about 2 h at `-j 6`) with the 2% IR bar and the macro and grid check
+  (`make eco_signoff`); a route and a sign-off run do not fit together in
+  the machine's 47 GB;
+- a `make signoff` from a clean checkout, and the release (`v1.0`) with
+  the release bars;
 - legal width changes that still overrun (row "frames in a row" above);
-- aims of the clock plan missed on the earlier layout: register skew 68.2 ps
-  at SS (aim 60), insertion about 488 ps (aim 400), one SRAM clock 44.7 ps
-  from the register mean (aim 30), 3,722 hold buffers after the tree (aim
-  under 2,000);
+- aims of the clock plan missed on the base revision: register skew 72.0 ps
+  at SS (aim 60), mean insertion 486.0 ps (aim 400), one SRAM clock
+  45.4 ps from the register mean (aim 30), 2,796 hold buffers in the tree
+  stage's repair (aim under 2,000);
 - the cell count, about three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and three of 20 survive
   ([tb/README.rst](tb/README.rst), section Status);
-- the hand-off views of the new revisions.
+- the hand-off views of the ECO revisions.
 
 `flow/move_gaze_pins.tcl` moved the gaze pins of a clock-tree database of
 the old pin plan; no build runs it, and it ran at `9feeb7b`.
@@ -128,11 +124,11 @@ allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
 | `make clock_report` | clock insertion and skew at the port registers and SRAM clock pins, every corner |
 | `make -f flow/flow.mk skew_map` | `runs/skew_map.png`: the clock arrival of every `clk_core` register and SRAM clock pin at SS on the routed layout, from the sign-off run's extraction (`ET_SPEF_DIR`) |
 | `make feed_points` | rewrites `signoff/eye_tracker.feed.toml`, the sign-off power sources at the bumps |
-| `make base`, `make revisions` | the base revision (`east_base`: the routed layout `east`, sign-off's extraction of it and the timing ECO stage), then both functional ECOs from it (`east_eco1`, `east_eco2`) |
+| `make base`, `make revisions` | the base revision (`east_base`: the routed layout `east`, sign-off's extraction of it, the timing ECO stage, its detailed route and the threshold-voltage swap stage), then both functional ECOs from it (`east_eco1`, `east_eco2`) |
 | `make signoff` | the three revisions from the RTL to GDS, the whole sign-off run and the project's own checks on each, and the hand-off views (`make release` applies the release bars) |
 | `make judge_revisions`, `make eco_signoff ECO=eco1` | the judging part of `make signoff` alone, on the revisions already built; one ECO revision alone |
 | `make final_checks` | the project's own checks on the final layout: four-state reset, scan flush, SLVT share, floorplan check, clock report |
-| `make eco_from_final` | timing ECO on the routed layout `east` against the sign-off run's parasitics (`ET_ECO_SPEF`), then fill, final step and GDS as the base revision's variant `east_base` |
+| `make eco_from_final` | timing ECO on the routed layout `east` against the sign-off run's parasitics (`ET_ECO_SPEF`), then detailed route, fill, final step, threshold-voltage swap and GDS as the base revision's variant `east_base` |
 | `make views`, `make views_all` | the hand-off views of one routed variant (`ET_VARIANT`, default `east`; the base revision is `east_base`) or of all three revisions in `build/views/` ([runs/views.rst](runs/views.rst)) |
 | `make eco_readiness` | free room, setup slack at SS and clock-leaf headroom around the two ECO regions of the routed base; fails under 60 ps at the rounding step |
 | `make route_picture` | `runs/route.png` from the routed GDS |
