@@ -286,8 +286,11 @@ SRAM clocks from -45.4 to +16.5 ps off the register mean.
 The ECO revisions are not yet built on this base. Both functional ECO
 stages ran on it up to the global route (``east_eco1``: 97 cells added, 18
 removed, none moved; ``east_eco2``: 192 added, 6 removed, none moved, the
-two new ``sticky`` registers on leaves 4.7 and 8.7 um away). Their detailed
-routes, swap stages, GDS and sign-off runs come next.
+two new ``sticky`` registers on leaves 4.7 and 8.7 um away). At the stage's
+placement estimate, setup at ``boundary_point`` went from 322.8 to 218.2 ps
+(ECO 1), and at the two ``rounded_q[0]`` from 284.5 and 364.2 to 491.6 and
+484.1 ps, with 411.7 and 449.6 ps at the new ``sticky`` registers (ECO 2).
+Their detailed routes, swap stages, GDS and sign-off runs come next.
 
 ``.ci/run`` passed on a clone of ``d25d206`` with an empty ``HOME``
 (30 min 32 s).
