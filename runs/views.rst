@@ -140,6 +140,14 @@ PASS (``runs/base.rst``), so these are the views of the signed-off base.
 The timing arcs in the Liberty views were not read against sign-off's own
 timing of the block, and no top level has read the LEF or the views yet.
 
+The base revision of the mended RTL (``east_base`` of ``078858e``, flow
+of ``998229e``, ``runs/mend.rst``) holds 39 SLVT cells, so its views take
+the twins' libraries: ``make -f flow/flow.mk views ET_VARIANT=east_base
+ET_VT_TWINS=1`` wrote all twelve files from 06:37 to 06:51 on 2026-12-25
+(14 min 9 s), with the lines above but for ``views: SPEF nets 164086``.
+This revision ended SIGNOFF PASS, so these are the views of the signed-off
+base of the present RTL.
+
 On ECO 1 (``east_eco1``, after its setup swap, ``runs/eco.rst``),
 ``make -f flow/flow.mk views ET_VARIANT=east_eco1`` with the twins'
 libraries (then named ``ET_SLVT=1``, now ``ET_VT_TWINS=1``; views of an

@@ -73,8 +73,9 @@ with its floorplan check, the pin plan on the required edges, the own
 `clk_core` distribution ([runs/clock.rst](runs/clock.rst)), the power grid
 (IR drop within 2% on both rails of the base revision), the detailed route
 within the machine's 47 GB ([runs/pass4.rst](runs/pass4.rst)), the base
-revision of the present RTL (SIGNOFF PASS), and the function side of both
-ECOs (rules, model, vectors, patches, bench, coverage and mutants).
+revision of the present RTL (SIGNOFF PASS) with its hand-off views
+([runs/views.rst](runs/views.rst)), and the function side of both ECOs
+(rules, model, vectors, patches, bench, coverage and mutants).
 
 Open:
 
