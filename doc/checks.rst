@@ -223,8 +223,8 @@ missing and its two pieces added. On the CI placement it reported::
 Results on the routed layout
 ----------------------------
 
-``make -k final_checks`` on the routed layout of arrangement ``east``
-(``runs/route.rst``):
+``make -k final_checks ET_VT_TWINS=1`` on the base revision ``east_base`` of
+``078858e`` with its sign-off run's extraction (``runs/mend.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +238,16 @@ Results on the routed layout
        sample in either run (338 and 330 samples)
      -
    * - ``scan_flush.py 6_final.v --segment 512``
-     - pass: nine chains of 2,950 (seven), 2,951 and 252 flops, 49
-       segments, every bit right
+     - pass: nine chains of 2,971, 2,972 (seven) and 252 flops, 49
+       segments, 4,197 bits, every bit right
      - before the AND gate and the ``QN`` delay were handled, it failed at
        chain 0's gate, and then in 5 of 49 segments (294 of 4,371 bits)
    * - ``check_vt.tcl``
-     - pass, 0.00% SLVT
+     - pass, 0.02% SLVT
      -
    * - ``check_floorplan.tcl`` (final)
-     - pass, 0 violations; 47.3% utilization of the L-shaped core
-       (87,695 um\ :sup:`2`) without fill and decap, 97.8% with them
+     - pass, 0 violations; 46.9% utilization of the L-shaped core
+       (88,936 um\ :sup:`2`) without fill and decap
      - its chain trace first took a repair buffer on a functional load
        for the chain's path and lost five chains; it now searches every
        buffer and AND path for the one ``SI`` or ``scan_out`` that follows;
@@ -255,7 +255,8 @@ Results on the routed layout
        fails (chain 0 ends after 524 flops, 3 violations)
    * - ``clock_report.tcl`` on ``6_final.odb``
      - runs to its end with the sign-off run's SPEF of each corner
-       (``ET_SPEF_DIR``); port registers within 26 ps of the mean
+       (``ET_SPEF_DIR``); port registers within 10.7 ps (SS) and
+       23.3 ps (FF) of the mean
      - with placement estimates its figures had equalled those after the
        tree; see ``runs/route.rst``
 
