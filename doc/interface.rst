@@ -226,9 +226,12 @@ Each line period, from one line start to the next and counting horizontal
 blanking, must be at least ``16 (1.25 W + 4)`` cycles of ``clk_core`` when
 the block is built with ``LANES`` = 16, which is ``1.25 W + 4`` cycles of
 ``clk_pixel`` at 62.5 MHz, and at least ``16 x 1.25 W`` cycles of
-``clk_core`` with ``LANES`` of 24 or more. ``LANES`` is set in ``et_pkg``.
+``clk_core`` with ``LANES`` = 32. ``LANES`` is set in ``et_pkg``.
 The rule counts core cycles because the network runs on ``clk_core``, so a
-faster pixel clock with sparse words does not relax it. With shorter lines
+faster pixel clock with sparse words does not relax it. It applies from each
+line start of a frame to the frame's next line start. The next frame may
+start at once after a frame's last line, and after a line that a frame end
+cuts short. With shorter lines
 the network can fall behind (see `Where requests meet`_).
 
 Configuration
@@ -805,11 +808,11 @@ Where requests meet
        packet offered. The engine continues with the next frame.
    * - A frame's sums reach the solver while it works on an earlier frame.
      - The frame is dropped and counted as `Back-pressure`_ gives.
-   * - A frame is cut in its first lines while the stem still works on the
-       frame before it.
-     - Not handled, and reached only by input that breaks the line rule of
-       `Window`_. The results of later frames can be wrong until a core
-       reset (:doc:`specification`, section Frames).
+   * - A frame is cut while the network still works on the frames before
+       it.
+     - The cut frame's columns are dropped from the stem feed, behind those
+       of the earlier frames, and its packet follows theirs. Later frames
+       are not affected.
    * - A result finishes while one packet is offered and another result
        waits.
      - The newer result replaces the waiting one, and the dropped count

@@ -30,7 +30,7 @@ Coordinates are in window pixels, ``x`` to the right and ``y`` down, with
 ``(0, 0)`` at the window's top-left pixel. Multi-byte fields are little
 endian. ``sat8(v)`` clamps ``v`` to ``[-128, 127]``. ``>>>`` is an
 arithmetic right shift. ``LANES`` is the number of MAC lanes, set in
-``et_pkg`` and always a multiple of 8 (16, 24 or 32).
+``et_pkg``, 16 or 32 (see `Row stores`_).
 
 Frames
 ------
@@ -48,27 +48,19 @@ Window and Resets). No window pixel of it follows the cut. The engine then
 does the following.
 
 * The stem passes already queued complete. The frame's other columns in
-  the stem feed are dropped, and a stem row whose last pass was not issued
-  is lost.
+  the stem feed are dropped, also where they wait behind the columns of an
+  earlier frame that the stem still works on, and a stem row whose last pass
+  was not issued is lost.
 * Deep work of the frame that has not started is discarded. A pass that is
   in flight completes, and the row it belongs to is abandoned.
 * Logit rows of the frame that were announced before the cut are labelled.
-  The cut is then reported to the statistics unit behind them.
+  The cut is then reported to the statistics unit behind them and behind
+  the rows of every earlier frame.
 * The statistics unit hands zero sums with the cut flags to the solver
   (see `Frame hand-over`_), and no fit runs. The packet is described in
   :doc:`interface`, section Packet contents.
 
 The next frame starts from clean row state.
-
-Limitation: if a frame is cut while the stem still works on the frame before
-it, the cut frame's columns that already sit in the stem feed are not removed.
-The stem then reads them as the first columns of the next frame, whose rows are
-shifted, and the results of that frame and of later frames can be wrong until a
-core reset. A stream that keeps the line rule of :doc:`interface`, section
-Window, never reaches this case. Under that rule the stem lags the input by
-about 290 core cycles at most (see `Schedule model`_), while a frame's
-columns enter the stem feed only with its first odd window line, at least
-one line period and so at least 320 core cycles after its frame start.
 
 Network
 -------
@@ -277,17 +269,19 @@ Slot rules:
   While odd line ``2r+1`` arrives, each of its words is written only after
   the word of line ``2r-1`` at the same address has been read for the stem
   (see `Stem feed`_).
-* Stem ring: six slots of 256 positions, used in turn. A frame whose stem
-  rows are ``P = W/2`` positions long puts ``m`` rows into a slot, ``m``
-  being the largest power of two with ``m P <= 256`` (1 for ``W`` above
-  256, 2 at 256, 4 at 128, 8 at 64 and 48, 32 at 16). Row ``k`` of a slot
-  starts at position ``k S`` with ``S = 256 / m``, the power of two at or
-  above ``P``, so the row's origin and the position within the row occupy
-  separate address bits. A frame's first row starts the slot after the one
-  that holds the last counted row, so rows of two frames never share a
-  slot. A partial row of a cut frame is not counted, and its place is used
-  again. enc2 reads its window from the ring, and dec1 reads its skip rows
-  from it. A row is live while a remaining enc2 or dec1 pass reads it.
+* Stem ring: the six slots of 256 positions form one ring of 192 units of
+  eight positions, slot ``s`` holding units ``32 s`` to ``32 s + 31``. Each
+  stem row takes ``W/16`` units right after the row before it, across
+  frames, and runs on from one slot into the next and from slot 5 into
+  slot 0. A row's position ``p`` lies at position ``8 o + p`` of its first
+  slot ``s`` when that is below 256, and otherwise at ``8 o + p - 256`` of
+  the next slot, ``o`` being the row's first unit within ``s``. A stem pass
+  covers ``LANES/8`` positions from a multiple of ``LANES/8``, so that no
+  pass straddles two slots when ``LANES/8`` divides eight (16 and 32
+  lanes). A partial row of a cut frame is not counted, and the next row
+  takes its place. enc2 reads its window from the ring, and dec1 reads its
+  skip rows from it. A row is live while a remaining enc2 or dec1 pass reads
+  it. Rows are let go in the order in which they were written.
 * L2: enc2 row ``r`` of a frame goes to slot ``r mod 3``. dec2 row ``2g`` is
   written in place over enc2 row ``2g`` (its skip, read word by word before
   the write). dec2 row ``2g+1`` goes to the slot of enc2 row ``2g-1``, never
@@ -328,14 +322,17 @@ At most one deep pass is therefore queued ahead of issue, and a stem pass
 that may start waits for at most about two deep passes.
 
 Stem row ``n`` is the row that follows the ``n`` rows, across frames, whose
-last pass was issued since the core reset. Its first pass waits until all
-of the following hold:
+last pass was issued since the core reset. Each of its passes waits until
+the unit it writes holds no live row. Its first pass also waits until
 
-* if the row starts a slot, no live row is left in that slot;
-* if the row starts a group, fewer than three of the four entries of the
-  group list are in use, so one stays free for a cut;
+* if the row is its frame's first, fewer than seven of the eight entries
+  of the deep list are in use, so one stays free for a cut, and
 * if the deep work is on a frame of the stem's width, row ``n - 6 - s`` is
   not live or belongs to a frame of another width.
+
+The deep list holds the frames in order, each with the number of groups
+whose first row has started, and an entry for each cut frame behind the
+rows of the frames before it.
 
 The last condition bounds the lag of the deep work within frames of one
 width as a ring of six rows would, so input faster than the line rule
@@ -346,12 +343,17 @@ row. The rows that pile up while the deep work finishes a wider frame are
 thereby allowed for.
 
 After a change of width with no vertical blanking, the narrower frame's
-rows fill the slots and group entries that the wider frame's last group
-leaves free until that group is done. A narrower frame that starts a third
-group before then, or that needs more slots than are free, waits, and its
-stem feed overruns. At 16 lanes this is the case for a frame of ``W`` = 16
-and more than 16 lines after ``W`` = 128 or 512, and for ``W`` = 192 or 320
-after ``W`` = 512.
+rows fill the ring behind the wider frame's last group while the deep work
+finishes that group. At 16 lanes and ``W`` = 512, that group holds rows
+``4g`` to ``4g+3`` (128 units) from before the frame's last window pixel,
+and dec1 lets them go about 38,000, 40,000, 47,000 and 50,000 core cycles
+after that pixel in RTL simulation. The stem writes the units of row ``r``
+while line ``2r+1`` arrives, and within the line rule a frame brings fewer
+than one unit every 640 core cycles at any width. By those four times the
+narrower frame has written at most 60, 63, 74 and 79 units, against 64, 96,
+128 and 160 free. The margin at the first of them is small, and a stem pass
+that reaches a unit of row ``4g`` early waits for it within the 512 core
+cycles of input that the stem feed holds.
 
 Deep jobs run in this order, each row whole before the next starts:
 
@@ -383,6 +385,11 @@ The feed holds 32 columns. When four new columns find no room, they are
 lost, and the same number of padding columns is inserted as soon as there
 is room again, so the rows stay aligned. This is an overrun, and its outcome
 at the ports is given in :doc:`interface`, section Where requests meet.
+
+From the first columns of a frame on, the feed counts the columns of the
+frames before it that are still to be taken, lost ones included. When that
+frame is cut while the stem still works on an earlier frame, the feed keeps
+that many columns and drops the rest.
 
 Argmax
 ~~~~~~

@@ -8,7 +8,7 @@ import numpy as np
 from . import config, eyes, network, stats, stream
 from .config import Settings, f32_bits
 from .network import WEIGHT_WORDS, pack_weights
-from .packet import DROPPED, check_weights_stable, run_model
+from .packet import DROPPED, check_weights_stable, line_rule, run_model
 from .stream import (CORE_RESET, END, FRAME_END, IDLE, LINE_END, LINE_START, FRAME_START,
                      PIXEL_RESET, WAIT, event, word)
 from .weights import PAINT_LEVELS, PROBE_LEVEL, paint_layers, probe_words, rounding_layers, weight_words
@@ -57,11 +57,13 @@ class Stimulus:
             self.weights(changed[0], count, store=new)
             changed = changed[count:]
 
+    def frames_started(self):
+        return sum(1 for entry in self.events if entry >> 16 == stream.WORD and entry & (FRAME_START << 10))
+
     def frame(self, pixels, line_gap=0, lines=None, last_line_pixels=None, frame_end=True, overrun=False):
         rows, cols = pixels.shape
         if overrun:
-            starts = [entry for entry in self.events if entry >> 16 == stream.WORD and entry & (FRAME_START << 10)]
-            self.run.overruns.append(len(starts))
+            self.run.overruns.append(self.frames_started())
         lines = rows if lines is None else lines
         for y in range(lines):
             count = cols if y < lines - 1 or last_line_pixels is None else last_line_pixels
@@ -93,6 +95,9 @@ class Stimulus:
 
     def wait(self, packets):
         self.events.append(event(WAIT, packets))
+
+    def wait_all(self):
+        self.wait(self.frames_started())
 
     def end(self):
         self.events.append(END << 16)
@@ -276,6 +281,11 @@ def run_truncate():
     s.idle(2 * 76)
     complete, _ = eye_frame(replace(eye, pupil_x=24.3, pupil_y=12.2), deep, 53, 28, seed=112)
     s.frame(complete, line_gap=23)
+
+    # cut frames behind other work, each section from an idle network
+    for section in (frames_around_cut, cuts_behind_wide, cut_after_change, cuts_behind_overrun):
+        s.wait_all()
+        section(s)
     return s.end()
 
 
@@ -340,6 +350,16 @@ def run_blanking():
     pixels = np.full((16, 24), level["background"], dtype=np.int64)
     pixels[0:4, 0:16] = level["iris"]
     s.frame(pixels)
+
+    # the six words back to the hand-set values, which leaves weights-valid clear (bit 5) but
+    # costs far less run time than a complete load
+    s.wait_all()
+    s.changed_weights(pack_weights(paint_layers()), weight_words())
+    narrow_after_wide(s)
+    s.wait_all()
+    medium_after_wide(s)
+    s.wait_all()
+    overrun_after_wide(s)
     return s.end()
 
 
@@ -613,6 +633,150 @@ def run_eco2_rounding():
         frame[2:10, 8:40] = level_grid(levels, 32, 8)
         s.frame(frame)
     return s.end()
+
+
+def shortest_line(width):
+    return line_rule(width) // stream.PIXEL_PERIOD
+
+
+def window_frame(eye, settings, seed, line_pixels=None):
+    # the windows of these runs start at pixel 0 of line 0
+    line_pixels = shortest_line(settings.width) if line_pixels is None else line_pixels
+    return eye_frame(eye, settings, line_pixels, settings.height, seed)[0]
+
+
+def narrow_eye(pupil_x, pupil_y):
+    # an upright pupil, to give enough boundary rows in a window 16 pixels wide
+    return eyes.Eye(pupil_x=pupil_x, pupil_y=pupil_y, pupil_a=6.0, pupil_b=4.0, pupil_angle=1.45,
+                    iris_r=7.5, glints=[(pupil_x + 3.5, pupil_y - 7.0, 1.8, 1020)])
+
+
+def middle_eye(width, step):
+    pupil_x, pupil_y = width / 2 - 0.6 + 1.2 * step, 7.6 - 0.5 * step
+    return eyes.Eye(pupil_x=pupil_x, pupil_y=pupil_y, pupil_a=5.5, pupil_b=4.0, pupil_angle=0.3,
+                    iris_r=9.0, glints=[(pupil_x + 7.0, pupil_y - 3.0, 1.8, 1020)])
+
+
+def wide_eye(pupil_x, pupil_y=7.6):
+    return eyes.Eye(pupil_x=pupil_x, pupil_y=pupil_y, pupil_a=12.5, pupil_b=5.5, pupil_angle=0.15,
+                    iris_r=30, glints=[(pupil_x + 25.0, 4.0, 2.0, 1020), (pupil_x - 30.0, 12.0, 2.0, 1016)])
+
+
+# window width, last line of frame B and its length (None: complete, and no frame end)
+CUT_FOLLOW = ((32, 1, 17), (32, 1, None), (32, 2, None), (48, 2, 17), (48, 3, 29))
+
+
+def frames_around_cut(s):
+    width = None
+    for number, (cut_width, cut_line, cut_pixels) in enumerate(CUT_FOLLOW):
+        settings = calibrated(x0=0, y0=0, width=cut_width, height=16, blink_threshold=10)
+        if number:
+            s.wait_all()
+        if cut_width != width:
+            s.settings(settings)
+        width = cut_width
+
+        # each complete line is W words and then idle up to the shortest line period, the
+        # last line of a frame too, so that the line rule also holds from frame to frame
+        gap = shortest_line(width) - width
+        frames = [window_frame(middle_eye(width, k), settings, 140 + 3 * number + k, line_pixels=width)
+                  for k in range(3)]
+
+        # frame B ends in a short line or at the frame start of C
+        s.frame(frames[0], line_gap=gap)
+        s.idle(gap)
+        if cut_pixels is None:
+            s.frame(frames[1], line_gap=gap, lines=cut_line + 1, frame_end=False)
+            s.idle(gap)
+        else:
+            s.frame(frames[1], line_gap=gap, lines=cut_line + 1, last_line_pixels=cut_pixels)
+        s.frame(frames[2], line_gap=gap)
+        s.idle(gap)
+
+
+def cuts_behind_wide(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    narrow = calibrated(x0=0, y0=0, width=16, height=24, blink_threshold=10)
+    s.settings(wide)
+
+    # both narrow frames are cut while the deep work may still hold the wide frame's last group
+    s.frame(window_frame(wide_eye(230.4), wide, 151))
+    s.settings(narrow)
+    s.frame(window_frame(narrow_eye(7.4, 11.6), narrow, 152), lines=17, last_line_pixels=5)
+    s.frame(window_frame(narrow_eye(8.3, 12.4), narrow, 153), lines=2, last_line_pixels=5)
+    s.wait_all()
+    s.frame(window_frame(narrow_eye(7.1, 10.8), narrow, 154))
+
+
+def change_width(s, first, first_eye, second, second_eyes, seed):
+    # the settings packet is the only gap between the two widths
+    s.frame(window_frame(first_eye, first, seed))
+    s.settings(second)
+    for k, eye in enumerate(second_eyes):
+        s.frame(window_frame(eye, second, seed + 1 + k))
+
+
+def cut_after_change(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    narrow = calibrated(x0=0, y0=0, width=16, height=24, blink_threshold=10)
+    s.settings(wide)
+    change_width(s, wide, wide_eye(280.5), narrow, [narrow_eye(7.4, 11.6)], seed=181)
+    s.frame(window_frame(narrow_eye(8.3, 12.4), narrow, 183), lines=3, last_line_pixels=10)
+    s.wait_all()
+    for k, (pupil_x, pupil_y) in enumerate(((7.1, 10.8), (8.0, 13.1), (7.6, 12.0))):
+        s.frame(window_frame(narrow_eye(pupil_x, pupil_y), narrow, 184 + k))
+
+
+def cuts_behind_overrun(s):
+    tall = calibrated(x0=0, y0=0, width=16, height=200, blink_threshold=10)
+    exact = calibrated(x0=0, y0=0, width=64, height=32, blink_threshold=40)
+    s.settings(tall)
+
+    # lines of exactly W words leave the network on the tall frame while both cut frames arrive
+    s.frame(window_frame(narrow_eye(7.4, 98.6), tall, 191, line_pixels=16), overrun=True)
+    s.frame(window_frame(narrow_eye(8.3, 12.4), tall, 192, line_pixels=16), lines=3, last_line_pixels=9)
+    s.frame(window_frame(narrow_eye(7.1, 10.8), tall, 193, line_pixels=16), lines=2, last_line_pixels=5)
+    s.wait_all()
+    s.settings(exact)
+    for k, (pupil_x, pupil_y) in enumerate(((31.3, 15.6), (28.4, 14.2))):
+        s.frame(window_frame(small_eye(pupil_x=pupil_x, pupil_y=pupil_y), exact, 195 + k))
+
+
+def narrow_after_wide(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    medium = calibrated(x0=0, y0=0, width=128, height=16, blink_threshold=40)
+    tall = calibrated(x0=0, y0=0, width=16, height=24, blink_threshold=10)
+    short = calibrated(x0=0, y0=0, width=16, height=16, blink_threshold=10)
+    s.settings(wide)
+    change_width(s, wide, wide_eye(240.6), tall, [narrow_eye(7.4, 11.6)], seed=161)
+    s.wait_all()
+    s.settings(medium)
+    change_width(s, medium, wide_eye(60.4, 8.2), tall, [narrow_eye(8.3, 12.4)], seed=163)
+    s.wait_all()
+    s.settings(wide)
+    change_width(s, wide, wide_eye(310.2, 7.2), short, [narrow_eye(7.6, 7.4), narrow_eye(8.2, 8.3)], seed=165)
+
+
+def medium_after_wide(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    for number, width in enumerate((192, 320)):
+        if number:
+            s.wait_all()
+        s.settings(wide)
+        medium = calibrated(x0=0, y0=0, width=width, height=16, blink_threshold=40)
+        change_width(s, wide, wide_eye(250.3 - 70 * number, 7.6 + 0.5 * number), medium,
+                     [wide_eye(width / 2 - 0.6, 8.0)], seed=171 + 2 * number)
+
+
+def overrun_after_wide(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    fast = calibrated(x0=0, y0=0, width=320, height=24, blink_threshold=40)
+    s.settings(wide)
+    s.frame(window_frame(wide_eye(270.2), wide, 201))
+    s.settings(fast)
+    s.frame(window_frame(wide_eye(158.3, 11.2), fast, 202, line_pixels=320), overrun=True)
+    s.wait_all()
+    s.frame(window_frame(wide_eye(161.6, 12.1), fast, 203))
 
 
 RUNS = {

@@ -49,6 +49,7 @@ module cnn_engine
   logic [63:0]  raw_write_data;
   logic [63:0]  raw_read_data;
   logic         feed_truncate;
+  logic         feed_truncate_newest;
   logic [5:0]   feed_keep;
   logic         stem_consume;
   logic         stem_consume_first;
@@ -64,6 +65,7 @@ module cnn_engine
     .window_x         (window_x),
     .window_y         (window_y),
     .truncate         (feed_truncate),
+    .truncate_newest  (feed_truncate_newest),
     .keep_columns     (feed_keep),
     .consume          (stem_consume),
     .consume_first    (stem_consume_first),
@@ -111,6 +113,7 @@ module cnn_engine
     .stem_consume             (stem_consume),
     .stem_consume_positions   (stem_consume_positions),
     .feed_truncate            (feed_truncate),
+    .feed_truncate_newest     (feed_truncate_newest),
     .feed_keep                (feed_keep),
     .pass_queue               (pass_queue),
     .queue_tail               (queue_tail),

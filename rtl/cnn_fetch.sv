@@ -130,7 +130,7 @@ module cnn_fetch
 
   logic [3:0]  store;
   logic [4:0]  offset;
-  logic [7:0]  origin;
+  ring_place_t located;
   logic        zero_row;
   logic signed [10:0] position;
   logic [2:0]  requests;
@@ -148,7 +148,6 @@ module cnn_fetch
       offset = pass.offset2;
       zero_row = pass.in_zero[2];
     end
-    origin = (store < STORE_L2_0) ? {offset, 3'd0} : 8'd0;
     plan.stem = 1'b0;
     position = 11'(first_position) + 11'(plan_request);
     plan.block = 3'(plan_request) << 2;
@@ -198,17 +197,19 @@ module cnn_fetch
     endcase
     plan.zero = zero_row || (position < 0) ||
                 ((pass.layer == LAYER_MID_DW) && (position >= 11'(row_positions(pass.layer, pass.w16))));
-    plan.macro = store_macro(store);
-
-    // a ring row starts at a multiple of a power of two no smaller than the
-    // row, so its origin and the position share no bit
-    if (store_paired(store)) begin
-      plan.address = store_base(store) + ({1'b0, origin[7:1]} | 8'(position >>> 1));
+    located.store = store;
+    located.position = 8'(position);
+    if (store < STORE_L2_0) begin
+      located = ring_locate(store, offset, 8'(position));
+    end
+    plan.macro = store_macro(located.store);
+    if (store_paired(located.store)) begin
+      plan.address = store_base(located.store) + {1'b0, located.position[7:1]};
       if (pass.layer != LAYER_HEAD) begin
-        plan.source = {1'b0, position[0]};
+        plan.source = {1'b0, located.position[0]};
       end
     end else begin
-      plan.address = store_base(store) + (origin | 8'(position));
+      plan.address = store_base(located.store) + located.position;
     end
     plan.last_request = plan_request == requests - 3'd1;
     plan.depthwise_clear = (pass.layer == LAYER_MID_DW) && pass.first && (plan_ky == 2'd0) && (plan_kx == 2'd0) && (plan_request == 3'd0);
@@ -390,7 +391,7 @@ module cnn_fetch
   logic       skip_source_landing [3];
   logic [1:0] skip_count_landing [3];
   logic [11:0] skip_bytes;
-  logic [7:0]  skip_origin;
+  ring_place_t skip_located;
 
   logic [2:0] skip_head_next;
 
@@ -408,16 +409,24 @@ module cnn_fetch
   assign skip_first = 9'(skip_pass.f0 >> 3);
   assign skip_blocks = ((skip_bytes[11:3] - skip_first) < 9'(BLOCKS)) ? skip_bytes[11:3] - skip_first : 9'(BLOCKS);
   assign skip_flat = skip_first + 9'(skip_index);
-  assign skip_pairs = skip_pass.skip_store >= 4'd2;
-  assign skip_origin = (skip_pass.skip_store < STORE_L2_0) ? {skip_pass.offset0, 3'd0} : 8'd0;
+
+  always_comb begin
+    skip_located.store = skip_pass.skip_store;
+    skip_located.position = skip_flat[7:0];
+    if (skip_pass.skip_store < STORE_L2_0) begin
+      skip_located = ring_locate(skip_pass.skip_store, skip_pass.offset0, skip_flat[7:0]);
+    end
+  end
+
+  assign skip_pairs = skip_located.store >= 4'd2;
 
   always_comb begin
     skip_count = 2'd1;
     if (skip_pairs && !skip_flat[0] && (9'(skip_index) + 9'd1 < skip_blocks)) begin
       skip_count = 2'd2;
     end
-    skip_address = store_base(skip_pass.skip_store) +
-                   (skip_pairs ? ({1'b0, skip_origin[7:1]} | skip_flat[8:1]) : (skip_origin | skip_flat[7:0]));
+    skip_address = store_base(skip_located.store) +
+                   (skip_pairs ? {1'b0, skip_located.position[7:1]} : skip_located.position);
     skip_last = 9'(skip_index) + 9'(skip_count) >= skip_blocks;
   end
 
@@ -470,7 +479,7 @@ module cnn_fetch
   always_comb begin
     read_valid = skip_request || memory_request;
     if (skip_request) begin
-      read_macro = store_macro(skip_pass.skip_store);
+      read_macro = store_macro(skip_located.store);
       read_address = skip_address;
     end else begin
       read_macro = planned.macro;

@@ -205,22 +205,25 @@ package cnn_pkg;
     endcase
   endfunction
 
-  // ring row spacing in units of eight positions, the power of two at or
-  // above a stem row's W/2 positions
-  function automatic logic [5:0] ring_stride(input logic [5:0] w16);
-    if (w16 > 6'd16) begin
-      return 6'd32;
+  // ring slot and position of a ring row's position, the row starting at
+  // offset units of eight positions into slot store. a row can run on into
+  // the next slot, and slot 5 is followed by slot 0
+  typedef struct packed {
+    logic [3:0] store;
+    logic [7:0] position;
+  } ring_place_t;
+
+  function automatic ring_place_t ring_locate(input logic [3:0] store, input logic [4:0] offset,
+                                              input logic [7:0] position);
+    logic [8:0]  sum;
+    ring_place_t place;
+    sum = {1'b0, offset, 3'd0} + {1'b0, position};
+    place.store = store;
+    place.position = sum[7:0];
+    if (sum[8]) begin
+      place.store = (store == 4'd5) ? 4'd0 : store + 4'd1;
     end
-    if (w16 > 6'd8) begin
-      return 6'd16;
-    end
-    if (w16 > 6'd4) begin
-      return 6'd8;
-    end
-    if (w16 > 6'd2) begin
-      return 6'd4;
-    end
-    return (w16 > 6'd1) ? 6'd2 : 6'd1;
+    return place;
   endfunction
 
   // two L1 positions in one word

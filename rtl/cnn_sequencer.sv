@@ -17,6 +17,7 @@ module cnn_sequencer
   input  logic        stem_consume,
   input  logic [2:0]  stem_consume_positions,
   output logic        feed_truncate,
+  output logic        feed_truncate_newest,
   output logic [5:0]  feed_keep,
 
   // pass queue
@@ -58,10 +59,6 @@ module cnn_sequencer
 
   function automatic logic [1:0] mod3(input logic [2:0] value);
     return 2'(value % 3);
-  endfunction
-
-  function automatic logic [2:0] mod6(input logic [3:0] value);
-    return 3'(value % 6);
   endfunction
 
   // frames in progress, by context slot
@@ -142,62 +139,79 @@ module cnn_sequencer
     end
   end
 
-  // stem side: frames in arrival order
+  // stem side: frames in arrival order. a cut frame keeps its place until
+  // its cut entry can join the deep list behind the frames before it
   typedef struct packed {
+    logic       cut;
+    logic       aborted;
     logic [1:0] tag;
     logic [5:0] w16;
     logic [5:0] h8;
   } frame_t;
 
-  frame_t     stem_frame [2];
+  frame_t     stem_frame [3];
   logic [1:0] stem_frames;
   logic [7:0] stem_row;
   logic [8:0] stem_position;
   logic       stem_parameters;
-  logic [7:0] stem_issued;
-  logic [2:0] stem_slot;
-  logic [4:0] stem_offset;
-  logic [5:0] stem_stride;
-  logic [5:0] offset_next;
-  logic [1:0] stem_group_mod3;
-  logic [7:0] stem_done;
+  logic [9:0] stem_issued;
+  logic [7:0] stem_origin;
+  logic [8:0] origin_sum;
+  logic [7:0] origin_next;
+  logic [9:0] stem_done;
   logic [5:0] reserved;
   logic [3:0] stem_in_flight;
   logic [8:0] row_width;
   logic [2:0] stem_positions;
   logic       stem_ready;
   logic       cut_here;
+  logic       cut_behind;
+  logic       cut_flush;
+  logic       stem_pop;
   logic       stem_row_last;
   logic       stem_frame_last;
   logic       group_push;
   logic       stem_retire;
-  logic       ring_free;
+  logic [7:0] ring_room;
+  logic       unit_free;
   logic       lag_free;
   logic       row_turned;
   logic       slot_open;
-  logic       group_open;
-  logic       group_room;
+  logic       entry_open;
+  logic       deep_room;
+  logic       deep_spare;
+  logic       frame_entered;
 
+  // ring places count in units of eight positions, 0 to 191 over the six
+  // slots, and a row takes W/16 units right after the row before it
   assign row_width = {stem_frame[0].w16, 3'd0};
   assign stem_positions = ((row_width - stem_position) < 9'(LANES / 8)) ? 3'(row_width - stem_position) : 3'(LANES / 8);
-  assign stem_stride = ring_stride(stem_frame[0].w16);
-  assign offset_next = {1'b0, stem_offset} + stem_stride;
+  assign origin_sum = {1'b0, stem_origin} + {3'd0, stem_frame[0].w16};
+  assign origin_next = (origin_sum >= 9'd192) ? 8'(origin_sum - 9'd192) : origin_sum[7:0];
 
-  // row starts: a row that opens a slot waits for the whole slot, a row that
-  // opens a group for a group entry (one stays free for a cut), and every
-  // row for the lag rule further down
-  assign slot_open = ((stem_offset != 5'd0) || ring_free) && lag_free && !row_turned;
-  assign group_open = (stem_row[1:0] != 2'd0) || group_room;
-  assign stem_ready = (stem_frames != 2'd0) && stem_parameters && space && !frame_cut &&
-                      ((column_count - reserved) >= {2'd0, stem_positions, 1'b0}) &&
-                      ((stem_position != 9'd0) || (slot_open && group_open));
+  // every pass waits until the unit it writes holds no live row. a row
+  // start also waits for the lag rule further down, and a frame's first row
+  // for an entry of the deep list (one stays free for a cut)
+  assign unit_free = {2'd0, stem_position[8:3]} < ring_room;
+  assign slot_open = lag_free && !row_turned;
+  assign entry_open = (stem_row != 8'd0) || deep_room;
+  assign stem_ready = (stem_frames != 2'd0) && !stem_frame[0].cut && stem_parameters && space && !frame_cut &&
+                      ((column_count - reserved) >= {2'd0, stem_positions, 1'b0}) && unit_free &&
+                      ((stem_position != 9'd0) || (slot_open && entry_open));
   assign stem_enqueue = stem_ready;
   assign stem_row_last = stem_position + 9'(stem_positions) == row_width;
   assign stem_frame_last = stem_row_last && (stem_row == {stem_frame[0].h8, 2'd0} - 8'd1);
-  assign loader_start_stem = (stem_frames != 2'd0) && !stem_parameters && (stem_in_flight == 4'd0) && loader_idle;
-  assign cut_here = frame_cut && (stem_frames != 2'd0) && (stem_frame[0].tag == latest_tag);
+  assign loader_start_stem = (stem_frames != 2'd0) && !stem_frame[0].cut && !stem_parameters &&
+                             (stem_in_flight == 4'd0) && loader_idle;
   assign group_push = stem_enqueue && (stem_position == 9'd0) && (stem_row[1:0] == 2'd0);
   assign stem_retire = sweep_valid && (sweep_index == 3'd7) && (sweep_pass.layer == LAYER_STEM);
+
+  // a cut is the newest frame's: the one the stem works on, or one behind it
+  // whose columns sit behind the stem's own in the feed
+  assign cut_here = frame_cut && (stem_frames != 2'd0) && (stem_frame[0].tag == latest_tag);
+  assign cut_behind = frame_cut && (stem_frames >= 2'd2) && (stem_frame[stem_frames - 2'd1].tag == latest_tag);
+  assign cut_flush = (stem_frames != 2'd0) && stem_frame[0].cut && deep_spare && !frame_cut;
+  assign stem_pop = (stem_enqueue && stem_frame_last) || cut_flush;
 
   always_comb begin
     stem_descriptor = '0;
@@ -206,35 +220,41 @@ module cnn_sequencer
     stem_descriptor.first = stem_position == 9'd0;
     stem_descriptor.last = stem_row_last;
     stem_descriptor.w16 = stem_frame[0].w16;
-    stem_descriptor.out_store = {1'b0, stem_slot};
-    stem_descriptor.offset0 = stem_offset;
+    stem_descriptor.out_store = {1'b0, stem_origin[7:5]};
+    stem_descriptor.offset0 = stem_origin[4:0];
   end
 
   assign feed_truncate = cut_here;
+  assign feed_truncate_newest = cut_behind;
   assign feed_keep = reserved - (stem_consume ? {2'd0, stem_consume_positions, 1'b0} : 6'd0);
+
+  frame_t frame_new;
+
+  assign frame_new = '{cut: 1'b0, aborted: 1'b0, tag: frame_tag, w16: frame_width[9:4], h8: frame_height[8:3]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stem_frames <= '0;
-      stem_frame[0] <= '0;
-      stem_frame[1] <= '0;
+      stem_frame <= '{default: '0};
       stem_row <= '0;
       stem_position <= '0;
       stem_parameters <= 1'b0;
       stem_issued <= '0;
-      stem_slot <= '0;
-      stem_offset <= '0;
-      stem_group_mod3 <= '0;
+      stem_origin <= '0;
       stem_done <= '0;
       reserved <= '0;
       stem_in_flight <= '0;
       latest_tag <= '0;
+      frame_entered <= 1'b0;
     end else begin
+      frame_t     list [3];
+      logic [1:0] count;
+
       if (frame_begin) begin
         latest_tag <= frame_tag;
       end
       if (stem_row_done) begin
-        stem_done <= stem_done + 8'd1;
+        stem_done <= stem_done + 10'd1;
       end
       if (parameter_load && parameter_load_stem) begin
         stem_parameters <= 1'b1;
@@ -243,122 +263,122 @@ module cnn_sequencer
                   (stem_consume ? {2'd0, stem_consume_positions, 1'b0} : 6'd0);
       stem_in_flight <= stem_in_flight + (stem_enqueue ? 4'd1 : 4'd0) - (stem_retire ? 4'd1 : 4'd0);
 
+      // the stem's frame has the last entry of the deep list
+      if (group_push && (stem_row == 8'd0)) begin
+        frame_entered <= 1'b1;
+      end
+
+      // a cut row is not counted, and the next frame's first row takes its place
       if (stem_enqueue) begin
         if (stem_row_last) begin
           stem_position <= '0;
           stem_row <= stem_row + 8'd1;
-          stem_issued <= stem_issued + 8'd1;
-          if (stem_frame_last || offset_next[5]) begin
-            stem_slot <= mod6({1'b0, stem_slot} + 4'd1);
-            stem_offset <= '0;
-          end else begin
-            stem_offset <= offset_next[4:0];
-          end
-          if (stem_row[1:0] == 2'd3) begin
-            stem_group_mod3 <= mod3({1'b0, stem_group_mod3} + 3'd1);
-          end
+          stem_issued <= stem_issued + 10'd1;
+          stem_origin <= origin_next;
         end else begin
           stem_position <= stem_position + 9'(stem_positions);
         end
       end
 
-      // the next frame starts on a slot of its own
-      if (cut_here && (stem_offset != 5'd0)) begin
-        stem_slot <= mod6({1'b0, stem_slot} + 4'd1);
-        stem_offset <= '0;
+      // frame list: a finished or flushed frame leaves, a new one joins
+      list = stem_frame;
+      count = stem_frames;
+      if (cut_here || cut_behind) begin
+        list[count - 2'd1].cut = 1'b1;
+        list[count - 2'd1].aborted = frame_cut_aborted;
       end
-
-      // frame list: a finished or cut frame leaves, a new one joins
-      if ((stem_enqueue && stem_frame_last) || cut_here) begin
+      if (cut_here || stem_pop) begin
         stem_row <= '0;
         stem_position <= '0;
         stem_parameters <= 1'b0;
-        stem_group_mod3 <= '0;
-        stem_frame[0] <= stem_frame[1];
-        if (frame_begin) begin
-          if (stem_frames == 2'd1) begin
-            stem_frame[0] <= '{frame_tag, frame_width[9:4], frame_height[8:3]};
-          end else begin
-            stem_frame[1] <= '{frame_tag, frame_width[9:4], frame_height[8:3]};
-          end
-        end else begin
-          stem_frames <= stem_frames - 2'd1;
-        end
-      end else if (frame_begin) begin
-        stem_frame[stem_frames[0]] <= '{frame_tag, frame_width[9:4], frame_height[8:3]};
-        stem_frames <= stem_frames + 2'd1;
-      end else if (frame_cut && (stem_frames == 2'd2)) begin
-        stem_frames <= 2'd1;
+        frame_entered <= 1'b0;
       end
+      if (stem_pop) begin
+        list[0] = list[1];
+        list[1] = list[2];
+        count = count - 2'd1;
+      end
+      if (frame_begin && (count != 2'd3)) begin
+        list[count] = frame_new;
+        count = count + 2'd1;
+      end
+      stem_frame <= list;
+      stem_frames <= count;
     end
   end
 
-  // group list for the deep work
+  // deep list: frames in order, each with the groups the stem has opened
+  // so far, and cut entries. rows of a frame lie one after the other in the
+  // ring from the place of its row 0
   typedef struct packed {
     logic       cut;
     logic       dead;
     logic       aborted;
-    logic       last;
     logic [1:0] tag;
     logic [5:0] w16;
     logic [5:0] h8;
-    logic [5:0] group;
-    logic [1:0] group_mod3;
-    logic [2:0] slot;
-    logic [4:0] offset;
-    logic [7:0] first_row;
-  } group_t;
+    logic [5:0] groups;
+    logic [7:0] origin;
+    logic [9:0] first_row;
+  } entry_t;
 
-  group_t     group_entry [4];
-  logic [2:0] group_head;
-  logic [2:0] group_tail;
-  group_t     current;
-  group_t     new_group;
-  logic       group_pop;
+  localparam int ENTRIES = 8;
 
-  assign current = group_entry[group_head[1:0]];
-  assign group_room = (group_tail - group_head) < 3'd3;
+  entry_t     deep_entry [ENTRIES];
+  logic [3:0] deep_head;
+  logic [3:0] deep_tail;
+  logic [3:0] deep_used;
+  entry_t     current;
+  entry_t     frame_entry;
+  entry_t     cut_entry;
+  logic       frame_pop;
+
+  assign current = deep_entry[deep_head[2:0]];
+  assign deep_used = deep_tail - deep_head;
+  assign deep_room = deep_used < 4'(ENTRIES - 1);
+  assign deep_spare = deep_used < 4'(ENTRIES);
 
   always_comb begin
-    new_group = '0;
-    new_group.tag = stem_frame[0].tag;
-    new_group.w16 = stem_frame[0].w16;
-    new_group.h8 = stem_frame[0].h8;
-    new_group.group = stem_row[7:2];
-    new_group.group_mod3 = stem_group_mod3;
-    new_group.slot = stem_slot;
-    new_group.offset = stem_offset;
-    new_group.first_row = stem_issued;
-    new_group.last = stem_row[7:2] == stem_frame[0].h8 - 6'd1;
+    frame_entry = '0;
+    frame_entry.tag = stem_frame[0].tag;
+    frame_entry.w16 = stem_frame[0].w16;
+    frame_entry.h8 = stem_frame[0].h8;
+    frame_entry.groups = 6'd1;
+    frame_entry.origin = stem_origin;
+    frame_entry.first_row = stem_issued;
+    cut_entry = '0;
+    cut_entry.cut = 1'b1;
+    cut_entry.aborted = stem_frame[0].aborted;
+    cut_entry.tag = stem_frame[0].tag;
   end
 
+  // a cut takes its frame off the list, unless the deep work is on it, in
+  // which case the frame ends as dead after the passes in flight
   always_ff @(posedge clk) begin
     if (reset) begin
-      group_head <= '0;
-      group_tail <= '0;
-      for (int i = 0; i < 4; i++) begin
-        group_entry[i] <= '0;
-      end
+      deep_head <= '0;
+      deep_tail <= '0;
+      deep_entry <= '{default: '0};
     end else begin
-      if (frame_cut) begin
-        for (int i = 0; i < 4; i++) begin
-          if (group_entry[i].tag == latest_tag) begin
-            group_entry[i].dead <= 1'b1;
-          end
+      if (group_push && (stem_row == 8'd0)) begin
+        deep_entry[deep_tail[2:0]] <= frame_entry;
+        deep_tail <= deep_tail + 4'd1;
+      end else if (group_push) begin
+        deep_entry[3'(deep_tail - 4'd1)].groups <= deep_entry[3'(deep_tail - 4'd1)].groups + 6'd1;
+      end
+      if (cut_here && frame_entered) begin
+        if (deep_used == 4'd1) begin
+          deep_entry[deep_head[2:0]].dead <= 1'b1;
+        end else begin
+          deep_tail <= deep_tail - 4'd1;
         end
       end
-      if (group_push) begin
-        group_entry[group_tail[1:0]] <= new_group;
-      end else if (frame_cut) begin
-        group_entry[group_tail[1:0]] <= '{cut: 1'b1, dead: 1'b0, aborted: frame_cut_aborted, last: 1'b0,
-                                          tag: latest_tag, w16: '0, h8: '0, group: '0, group_mod3: '0,
-                                          slot: '0, offset: '0, first_row: '0};
+      if (cut_flush) begin
+        deep_entry[deep_tail[2:0]] <= cut_entry;
+        deep_tail <= deep_tail + 4'd1;
       end
-      if (group_push || frame_cut) begin
-        group_tail <= group_tail + 3'd1;
-      end
-      if (group_pop) begin
-        group_head <= group_head + 3'd1;
+      if (frame_pop) begin
+        deep_head <= deep_head + 4'd1;
       end
     end
   end
@@ -379,11 +399,45 @@ module cnn_sequencer
   logic [1:0]  logits_held;
   logic [1:0]  variant;
   logic        ready;
-  logic [7:0]  rows_done;
+  logic [9:0]  rows_done;
   logic        deep_last;
   logic        group_available;
+  logic        group_advance;
+  logic        group_last;
+  logic [5:0]  deep_group;
+  logic [1:0]  deep_mod3;
+  logic [7:0]  group_offset;
+  logic [7:0]  group_origin;
+  logic [9:0]  group_first_row;
+  logic [8:0]  offset_sum;
+  logic [8:0]  origin_join;
 
-  assign group_available = group_head != group_tail;
+  // the group the deep work is on within the frame at the head
+  assign group_available = (deep_head != deep_tail) && (current.cut || current.dead || (deep_group < current.groups));
+  assign group_last = deep_group == current.h8 - 6'd1;
+  assign group_first_row = current.first_row + {2'd0, deep_group, 2'd0};
+  assign offset_sum = {1'b0, group_offset} + {1'b0, current.w16, 2'd0};
+  assign origin_join = {1'b0, current.origin} + {1'b0, group_offset};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deep_group <= '0;
+      deep_mod3 <= '0;
+      group_offset <= '0;
+      group_origin <= '0;
+    end else begin
+      group_origin <= (origin_join >= 9'd192) ? 8'(origin_join - 9'd192) : origin_join[7:0];
+      if (frame_pop) begin
+        deep_group <= '0;
+        deep_mod3 <= '0;
+        group_offset <= '0;
+      end else if (group_advance) begin
+        deep_group <= deep_group + 6'd1;
+        deep_mod3 <= mod3({1'b0, deep_mod3} + 3'd1);
+        group_offset <= (offset_sum >= 9'd192) ? 8'(offset_sum - 9'd192) : offset_sum[7:0];
+      end
+    end
+  end
 
   always_comb begin
     variant = 2'd0;
@@ -430,41 +484,35 @@ module cnn_sequencer
     endcase
   end
 
-  // ring place of row first_row + j of a group, j from -1 to 3
-  typedef struct packed {
-    logic [2:0] slot;
-    logic [4:0] offset;
-  } place_t;
-
-  function automatic place_t ring_place(input group_t entry, input logic signed [2:0] j);
-    logic [7:0] stride;
-    logic [7:0] origin;
-    place_t     place;
-    stride = {2'd0, ring_stride(entry.w16)};
-    case (j)
-      -3'sd1: origin = {3'd0, entry.offset} - stride;
-      3'sd1: origin = {3'd0, entry.offset} + stride;
-      3'sd2: origin = {3'd0, entry.offset} + {stride[6:0], 1'b0};
-      3'sd3: origin = {3'd0, entry.offset} + stride + {stride[6:0], 1'b0};
-      default: origin = {3'd0, entry.offset};
-    endcase
-    place.slot = mod6({1'b0, entry.slot} + 4'd6 + {origin[7], origin[7:5]});
-    place.offset = origin[4:0];
-    return place;
-  endfunction
-
   // ring rows of this step: enc2 row 2g+v reads rows 4g+2v-1 to 4g+2v+1,
   // dec1 row 4g+k reads row 4g+k. registered, so a new step or group is seen
-  // a cycle late, well before DEEP_RUN
-  place_t ring_row [3];
+  // two cycles late, well before DEEP_RUN
+  function automatic logic [7:0] ring_after(input logic [7:0] origin, input logic [5:0] w16, input logic [2:0] rows);
+    logic [9:0] sum;
+    sum = {2'd0, origin} + 10'(w16) * 10'(rows);
+    if (sum >= 10'd192) begin
+      return 8'(sum - 10'd192);
+    end
+    return sum[7:0];
+  endfunction
+
+  logic [7:0] ring_row [3];
+  logic [7:0] row_before;
+
+  assign row_before = (group_origin >= {2'd0, current.w16}) ? group_origin - {2'd0, current.w16} :
+                      group_origin + 8'd192 - {2'd0, current.w16};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_row <= '{default: '0};
     end else begin
-      ring_row[0] <= ring_place(current, (deep_layer == LAYER_DEC1) ? {1'b0, variant} : (variant[0] ? 3'sd1 : -3'sd1));
-      ring_row[1] <= ring_place(current, variant[0] ? 3'sd2 : 3'sd0);
-      ring_row[2] <= ring_place(current, variant[0] ? 3'sd3 : 3'sd1);
+      if (deep_layer == LAYER_DEC1) begin
+        ring_row[0] <= ring_after(group_origin, current.w16, {1'b0, variant});
+      end else begin
+        ring_row[0] <= variant[0] ? ring_after(group_origin, current.w16, 3'd1) : row_before;
+      end
+      ring_row[1] <= ring_after(group_origin, current.w16, variant[0] ? 3'd2 : 3'd0);
+      ring_row[2] <= ring_after(group_origin, current.w16, variant[0] ? 3'd3 : 3'd1);
     end
   end
 
@@ -473,7 +521,7 @@ module cnn_sequencer
     logic [1:0] g3;
     logic [1:0] g23;
     logic [1:0] next3;
-    g3 = current.group_mod3;
+    g3 = deep_mod3;
     g23 = mod3({g3, 1'b0});
     next3 = mod3({1'b0, g3} + 3'd1);
     deep_descriptor = '0;
@@ -484,27 +532,27 @@ module cnn_sequencer
     deep_descriptor.w16 = current.w16;
     case (deep_layer)
       LAYER_ENC2: begin
-        deep_descriptor.in_store0 = {1'b0, ring_row[0].slot};
-        deep_descriptor.in_store1 = {1'b0, ring_row[1].slot};
-        deep_descriptor.in_store2 = {1'b0, ring_row[2].slot};
-        deep_descriptor.offset0 = ring_row[0].offset;
-        deep_descriptor.offset1 = ring_row[1].offset;
-        deep_descriptor.offset2 = ring_row[2].offset;
-        deep_descriptor.in_zero = {2'b00, (current.group == 6'd0) && !variant[0]};
+        deep_descriptor.in_store0 = {1'b0, ring_row[0][7:5]};
+        deep_descriptor.in_store1 = {1'b0, ring_row[1][7:5]};
+        deep_descriptor.in_store2 = {1'b0, ring_row[2][7:5]};
+        deep_descriptor.offset0 = ring_row[0][4:0];
+        deep_descriptor.offset1 = ring_row[1][4:0];
+        deep_descriptor.offset2 = ring_row[2][4:0];
+        deep_descriptor.in_zero = {2'b00, (deep_group == 6'd0) && !variant[0]};
         deep_descriptor.out_store = STORE_L2_0 + 4'(mod3({1'b0, g23} + 3'(variant[0])));
       end
       LAYER_ENC3: begin
         deep_descriptor.in_store0 = STORE_L2_0 + 4'(mod3({1'b0, g23} + 3'd2));
         deep_descriptor.in_store1 = STORE_L2_0 + 4'(g23);
         deep_descriptor.in_store2 = STORE_L2_0 + 4'(mod3({1'b0, g23} + 3'd1));
-        deep_descriptor.in_zero = {2'b00, current.group == 6'd0};
+        deep_descriptor.in_zero = {2'b00, deep_group == 6'd0};
         deep_descriptor.out_store = STORE_L3_0 + 4'(g3);
       end
       LAYER_MID_DW: begin
         deep_descriptor.in_store0 = STORE_L3_0 + 4'(next3);
         deep_descriptor.in_store1 = STORE_L3_0 + 4'(mod3({1'b0, g3} + 3'd2));
         deep_descriptor.in_store2 = STORE_L3_0 + 4'(g3);
-        deep_descriptor.in_zero = {1'b0, current.group == 6'd0, current.group <= 6'd1};
+        deep_descriptor.in_zero = {1'b0, deep_group == 6'd0, deep_group <= 6'd1};
         deep_descriptor.out_store = STORE_L3_0 + 4'(next3);
       end
       LAYER_MID_PW: begin
@@ -518,8 +566,8 @@ module cnn_sequencer
       end
       LAYER_DEC1: begin
         deep_descriptor.in_store0 = STORE_L2_0 + 4'(mod3({1'b0, g23} + {1'b0, variant[1], 1'b0}));
-        deep_descriptor.skip_store = {1'b0, ring_row[0].slot};
-        deep_descriptor.offset0 = ring_row[0].offset;
+        deep_descriptor.skip_store = {1'b0, ring_row[0][7:5]};
+        deep_descriptor.offset0 = ring_row[0][4:0];
         deep_descriptor.out_store = STORE_DEC1;
       end
       default: begin
@@ -530,10 +578,10 @@ module cnn_sequencer
   end
 
   always_comb begin
-    rows_done = stem_done - current.first_row;
+    rows_done = stem_done - group_first_row;
     ready = 1'b1;
     if (deep_layer == LAYER_ENC2) begin
-      ready = !rows_done[7] && (rows_done >= (variant[0] ? 8'd4 : 8'd2));
+      ready = !rows_done[9] && (rows_done >= (variant[0] ? 10'd4 : 10'd2));
     end
     if (deep_layer == LAYER_HEAD) begin
       ready = logits_held <= 2'd1;
@@ -558,16 +606,23 @@ module cnn_sequencer
     end
   end
 
+  // a dead frame leaves after its passes in flight, a frame after its last
+  // group, and the deep work moves on to the next group otherwise
   always_comb begin
-    group_pop = 1'b0;
+    frame_pop = 1'b0;
+    group_advance = 1'b0;
     if ((state == DEEP_IDLE) && group_available && (current.cut || current.dead)) begin
-      group_pop = 1'b1;
+      frame_pop = 1'b1;
     end
     if ((state == DEEP_WAIT) && current.dead) begin
-      group_pop = 1'b1;
+      frame_pop = 1'b1;
     end
-    if ((state == DEEP_DRAIN) && drained && (current.dead || (step == 4'd14))) begin
-      group_pop = 1'b1;
+    if ((state == DEEP_DRAIN) && drained) begin
+      if (current.dead || ((step == 4'd14) && group_last)) begin
+        frame_pop = 1'b1;
+      end else if (step == 4'd14) begin
+        group_advance = 1'b1;
+      end
     end
   end
 
@@ -652,13 +707,13 @@ module cnn_sequencer
             end else begin
               if (deep_layer == LAYER_HEAD) begin
                 logit_row_valid <= 1'b1;
-                logit_row_index <= {current.group, variant};
-                logit_row_last <= current.last && (variant == 2'd3);
+                logit_row_index <= {deep_group, variant};
+                logit_row_last <= group_last && (variant == 2'd3);
                 logit_row_width <= {current.w16, 4'd0};
                 logit_row_height <= {current.h8, 3'd0};
                 logit_row_tag <= current.tag;
                 logit_row_weights_changed <= frame_changed[current.tag] || (weight_written && frame_active[current.tag]);
-                if (current.last && (variant == 2'd3)) begin
+                if (group_last && (variant == 2'd3)) begin
                   frame_active[current.tag] <= 1'b0;
                 end
               end
@@ -685,64 +740,72 @@ module cnn_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && (group_push || frame_cut)) begin
-      no_group_overflow: assert ((group_tail - group_head) != 3'd4);
+    if (!reset && ((group_push && (stem_row == 8'd0)) || cut_flush)) begin
+      no_deep_overflow: assert (deep_used != 4'(ENTRIES));
+    end
+    if (!reset && frame_cut) begin
+      cut_frame_listed: assert (cut_here || cut_behind);
     end
     if (!reset && frame_begin) begin
-      no_frame_overflow: assert ((stem_frames != 2'd2) || (stem_enqueue && stem_frame_last) || cut_here);
+      no_frame_overflow: assert ((stem_frames != 2'd3) || stem_pop);
     end
   end
 
-  // row first_row + j of a group (j from -1 to 3) is still to be read while
-  // issued and ahead of its last reading step: enc2 at step 0 for row 4g-1,
-  // dec1 at steps 6, 8, 11 and 13 for rows 4g to 4g+3. once that step is in
-  // DEEP_DRAIN its passes are queued ahead of any stem pass
-  function automatic logic row_pending(input group_t entry, input logic at_head, input int j);
-    logic [7:0] issued;
-    logic [3:0] last_step;
-    issued = stem_issued - entry.first_row;
-    if (entry.cut || entry.dead || ((j < 0) && (entry.group == 6'd0)) || ((j >= 0) && (issued <= 8'(j)))) begin
-      return 1'b0;
-    end
-    if (!at_head || (state == DEEP_IDLE)) begin
-      return 1'b1;
-    end
-    case (j)
-      -1: last_step = 4'd0;
-      0: last_step = 4'd6;
-      1: last_step = 4'd8;
-      2: last_step = 4'd11;
-      default: last_step = 4'd13;
-    endcase
-    return (step < last_step) || ((step == last_step) && (state != DEEP_DRAIN));
+  // the oldest ring row still to be read, row 4g+j of the group at the
+  // head: enc2 reads row 4g-1 at step 0, dec1 rows 4g to 4g+3 at steps 6, 8,
+  // 11 and 13, and once that step is in DEEP_DRAIN its passes are queued
+  // ahead of any stem pass. rows are let go in order, so every row from
+  // there to the last one issued is live
+  function automatic logic step_reads(input logic [3:0] last_step);
+    return (state == DEEP_IDLE) || (step < last_step) || ((step == last_step) && (state != DEEP_DRAIN));
   endfunction
 
-  // the stem's slot holds a pending row of the group. rows 4g to 4g+3 take
-  // one slot each at a stride of 32, one slot a pair at 16 and a single slot
-  // below that, from the first row's slot on. row 4g-1 lies in the slot
-  // before when row 4g opens its slot
-  function automatic logic ring_slot_live(input group_t entry, input logic at_head);
-    logic [2:0] distance;
-    logic [2:0] row_slot;
-    logic       live;
-    distance = mod6({1'b0, stem_slot} + 4'd6 - {1'b0, entry.slot});
-    live = 1'b0;
-    for (int j = -1; j < 4; j++) begin
-      if (j < 0) begin
-        row_slot = (entry.offset == 5'd0) ? 3'd5 : 3'd0;
-      end else if (entry.w16 > 6'd16) begin
-        row_slot = 3'(j);
-      end else if (entry.w16 > 6'd8) begin
-        row_slot = 3'(j >> 1);
-      end else begin
-        row_slot = 3'd0;
-      end
-      if ((distance == row_slot) && row_pending(entry, at_head, j)) begin
-        live = 1'b1;
-      end
+  logic [2:0] oldest_after;
+  logic [9:0] oldest_row;
+  logic [7:0] oldest_origin;
+  logic [9:0] live_rows;
+  logic       rows_live;
+
+  always_comb begin
+    if ((deep_group != 6'd0) && step_reads(4'd0)) begin
+      oldest_after = 3'd0;
+    end else if (step_reads(4'd6)) begin
+      oldest_after = 3'd1;
+    end else if (step_reads(4'd8)) begin
+      oldest_after = 3'd2;
+    end else if (step_reads(4'd11)) begin
+      oldest_after = 3'd3;
+    end else if (step_reads(4'd13)) begin
+      oldest_after = 3'd4;
+    end else begin
+      oldest_after = 3'd5;
     end
-    return live;
-  endfunction
+  end
+
+  // oldest_after counts from row 4g-1
+  assign oldest_row = group_first_row + 10'(oldest_after) - 10'd1;
+  assign oldest_origin = (oldest_after == 3'd0) ? row_before : ring_after(group_origin, current.w16, oldest_after - 3'd1);
+  assign live_rows = stem_issued - oldest_row;
+  assign rows_live = (deep_head != deep_tail) && (live_rows != 10'd0) && !live_rows[9];
+
+  // units free ahead of the stem's row origin, up to the oldest live row.
+  // a cut entry at the head leaves at once, and the stem waits for it
+  logic [8:0] gap_sum;
+  logic [7:0] gap;
+  logic [7:0] room;
+
+  assign gap_sum = {1'b0, oldest_origin} - {1'b0, stem_origin};
+  assign gap = gap_sum[8] ? 8'(gap_sum + 9'd192) : gap_sum[7:0];
+
+  always_comb begin
+    room = 8'd192;
+    if (rows_live) begin
+      room = gap;
+    end
+    if ((deep_head != deep_tail) && current.cut) begin
+      room = '0;
+    end
+  end
 
   // within frames of one width a new row n also waits for row n - 6 - slack,
   // which bounds the lag of the deep work as the six-slot ring did, so that
@@ -750,9 +813,10 @@ module cnn_sequencer
   // while the deep work is on a frame of another width, and slack takes the
   // rows that piled up meanwhile, counted when the deep work reaches the
   // first group of a new width
-  logic [7:0] slack;
+  logic [9:0] slack;
   logic [5:0] deep_w16;
-  logic [7:0] lag_row;
+  logic [9:0] lag_row;
+  logic       lag_behind;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -761,76 +825,77 @@ module cnn_sequencer
     end else if ((state == DEEP_IDLE) && group_available && !current.cut && !current.dead) begin
       deep_w16 <= current.w16;
       if (current.w16 != deep_w16) begin
-        slack <= stem_issued - current.first_row;
+        slack <= stem_issued - group_first_row;
       end
     end
   end
 
-  assign lag_row = stem_issued - slack - 8'd5;
-
-  function automatic logic lag_live(input group_t entry, input logic at_head);
-    logic [7:0] age;
-    age = lag_row - entry.first_row;
-    if ((current.w16 != stem_frame[0].w16) || (entry.w16 != stem_frame[0].w16) || (age > 8'd4)) begin
-      return 1'b0;
-    end
-    return row_pending(entry, at_head, int'(age) - 1);
-  endfunction
-
-  logic [3:0] entry_used;
-  logic       ring_live;
-  logic       lag_behind;
+  assign lag_row = stem_issued - slack - 10'd6;
 
   always_comb begin
-    ring_live = 1'b0;
     lag_behind = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      entry_used[i] = {1'b0, 2'(i) - group_head[1:0]} < (group_tail - group_head);
-      if (entry_used[i] && ring_slot_live(group_entry[i], group_head[1:0] == 2'(i))) begin
-        ring_live = 1'b1;
-      end
-      if (entry_used[i] && lag_live(group_entry[i], group_head[1:0] == 2'(i))) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [9:0] age;
+      age = lag_row - deep_entry[i].first_row;
+      if (((3'(i) - deep_head[2:0]) < 3'(deep_used) || (deep_used == 4'(ENTRIES))) && !deep_entry[i].cut &&
+          (deep_entry[i].w16 == stem_frame[0].w16) && (age < {2'd0, deep_entry[i].groups, 2'd0})) begin
         lag_behind = 1'b1;
       end
     end
+    if ((deep_head == deep_tail) || current.cut || (current.w16 != stem_frame[0].w16) || !rows_live ||
+        ((lag_row - oldest_row) >= live_rows)) begin
+      lag_behind = 1'b0;
+    end
   end
 
-  // the slot check is registered, so it is stale for one cycle after the
-  // row count moves; the first pass of the next row waits that cycle
+  // the room is registered, so it is stale for one cycle after the row
+  // origin moves; the first pass of the next row waits that cycle. the deep
+  // work only lets rows go, so it never makes the room look larger
   always_ff @(posedge clk) begin
     if (reset) begin
-      ring_free <= 1'b0;
+      ring_room <= '0;
       lag_free <= 1'b0;
       row_turned <= 1'b0;
     end else begin
-      ring_free <= !ring_live;
+      ring_room <= room;
       lag_free <= !lag_behind;
       row_turned <= stem_enqueue && stem_row_last;
     end
   end
 
-  // every new row against the place and width of every pending row, so the
-  // check does not rest on the slot rule that the wait uses
-  logic overlap;
+  // each ring unit keeps the number of the row last written into it, and a
+  // pass that reads a ring row finds that row's number in all its units.
+  // this rests on the writes alone, not on the wait rules above
+  logic [9:0] unit_row [192];
 
-  always_comb begin
-    overlap = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = -1; j < 4; j++) begin
-        place_t place;
-        place = ring_place(group_entry[i], 3'(j));
-        if (entry_used[i] && row_pending(group_entry[i], group_head[1:0] == 2'(i), j) && (place.slot == stem_slot) &&
-            ({2'd0, place.offset} < {2'd0, stem_offset} + {1'b0, stem_frame[0].w16}) &&
-            ({2'd0, stem_offset} < {2'd0, place.offset} + {1'b0, group_entry[i].w16})) begin
-          overlap = 1'b1;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_row <= '{default: '1};
+    end else if (stem_enqueue) begin
+      unit_row[(int'(stem_origin) + int'(stem_position[8:3])) % 192] <= stem_issued;
     end
   end
 
+  function automatic logic row_intact(input logic [7:0] origin, input logic [9:0] row);
+    logic intact;
+    intact = 1'b1;
+    for (int u = 0; u < 32; u++) begin
+      if ((u < int'(current.w16)) && (unit_row[(int'(origin) + u) % 192] != row)) begin
+        intact = 1'b0;
+      end
+    end
+    return intact;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (!reset && stem_enqueue && (stem_position == 9'd0)) begin
-      no_live_slot_overwritten: assert (!overlap);
+    if (!reset && deep_enqueue && (deep_layer == LAYER_ENC2)) begin
+      no_live_row_overwritten: assert (((deep_group == 6'd0) && !variant[0]) ||
+                                       row_intact(ring_row[0], group_first_row + {8'd0, variant[0], 1'b0} - 10'd1));
+      no_live_row_overwritten_1: assert (row_intact(ring_row[1], group_first_row + {8'd0, variant[0], 1'b0}));
+      no_live_row_overwritten_2: assert (row_intact(ring_row[2], group_first_row + {8'd0, variant[0], 1'b0} + 10'd1));
+    end
+    if (!reset && deep_enqueue && (deep_layer == LAYER_DEC1)) begin
+      no_live_row_overwritten_3: assert (row_intact(ring_row[0], group_first_row + 10'(variant)));
     end
   end
 

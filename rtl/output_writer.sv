@@ -51,15 +51,24 @@ module output_writer
     end
   end
 
-  logic       stem_pass;
-  logic [7:0] first_block;
-  logic [8:0] row_blocks;
-  logic [1:0] word_shift;
+  logic        stem_pass;
+  logic [7:0]  first_block;
+  logic [8:0]  row_blocks;
+  logic [1:0]  word_shift;
+  ring_place_t stem_place;
+
+  // a stem pass's positions never straddle two slots, because ring rows
+  // start at multiples of eight positions and a pass covers a divisor of
+  // eight. 24 lanes would break this
+  if ((8 % GROUPS) != 0) begin : lanes_check
+    $error("LANES / 8 must divide 8");
+  end
 
   assign stem_pass = pass.layer == LAYER_STEM;
   assign first_block = pass.f0[10:3];
   assign row_blocks = row_bytes(pass.layer, pass.w16)[11:3];
-  assign word_shift = store_word_shift(pass.out_store);
+  assign stem_place = ring_locate(pass.out_store, pass.offset0, first_block);
+  assign word_shift = store_word_shift(stem_pass ? stem_place.store : pass.out_store);
 
   // assembly buffers, eight-byte blocks in flat order; the stem buffer holds
   // two passes above 16 lanes, because a stem pass can follow after nine
@@ -146,7 +155,11 @@ module output_writer
     end_word = end_block >> word_shift;
     new_job.layer = pass.layer;
     new_job.store = pass.out_store;
-    new_job.word = first_word[7:0] | (stem_pass ? 8'({pass.offset0, 3'd0} >> word_shift) : 8'd0);
+    new_job.word = first_word[7:0];
+    if (stem_pass) begin
+      new_job.store = stem_place.store;
+      new_job.word = stem_place.position >> word_shift;
+    end
     new_job.count = (end_word > first_word) ? 3'(end_word - first_word) : 3'd0;
     new_job.row_last = pass.last;
   end

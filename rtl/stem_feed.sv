@@ -9,8 +9,10 @@ module stem_feed
   input  logic [8:0]  window_x,
   input  logic [8:0]  window_y,
 
-  // drop the columns behind the first keep_columns (frame cut)
+  // drop the columns behind the first keep_columns (frame cut), or the
+  // newest frame's columns behind those of the frames before it
   input  logic        truncate,
+  input  logic        truncate_newest,
   input  logic [5:0]  keep_columns,
 
   // a stem pass takes its columns
@@ -69,7 +71,7 @@ module stem_feed
   logic [2:0] step;
 
   always_ff @(posedge clk) begin
-    if (reset || truncate) begin
+    if (reset || truncate || truncate_newest) begin
       step <= '0;
     end else if (word_done) begin
       step <= 3'd1;
@@ -158,6 +160,46 @@ module stem_feed
   assign push_real = group_ready && room && (lost_groups == 16'd0);
   assign push_pad = !group_ready && room && (lost_groups != 16'd0);
 
+  // columns of the frames before the newest, in the queue or still due as
+  // pads, counted from the newest frame's first group on
+  logic        first_group;
+  logic        newest_started;
+  logic [17:0] older;
+  logic [17:0] older_left;
+  logic [5:0]  newest_cut_count;
+  logic [15:0] newest_cut_lost;
+
+  assign first_group = group_ready && pending_top && (pending_address == 7'd0);
+  assign older_left = (older > 18'(taken)) ? older - 18'(taken) : 18'd0;
+
+  always_comb begin
+    newest_cut_count = remaining;
+    newest_cut_lost = lost_groups;
+    if (newest_started) begin
+      if (older_left >= 18'(remaining)) begin
+        newest_cut_lost = 16'((older_left - 18'(remaining)) >> 2);
+      end else begin
+        newest_cut_count = older_left[5:0];
+        newest_cut_lost = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      newest_started <= 1'b0;
+      older <= '0;
+    end else if (truncate || truncate_newest) begin
+      newest_started <= 1'b0;
+      older <= '0;
+    end else if (first_group) begin
+      newest_started <= 1'b1;
+      older <= 18'(remaining) + {lost_groups, 2'd0};
+    end else begin
+      older <= older_left;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       overrun_event <= 1'b0;
@@ -166,6 +208,8 @@ module stem_feed
       overrun_event <= group_ready && !push_real;
       if (truncate) begin
         lost_groups <= '0;
+      end else if (truncate_newest) begin
+        lost_groups <= newest_cut_lost;
       end else if (group_ready && !push_real) begin
         if (lost_groups != 16'hffff) begin
           lost_groups <= lost_groups + 16'd1;
@@ -213,6 +257,8 @@ module stem_feed
       end
       if (truncate) begin
         count <= keep_columns - taken;
+      end else if (truncate_newest) begin
+        count <= newest_cut_count;
       end else begin
         count <= remaining + ((push_real || push_pad) ? 6'd4 : 6'd0);
       end

@@ -150,6 +150,7 @@ module eye_tracker_tb;
   int pixel_reset_epoch [FRAME_NUMBERS];
   int aborted_frame = -1;
   bit aborted_seen = 1'b0;
+  bit aborted_dropped = 1'b0;
   longint rate_cycles = 0;
   longint rate_words = 0;
   longint last_word_cycle = 0;
@@ -165,9 +166,12 @@ module eye_tracker_tb;
   int packets_matched = 0;
   int next_expected = 0;
   int dropped_total = 0;
+  int packets_missing = 0;
   int last_frame_number = -1;
   bit overflow_seen = 1'b0;
   bit overflow_reported = 1'b0;
+  bit overflow_moved = 1'b0;
+  bit overflow_due_moved = 1'b0;
   longint latency_max = -1;
   bit core_reset_fell = 1'b0;
 
@@ -186,6 +190,17 @@ module eye_tracker_tb;
 
   function automatic int expected_frame(int packet_index);
     return int'(expected_word(packet_index, 0) >> 16);
+  endfunction
+
+  // status bits that the list compares and sets
+  function automatic bit expected_flag(int packet_index, int bit_index);
+    logic [31:0] status;
+    status = expected_word(packet_index, 0) & expected_mask(packet_index, 0);
+    return status[bit_index];
+  endfunction
+
+  function automatic bit expected_cut(int packet_index);
+    return expected_flag(packet_index, TRUNCATED) || expected_flag(packet_index, ABORTED);
   endfunction
 
   // fp32 comparison
@@ -231,11 +246,25 @@ module eye_tracker_tb;
     logic [31:0] reference;
     real got_value;
     real reference_value;
+    bit overflow_due;
+    bit overflow_compared;
     for (int word = 0; word < PACKET_WORDS; word++) begin
       got = packet[word];
       want = expected_word(packet_index, word);
       mask = expected_mask(packet_index, word);
       reference = expected_reference(packet_index, word);
+
+      // with gaze_tready high the drops are checked against the missing packets instead
+      if (!stall_mode && word == 0) begin
+        mask[DROPPED] = 1'b0;
+      end
+      if (!stall_mode && word == 10) begin
+        mask[31:24] = 8'd0;
+      end
+      if (word == 0 && overflow_moved) begin
+        mask[INPUT_OVERFLOW] = 1'b0;
+      end
+
       if (word >= 1 && word <= 9 && mask == 32'hffffffff) begin
         got_value = fp32_value(got);
         reference_value = fp32_value(reference);
@@ -252,13 +281,38 @@ module eye_tracker_tb;
 
     // input lost at an open time is due by the packet whose word 0 reference has bit 10, and an
     // earlier packet with bit 10 masked may have reported it
-    if (expected_reference(packet_index, 0)[INPUT_OVERFLOW] && !packet[0][INPUT_OVERFLOW] && !overflow_reported) begin
+    overflow_due = expected_reference(packet_index, 0)[INPUT_OVERFLOW] || overflow_due_moved;
+    overflow_compared = expected_mask(packet_index, 0)[INPUT_OVERFLOW] && !overflow_moved;
+    if (overflow_due && !packet[0][INPUT_OVERFLOW] && !overflow_reported) begin
       fail($sformatf("packet %0d: no input overflow reported since the last packet with a known bit 10", packet_index));
     end
-    if (expected_mask(packet_index, 0)[INPUT_OVERFLOW] || expected_reference(packet_index, 0)[INPUT_OVERFLOW]) begin
+    if (overflow_compared || overflow_due) begin
       overflow_reported = 1'b0;
     end else if (packet[0][INPUT_OVERFLOW]) begin
       overflow_reported = 1'b1;
+    end
+    overflow_moved = 1'b0;
+    overflow_due_moved = 1'b0;
+  endfunction
+
+  // a listed packet that never came hands its bit 10 to the next packet, which the design offers in its place
+  function automatic void pass_over(int packet_index);
+    packets_missing++;
+    if (!finished) begin
+      $display("packet %0d of the list (frame %0d) did not arrive", packet_index, expected_frame(packet_index));
+    end
+    if (!stall_mode && !expected_cut(packet_index)) begin
+      fail($sformatf("no packet for frame %0d, which is complete", expected_frame(packet_index)));
+    end
+    if (expected_flag(packet_index, ABORTED) && expected_frame(packet_index) == aborted_frame
+        && pixel_reset_epoch[aborted_frame] == frame_epoch) begin
+      aborted_dropped = 1'b1;
+    end
+    if (expected_reference(packet_index, 0)[INPUT_OVERFLOW]) begin
+      overflow_due_moved = 1'b1;
+    end
+    if (!expected_mask(packet_index, 0)[INPUT_OVERFLOW] || expected_reference(packet_index, 0)[INPUT_OVERFLOW]) begin
+      overflow_moved = 1'b1;
     end
   endfunction
 
@@ -316,6 +370,7 @@ module eye_tracker_tb;
       $display("packet %0d: frame %0d status %h at cycle %0d", packets_received, frame_number, packet[0][15:0], core_cycle);
     end
     packets_received++;
+    dropped_total += int'(packet[10][31:24]);
     check_rules();
 
     if (frame_number <= last_frame_number) begin
@@ -342,17 +397,7 @@ module eye_tracker_tb;
       end
     end
 
-    // match by order, or by frame number under back-pressure
-    if (!stall_mode) begin
-      if (next_expected >= expected_count) begin
-        fail($sformatf("unexpected packet for frame %0d", frame_number));
-        return;
-      end
-      compare_packet(next_expected);
-      next_expected++;
-      packets_matched++;
-      return;
-    end
+    // match in order by frame number, passing over the listed packets that never came
     match = -1;
     for (int index = next_expected; index < expected_count && match < 0; index++) begin
       if (expected_mask(index, 0) != 32'd0 && expected_frame(index) == frame_number) begin
@@ -363,10 +408,12 @@ module eye_tracker_tb;
       fail($sformatf("unexpected packet for frame %0d", frame_number));
       return;
     end
+    for (int index = next_expected; index < match; index++) begin
+      pass_over(index);
+    end
     compare_packet(match);
     next_expected = match + 1;
     packets_matched++;
-    dropped_total += int'(packet[10][31:24]);
   endfunction
 
   // protocol rules of the gaze port
@@ -466,14 +513,16 @@ module eye_tracker_tb;
     end
   endtask
 
-  task automatic wait_packets(int count, longint limit);
+  // a frame is accounted for by its packet's first word or by the dropped count of a packet received
+  task automatic wait_frames(int count, longint limit);
     longint start;
     start = core_cycle;
     drive_idle(0);
-    while (packets_started < count) begin
+    while (packets_started + dropped_total < count) begin
       @(posedge clk_core);
       if (core_cycle - start > limit) begin
-        stop($sformatf("packet %0d did not start within %0d cycles", count, limit));
+        stop($sformatf("%0d packets started and %0d dropped, not %0d frames, within %0d cycles",
+                       packets_started, dropped_total, count, limit));
         return;
       end
     end
@@ -552,7 +601,7 @@ module eye_tracker_tb;
         ENTRY_IDLE: drive_idle(int'(entry[15:0]));
         ENTRY_PIXEL_RESET: pulse_pixel_reset(int'(entry[15:0]));
         ENTRY_CORE_RESET: pulse_core_reset(int'(entry[15:0]));
-        ENTRY_WAIT: wait_packets(int'(entry[15:0]), wait_limit);
+        ENTRY_WAIT: wait_frames(int'(entry[15:0]), wait_limit);
         ENTRY_END: return;
         default: begin
           stop($sformatf("stimulus entry %0d is %h", index, entry));
@@ -641,6 +690,15 @@ module eye_tracker_tb;
     return cycles + wait_limit + longint'(QUIET_CYCLES);
   endfunction
 
+  function automatic bit cut_frames_left();
+    for (int index = next_expected; index < expected_count; index++) begin
+      if (!expected_cut(index)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   longint watchdog_cycles = 0;
 
   task automatic run_test();
@@ -693,7 +751,10 @@ module eye_tracker_tb;
       while (next_expected < expected_count) begin
         @(posedge clk_core);
         if (core_cycle - start > wait_limit) begin
-          stop($sformatf("%0d of %0d packets arrived, none more within %0d cycles", packets_matched, expected_count, wait_limit));
+          // cut frames may all have been dropped, and waiting out the limit lets a late packet show against the drop count
+          if (!cut_frames_left()) begin
+            stop($sformatf("%0d of %0d packets arrived, none more within %0d cycles", packets_matched, expected_count, wait_limit));
+          end
           break;
         end
       end
@@ -720,16 +781,17 @@ module eye_tracker_tb;
     if (packet_open) begin
       fail($sformatf("packet %0d left unfinished after %0d words", packets_received, word_index));
     end
-    if (packets_matched < expected_count && !stall_mode) begin
-      fail($sformatf("%0d of %0d packets arrived", packets_matched, expected_count));
+    for (int index = next_expected; index < expected_count; index++) begin
+      pass_over(index);
     end
-    if (stall_mode && packets_matched + dropped_total != expected_count) begin
+    if (packets_matched + dropped_total != expected_count) begin
       fail($sformatf("%0d packets received and %0d dropped for %0d frames", packets_matched, dropped_total, expected_count));
     end
-    if (aborted_frame >= 0 && !aborted_seen && !stall_mode) begin
+    if (aborted_frame >= 0 && !aborted_seen && !aborted_dropped && !stall_mode) begin
       fail($sformatf("no packet for frame %0d, which rst_pixel_n cut", aborted_frame));
     end
-    $display("%0d packets received, %0d cut, %0d dropped, %0d listed", packets_received, packets_cut, dropped_total, expected_count);
+    $display("%0d packets received, %0d cut, %0d dropped, %0d listed, %0d listed not received",
+             packets_received, packets_cut, dropped_total, expected_count, packets_missing);
 
     if (error_count == 0 && !overflow_seen && rate_words > 0) begin
       $display("FIGURE cycles_per_pixel %.1f", real'(rate_cycles) / real'(rate_words));
