@@ -1,7 +1,7 @@
 Functional ECOs
 ===============
 
-The base RTL is frozen at commit ``078858e``, and its routed database is
+The base RTL is frozen at commit ``a003365``, and its routed database is
 ``build/flow/results/asap7/eye_tracker/east_base/6_final.odb`` (the routed
 layout ``east`` after the timing ECO stage, ``make base``). Two changes of
 function follow it as ECOs on that database. Each starts from the base, so
@@ -238,8 +238,10 @@ ECO 2. Every packet of both cases differs.
 Under the ECO's default the model also changes base cases, so each patch
 carries their new ``expected.hex``: ``backpressure``, ``blanking``,
 ``config``, ``labels``, ``reset_core``, ``reset_pixel`` and ``truncate`` for
-ECO 1, and every base case but ``scan_flush`` for ECO 2. Their stimulus
-does not change.
+ECO 1, and all ten base bench cases for ECO 2. These files are written by
+the model of the ECO's copy on the base of ``a003365``, so they include the
+packets that ``truncate`` and ``blanking`` gained there. Their stimulus does
+not change.
 
 Bench runs
 ----------
@@ -311,10 +313,12 @@ and the twelve macros included) is the count the share is taken of.
 Runs
 ----
 
-Every sign-off run used ``-j 4``. The patches were last written as a
-unified diff between two copies of the project made as ``eco_copy`` makes
-them, one with the ECO's changes and the cases that its own model writes.
-On the patches in their present form these were run:
+The patches were last written at ``a003365`` as a unified diff between two
+copies of the project made as ``eco_copy`` makes them, one with the ECO's
+changes and the cases that its own model writes. Their RTL, model,
+specification, ``design.json`` and ``tb/README.rst`` hunks are those of the
+earlier patches with the context of ``a003365``. On the present patches
+these were run:
 
 .. list-table::
    :header-rows: 1
@@ -322,29 +326,41 @@ On the patches in their present form these were run:
    * - command
      - result
    * - ``make eco_tree ECO=eco1``, ``ECO=eco2``
-     - both patches apply with ``--fuzz=0``, and ``python3 -m
-       model.generate`` in each copy writes exactly its cases
-   * - ``signoff run signoff/eye_tracker_eco1.toml -j 4 --only
-       design,bench`` in the copy (``eco2`` likewise)
-     - design PASS (14 of 14, 12 runs), bench PASS (16 of 16) for both,
-       ``rtl_simulation_s`` 23.5 (ECO 1) and 24.8 (ECO 2)
-   * - ``make eco_base_fails ECO=eco1``
-     - bench FAIL on the frozen RTL, as required: ``eco1_glints`` stops at
+     - both patches apply with ``--fuzz=0``, and ``make vectors-check`` in
+       each copy shows no difference
+   * - ``make vectors-check`` in copies with the patches as they were
+       before ``a003365``
+     - ``truncate`` differs for ECO 1, ``blanking`` and ``truncate`` for
+       ECO 2. On the ECO 1 bench the old ``truncate`` case gives
+       ``BENCH FAIL`` at packet 6, word 1 (6.80847 against 6.83014).
+   * - the bench built in Verilator as ``make sim`` builds it, in each
+       copy, with the twelve runs of the copy's ``design.json`` and
+       ``+test=reset_pixel +fill=8``
+     - all thirteen runs end ``BENCH PASS`` for both ECOs
+   * - ``make eco_base_fails ECO=eco1 ECO_CORES=2``
+     - bench FAIL on the base RTL, as required: ``eco1_glints`` stops at
        packet 0, word 1 (-2.7301 against -2.62635). The target passes.
-   * - ``make eco_base_fails ECO=eco2``
-     - bench FAIL on the frozen RTL: ``eco2_rounding`` stops at packet 0,
+   * - ``make eco_base_fails ECO=eco2 ECO_CORES=2``
+     - bench FAIL on the base RTL: ``eco2_rounding`` stops at packet 0,
        word 5 (12.8333 against 12.2105). The target passes.
 
-``make eco_function`` ran on the present patches at ``f79e895`` with
-``ECO_CORES=1``, beside a detailed route. The other runs in this table were
-made on the patches before ``truncate`` and ``blanking`` gained their last
-frames.
+``make eco_function`` and the sign-off tool's design and bench checks have
+not run on the present patches. The runs below were made on earlier forms
+of the patches and of the base RTL, before ``a003365``, with ``-j 4``
+unless the row says otherwise. The first three rows used the patches of
+``6f0b55d``, and the two ``eco_function`` runs were made at ``f79e895``
+beside a detailed route. The other rows were made before ``truncate`` and
+``blanking`` gained the frames of ``6f0b55d``.
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - result
+   * - ``signoff run signoff/eye_tracker_eco1.toml -j 4 --only
+       design,bench`` in the copy (``eco2`` likewise)
+     - design PASS (14 of 14, 12 runs), bench PASS (16 of 16) for both,
+       ``rtl_simulation_s`` 23.5 (ECO 1) and 24.8 (ECO 2)
    * - ``make eco_function ECO=eco1 ECO_CORES=1``
      - lock PASS (from the root), ``vectors-check`` without a difference,
        design PASS (14 of 14, 12 runs), bench PASS (16 of 16,
@@ -368,7 +384,8 @@ frames.
        ``rtl_simulation_s`` 42.0, with the tool's note that the runs took
        over 40 s
 
-The mutant draws of both ECOs leave the same five survivors as the base
+In those ``eco_function`` runs, the mutant draws of both ECOs left the
+same five survivors as the base
 (``compare_y`` in ``glint_slots``, the deep refresh in ``cnn_param_file``,
 ``byte_index[5]`` in ``config_decoder``, and ``ring_live`` and the stem's
 frame count in ``cnn_sequencer``, which ``tb/README.rst`` explains). No drawn mutant fell
@@ -398,22 +415,26 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The physical stage (``flow/eco_functional.tcl``) has run on the base
-  revision of ``078858e`` up to the global route (``runs/mend.rst``): 97
-  cells added and 18 removed for ECO 1, 192 added and 6 removed for ECO 2,
-  none moved. The detailed routes, the swap stages, GDS and the sign-off
-  runs of both ECO revisions are open, and with them equivalence,
-  ``frozen``, the goals, the 2% IR bar and the layout checks.
+* The base revision of ``a003365`` has no layout yet, so neither ECO
+  revision has one. The physical stage (``flow/eco_functional.tcl``) ran
+  on the earlier base revision of ``078858e`` up to the global route
+  (``runs/mend.rst``): 97 cells added and 18 removed for ECO 1, 192 added
+  and 6 removed for ECO 2, none moved. The detailed routes, the swap
+  stages, GDS and the sign-off runs of both ECO revisions are open, and
+  with them equivalence, ``frozen``, the goals, the 2% IR bar and the
+  layout checks.
 * ``cells_moved_pct`` takes the 174,914 instances other than filler and
   decap cells. Whether ``cells_moved`` counts filler cells that the ECO
   moves or replaces was not found out. If it does, the figure is too high.
 * In an ECO copy the bench check does not play
   ``+test=reset_pixel +fill=8``. Coverage and mutants do, and the tool says
   an extra bench does not count at a release.
-* The bench's budget is 40 s. On the loaded machine ``rtl_simulation_s``
-  came to 36.8 s for the base with the present cases, and to 23.5 s
-  (ECO 1) and 24.8 s (ECO 2) in the copies. The ECO runs take about 1 s
-  each in place of the 2 s of the run that they displace.
+* The bench's budget is 40 s, and ``rtl_simulation_s`` of the present
+  patches is not known. Outside the tool, one run after another on the
+  loaded machine (load average near 8), the twelve runs of the copy's
+  ``design.json`` took 41.6 s for ECO 1 and 36.5 s for ECO 2, of which
+  ``blanking`` took 13.8 s and 12.4 s. The tool measured 23.5 s and
+  24.8 s on the patches of ``6f0b55d``.
 * The timing of the new logic is known only from its structure. ECO 1 adds
   one 10-bit comparison with ``frame_width - 2`` beside the existing one of
   ``has_right``. ECO 2 adds one gate in front of the rounding adder and the

@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -439,11 +439,21 @@
+@@ -446,11 +446,21 @@
  The last row is decided against a row of background below the window. The
  iris and glint accumulators are fed from the delayed row ``y`` as well.
  
@@ -98,7 +98,7 @@ diff -ruN a/rtl/boundary_unit.sv b/rtl/boundary_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -176,6 +176,15 @@
+@@ -216,6 +216,15 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -458,3 +458,168 @@ diff -ruN a/tests/cases/truncate/expected.hex b/tests/cases/truncate/expected.he
  41c54742 ffffffff 41c54742
  412e1a64 ffffffff 412e1a64
  42d00178 ffffffff 42d00171
+@@ -79,10 +79,10 @@
+ 00480117 ffffffff 00000000
+ // packet 6, frame 6, fit
+ 00060000 ffffffff 00000000
+-40da9083 ffffffff 40da9082
+-c016a5c0 ffffffff c016a5c0
+-41751db0 ffffffff 41751db0
+-40ed215f ffffffff 40ed215f
++40d9def9 ffffffff 40d9def9
++c015f32a ffffffff c015f32d
++41758a85 ffffffff 41758a85
++40ecb630 ffffffff 40ecb632
+ 416722db ffffffff 416722db
+ 40f16d5f ffffffff 40f16d5f
+ 41ff0c08 ffffffff 41ff0c0f
+@@ -105,10 +105,10 @@
+ 00000000 ffffffff 00000000
+ // packet 8, frame 8, fit
+ 00080000 ffffffff 00000000
+-40aa5d25 ffffffff 40aa5d24
+-c02aa1a6 ffffffff c02aa1a7
+-41936647 ffffffff 41936647
+-40dfad34 ffffffff 40dfad34
++40ab8a16 ffffffff 40ab8a14
++c02bb95c ffffffff c02bb95c
++4193095c ffffffff 4193095c
++40e05624 ffffffff 40e05624
+ 418745d1 ffffffff 418745d1
+ 40ec187f ffffffff 40ec187f
+ 4216ea18 ffffffff 4216ea10
+@@ -118,10 +118,10 @@
+ 001c0031 ffffffff 00000000
+ // packet 9, frame 9, fit
+ 00090000 ffffffff 00000000
+-40d5ae81 ffffffff 40d5ae81
+-c02c59e0 ffffffff c02c59df
+-4177c4b9 ffffffff 4177c4b9
+-40f8a93d ffffffff 40f8a93d
++40d5ab12 ffffffff 40d5ab12
++c02c56bd ffffffff c02c56b8
++4177c6d3 ffffffff 4177c6d3
++40f8a758 ffffffff 40f8a755
+ 41666a44 ffffffff 41666a44
+ 40eef182 ffffffff 40eef182
+ 41ffa848 ffffffff 41ffa848
+@@ -144,10 +144,10 @@
+ 00000000 ffffffff 00000000
+ // packet 11, frame 11, fit
+ 000b0000 ffffffff 00000000
+-40aa5d25 ffffffff 40aa5d24
+-c02aa1a6 ffffffff c02aa1a7
+-41936647 ffffffff 41936647
+-40dfad34 ffffffff 40dfad34
++40ab8a16 ffffffff 40ab8a14
++c02bb95c ffffffff c02bb95c
++4193095c ffffffff 4193095c
++40e05624 ffffffff 40e05624
+ 4186f8b0 ffffffff 4186f8b0
+ 40eb1fb2 ffffffff 40eb1fb2
+ 421761a0 ffffffff 421761aa
+@@ -157,10 +157,10 @@
+ 001c0031 ffffffff 00000000
+ // packet 12, frame 12, fit
+ 000c0000 ffffffff 00000000
+-40d612b8 ffffffff 40d612b6
+-c020e56b ffffffff c020e56b
+-4177ae1e ffffffff 4177ae1f
+-40f273fe ffffffff 40f273ff
++40d5053d ffffffff 40d5053d
++c01ffa54 ffffffff c01ffa54
++417852f1 ffffffff 417852f1
++40f1e50c ffffffff 40f1e50c
+ 4166e38e ffffffff 4166e38e
+ 40f025ed ffffffff 40f025ed
+ 41fbd038 ffffffff 41fbd033
+@@ -183,10 +183,10 @@
+ 00000000 ffffffff 00000000
+ // packet 14, frame 14, fit
+ 000e0000 ffffffff 00000000
+-40aa5d25 ffffffff 40aa5d24
+-c02aa1a6 ffffffff c02aa1a7
+-41936647 ffffffff 41936647
+-40dfad34 ffffffff 40dfad34
++40ab8a16 ffffffff 40ab8a14
++c02bb95c ffffffff c02bb95c
++4193095c ffffffff 4193095c
++40e05624 ffffffff 40e05624
+ 4187cec5 ffffffff 4187cec5
+ 40ed3b14 ffffffff 40ed3b14
+ 4213e6c8 ffffffff 4213e6cb
+@@ -196,10 +196,10 @@
+ 001c0031 ffffffff 00000000
+ // packet 15, frame 15, fit
+ 000f0000 ffffffff 00000000
+-40d25c42 ffffffff 40d25c40
+-c01cf296 ffffffff c01cf29a
+-41bcfaff ffffffff 41bcfaff
+-40f018dc ffffffff 40f018de
++40d1dac5 ffffffff 40d1dac5
++c01ca336 ffffffff c01ca33b
++41bd2269 ffffffff 41bd2269
++40efe66a ffffffff 40efe66c
+ 41b178c1 ffffffff 41b178c1
+ 40ee304d ffffffff 40ee304d
+ 4214fa50 ffffffff 4214fa54
+@@ -222,10 +222,10 @@
+ 00000000 ffffffff 00000000
+ // packet 17, frame 17, fit
+ 00110000 ffffffff 00000000
+-40a90721 ffffffff 40a90726
+-c02ae067 ffffffff c02ae068
+-41d3cd55 ffffffff 41d3cd54
+-40dfbcf6 ffffffff 40dfbcf7
++40aa9926 ffffffff 40aa992b
++c02c63c2 ffffffff c02c63c8
++41d35116 ffffffff 41d35115
++40e0a61d ffffffff 40e0a620
+ 41c52dc2 ffffffff 41c52dc2
+ 40ee38e4 ffffffff 40ee38e4
+ 423c5070 ffffffff 423c506b
+@@ -235,10 +235,10 @@
+ 001c0030 ffffffff 00000000
+ // packet 18, frame 18, fit
+ 00120000 ffffffff 00000000
+-40d25c42 ffffffff 40d25c40
+-c01cf296 ffffffff c01cf29a
+-41bcfaff ffffffff 41bcfaff
+-40f018dc ffffffff 40f018de
++40d1dac5 ffffffff 40d1dac5
++c01ca336 ffffffff c01ca33b
++41bd2269 ffffffff 41bd2269
++40efe66a ffffffff 40efe66c
+ 41b178c1 ffffffff 41b178c1
+ 40ee304d ffffffff 40ee304d
+ 4214fa50 ffffffff 4214fa54
+@@ -261,10 +261,10 @@
+ 00000000 ffffffff 00000000
+ // packet 20, frame 20, fit
+ 00140000 ffffffff 00000000
+-40aa5d21 ffffffff 40aa5d24
+-c02aa1a6 ffffffff c02aa1a7
+-41d36647 ffffffff 41d36647
+-40dfad34 ffffffff 40dfad34
++40ab8a12 ffffffff 40ab8a14
++c02bb95b ffffffff c02bb95c
++41d3095c ffffffff 41d3095c
++40e05624 ffffffff 40e05624
+ 41c5c952 ffffffff 41c5c952
+ 40ef88b3 ffffffff 40ef88b3
+ 42353050 ffffffff 4235305c
+@@ -443,10 +443,10 @@
+ 00000000 ffffffff 00000000
+ // packet 34, frame 34, fit
+ 00220000 ffffffff 00000000
+-410d4c6e ffffffff 410d4c6c
+-c09e84bb ffffffff c09e84bc
+-41fd04d2 ffffffff 41fd04d3
+-4181a162 ffffffff 4181a162
++410e1233 ffffffff 410e1232
++c09ef905 ffffffff c09ef907
++41fc8ec9 ffffffff 41fc8ec9
++4181c5a5 ffffffff 4181c5a5
+ 41f53be4 ffffffff 41f53be4
+ 4185e580 ffffffff 4185e580
+ 4289a528 ffffffff 4289a51c

@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -218,10 +218,44 @@
+@@ -210,10 +210,44 @@
  
     v = (acc + b)           as 32-bit two's complement
     P = v * m               signed 48 bits
@@ -138,7 +138,7 @@ diff -ruN a/rtl/requant_unit.sv b/rtl/requant_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -176,6 +176,14 @@
+@@ -216,6 +216,14 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -319,6 +319,157 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  00000001 ffffffff 00000000
  003c00b1 ffffffff 00000000
  // packet 8, frame 8, fit
+@@ -131,17 +131,17 @@
+ 00000000 ffffffff 00000000
+ // packet 10, frame 10, fit
+ 000a0020 ffffffff 00000000
+-bfc69e6a ffffffff bfc69f02
+-be74d002 ffffffff be74d053
+-43717e25 ffffffff 43717e25
+-4109314e ffffffff 4109314f
+-436ec8b0 ffffffff 436ec8b0
+-40e18aa7 ffffffff 40e18aa7
+-442b1bc0 ffffffff 442b1ba8
+-416abf00 ffffffff 416abf60
+-41c60aee ffffffff 41c60af1
++bfb402b3 ffffffff bfb402f6
++be5790ac ffffffff be5790a4
++43714f7e ffffffff 43714f7e
++4108cec4 ffffffff 4108cec4
++436ed88f ffffffff 436ed88f
++40e1d05f ffffffff 40e1d05f
++442a94c0 ffffffff 442a94ce
++416ba700 ffffffff 416ba6c0
++41c555b2 ffffffff 41c555b3
+ 00000002 ffffffff 00000000
+-003400dd ffffffff 00000000
++003400da ffffffff 00000000
+ // packet 11, frame 11, fit
+ 000b0020 ffffffff 00000000
+ 4066ffa4 ffffffff 4066ffa4
+@@ -187,26 +187,26 @@
+ 3f4132dc ffffffff 3f4132d1
+ 439b4e34 ffffffff 439b4e34
+ 40f1c3f8 ffffffff 40f1c3f8
+-439a2e94 ffffffff 439a2e94
+-40e6539f ffffffff 40e6539f
+-448203c0 ffffffff 448203a6
+-41a7e800 ffffffff 41a7e7e3
+-41cb89ce ffffffff 41cb89ce
++439a2934 ffffffff 439a2934
++40e60afd ffffffff 40e60afd
++4481fb80 ffffffff 4481fb73
++41a9be80 ffffffff 41a9bed7
++41cbafa2 ffffffff 41cbafa4
+ 00000002 ffffffff 00000000
+ 003000d8 ffffffff 00000000
+ // packet 15, frame 15, fit
+ 000f0020 ffffffff 00000000
+-402fa168 ffffffff 402fa16b
+-c0d0e5f5 ffffffff c0d0e5f5
+-40f52d30 ffffffff 40f52d2f
+-41036688 ffffffff 41036688
+-40d4aed4 ffffffff 40d4aed4
+-4108f9c2 ffffffff 4108f9c2
+-41d84486 ffffffff 41d84488
+-40aa7230 ffffffff 40aa7238
+-41adad70 ffffffff 41adad75
++403093d0 ffffffff 403093d2
++c0ce4846 ffffffff c0ce4845
++40f4bc9f ffffffff 40f4bc9f
++4101fc8c ffffffff 4101fc8b
++40d523af ffffffff 40d523af
++410967f4 ffffffff 410967f4
++41d73958 ffffffff 41d73955
++40ab6d58 ffffffff 40ab6d59
++41ad9314 ffffffff 41ad9318
+ 00000001 ffffffff 00000000
+-00280039 ffffffff 00000000
++00280038 ffffffff 00000000
+ // packet 16, frame 16, fit
+ 00100020 ffffffff 00000000
+ 4051fc44 ffffffff 4051fc43
+@@ -265,50 +265,50 @@
+ bea94fc0 ffffffff bea94fc9
+ 43201a75 ffffffff 43201a75
+ 410ce92c ffffffff 410ce92c
+-431e42c0 ffffffff 431e42c0
+-40dce1ed ffffffff 40dce1ed
+-44101e00 ffffffff 44101df1
+-416e0600 ffffffff 416e05c1
+-41c33f72 ffffffff 41c33f73
++431e1594 ffffffff 431e1594
++40dc6379 ffffffff 40dc6379
++4418aaa0 ffffffff 4418aa9c
++41817b80 ffffffff 41817b58
++41c3681e ffffffff 41c3681c
+ 00000002 ffffffff 00000000
+ 003400e1 ffffffff 00000000
+ // packet 21, frame 21, fit
+ 00150020 fffffbff 00000000
+-bfa08e19 ffffffff bfa08e06
+-be51e74e ffffffff be51e742
+-43878e84 ffffffff 43878e84
+-4109ae76 ffffffff 4109ae76
+-4385f2b2 ffffffff 4385f2b2
+-40dc5875 ffffffff 40dc5875
+-4477a780 ffffffff 4477a782
+-41aa8140 ffffffff 41aa815d
+-41c4faa8 ffffffff 41c4faa8
++bf9887db ffffffff bf988815
++be554f7c ffffffff be554f5e
++43878453 ffffffff 43878453
++4109cbdd ffffffff 4109cbdc
++4385ef95 ffffffff 4385ef95
++40dc14e6 ffffffff 40dc14e6
++4476ed80 ffffffff 4476edc8
++41ac7500 ffffffff 41ac751a
++41c51ac2 ffffffff 41c51ac3
+ 00000002 ffffffff 00000000
+-003800e3 ffffffff 00000000
++003400e1 ffffffff 00000000
+ // packet 22, frame 22, fit
+ 00160020 fffff1f8 00000400
+ bfa4a49b 00000000 bfa4a4bc
+ c0356439 00000000 c0356435
+ 431ecdbc 00000000 431ecdbc
+ 4137990d 00000000 4137990c
+-431df2eb 00000000 431df2eb
+-4137ba39 00000000 4137ba39
+-43db7f40 00000000 43db7f73
+-415d8f00 00000000 415d8f68
+-425e6550 00000000 425e6551
++431dec9c 00000000 431dec9c
++4137aa98 00000000 4137aa98
++43dbaac0 00000000 43dbaad7
++415f2300 00000000 415f2325
++425e465c 00000000 425e465d
+ 00000002 ff000000 00000000
+ 002c00be 00000000 00000000
+ // packet 23, frame 23, fit
+ 00170020 ffffffff 00000000
+-bfdeec31 ffffffff bfdeebca
+-c07a72d1 ffffffff c07a72d7
+-432252a6 ffffffff 432252a6
+-41499145 ffffffff 41499147
+-43210d31 ffffffff 43210d31
+-4135b71d ffffffff 4135b71d
+-43dcbe40 ffffffff 43dcbe43
+-416bd200 ffffffff 416bd21f
+-425cb824 ffffffff 425cb825
++bfda8df2 ffffffff bfda8d6c
++c079ccbe ffffffff c079ccb1
++432247cf ffffffff 432247cf
++4149691e ffffffff 4149691c
++43210fdc ffffffff 43210fdc
++4135c422 ffffffff 4135c422
++43dc9d00 ffffffff 43dc9ce2
++416c3900 ffffffff 416c38e0
++425c92b0 ffffffff 425c92af
+ 00000002 ffffffff 00000000
+-003000cd ffffffff 00000000
++003000cc ffffffff 00000000
+ ffffffff 00000000 00000000
 diff -ruN a/tests/cases/blink/expected.hex b/tests/cases/blink/expected.hex
 --- a/tests/cases/blink/expected.hex
 +++ b/tests/cases/blink/expected.hex
@@ -599,6 +750,265 @@ diff -ruN a/tests/cases/truncate/expected.hex b/tests/cases/truncate/expected.he
  // packet 4, frame 4, cut
  0004000a ffffffff 00000000
  00000000 ffffffff 00000000
+@@ -79,17 +79,17 @@
+ 00480117 ffffffff 00000000
+ // packet 6, frame 6, fit
+ 00060000 ffffffff 00000000
+-40da9083 ffffffff 40da9082
+-c016a5c0 ffffffff c016a5c0
+-41751db0 ffffffff 41751db0
+-40ed215f ffffffff 40ed215f
+-416722db ffffffff 416722db
+-40f16d5f ffffffff 40f16d5f
+-41ff0c08 ffffffff 41ff0c0f
+-40a74030 ffffffff 40a74032
+-41d101f0 ffffffff 41d101ef
++40d8213c ffffffff 40d8213d
++c01e1ef2 ffffffff c01e1ef1
++41767b2d ffffffff 41767b2d
++40f10f00 ffffffff 40f10f00
++4166fecf ffffffff 4166fecf
++40f0855c ffffffff 40f0855c
++41fce870 ffffffff 41fce872
++40a65230 ffffffff 40a65232
++41cfc3ec ffffffff 41cfc3ec
+ 00000001 ffffffff 00000000
+-001c002d ffffffff 00000000
++001c002b ffffffff 00000000
+ // packet 7, frame 7, cut
+ 0007000a ffffffff 00000000
+ 00000000 ffffffff 00000000
+@@ -109,26 +109,26 @@
+ c02aa1a6 ffffffff c02aa1a7
+ 41936647 ffffffff 41936647
+ 40dfad34 ffffffff 40dfad34
+-418745d1 ffffffff 418745d1
+-40ec187f ffffffff 40ec187f
+-4216ea18 ffffffff 4216ea10
+-40fe5810 ffffffff 40fe57f8
+-41d8635a ffffffff 41d8635a
++41875aff ffffffff 41875aff
++40ebd453 ffffffff 40ebd453
++42189978 ffffffff 42189981
++41055458 ffffffff 41055462
++41d8b050 ffffffff 41d8b052
+ 00000001 ffffffff 00000000
+ 001c0031 ffffffff 00000000
+ // packet 9, frame 9, fit
+ 00090000 ffffffff 00000000
+-40d5ae81 ffffffff 40d5ae81
+-c02c59e0 ffffffff c02c59df
+-4177c4b9 ffffffff 4177c4b9
+-40f8a93d ffffffff 40f8a93d
+-41666a44 ffffffff 41666a44
+-40eef182 ffffffff 40eef182
+-41ffa848 ffffffff 41ffa848
+-40a49320 ffffffff 40a49318
+-41d14fe4 ffffffff 41d14fe1
++40d53bfc ffffffff 40d53bfc
++c026ba26 ffffffff c026ba24
++41781be3 ffffffff 41781be3
++40f593f6 ffffffff 40f593f4
++41669f8e ffffffff 41669f8e
++40efa0bf ffffffff 40efa0bf
++41fc8210 ffffffff 41fc821a
++40a4fdc0 ffffffff 40a4fdc2
++41cf8b08 ffffffff 41cf8b09
+ 00000001 ffffffff 00000000
+-0020002e ffffffff 00000000
++0020002b ffffffff 00000000
+ // packet 10, frame 10, cut
+ 000a000a ffffffff 00000000
+ 00000000 ffffffff 00000000
+@@ -148,11 +148,11 @@
+ c02aa1a6 ffffffff c02aa1a7
+ 41936647 ffffffff 41936647
+ 40dfad34 ffffffff 40dfad34
+-4186f8b0 ffffffff 4186f8b0
+-40eb1fb2 ffffffff 40eb1fb2
+-421761a0 ffffffff 421761aa
+-41026428 ffffffff 4102642c
+-41d8e662 ffffffff 41d8e663
++4186ac49 ffffffff 4186ac49
++40eac48d ffffffff 40eac48d
++4217d540 ffffffff 4217d544
++41032af0 ffffffff 41032afe
++41d81476 ffffffff 41d81478
+ 00000001 ffffffff 00000000
+ 001c0031 ffffffff 00000000
+ // packet 12, frame 12, fit
+@@ -187,11 +187,11 @@
+ c02aa1a6 ffffffff c02aa1a7
+ 41936647 ffffffff 41936647
+ 40dfad34 ffffffff 40dfad34
+-4187cec5 ffffffff 4187cec5
+-40ed3b14 ffffffff 40ed3b14
+-4213e6c8 ffffffff 4213e6cb
+-40efb3d0 ffffffff 40efb3e2
+-41d7531e ffffffff 41d75320
++4187809d ffffffff 4187809d
++40ec3fb2 ffffffff 40ec3fb2
++421467d0 ffffffff 421467d4
++40f659b0 ffffffff 40f659b4
++41d7dc80 ffffffff 41d7dc82
+ 00000001 ffffffff 00000000
+ 001c0031 ffffffff 00000000
+ // packet 15, frame 15, fit
+@@ -200,11 +200,11 @@
+ c01cf296 ffffffff c01cf29a
+ 41bcfaff ffffffff 41bcfaff
+ 40f018dc ffffffff 40f018de
+-41b178c1 ffffffff 41b178c1
+-40ee304d ffffffff 40ee304d
+-4214fa50 ffffffff 4214fa54
+-40d6bfa0 ffffffff 40d6bf91
+-41ccd7a4 ffffffff 41ccd7a0
++41b0c04d ffffffff 41b0c04d
++40ed1207 ffffffff 40ed1207
++421b2838 ffffffff 421b2840
++40eb1780 ffffffff 40eb178c
++41cdf3a4 ffffffff 41cdf3a5
+ 00000001 ffffffff 00000000
+ 001c0027 ffffffff 00000000
+ // packet 16, frame 16, cut
+@@ -261,30 +261,30 @@
+ 00000000 ffffffff 00000000
+ // packet 20, frame 20, fit
+ 00140000 ffffffff 00000000
+-40aa5d21 ffffffff 40aa5d24
+-c02aa1a6 ffffffff c02aa1a7
+-41d36647 ffffffff 41d36647
+-40dfad34 ffffffff 40dfad34
+-41c5c952 ffffffff 41c5c952
+-40ef88b3 ffffffff 40ef88b3
+-42353050 ffffffff 4235305c
+-4114ca30 ffffffff 4114ca37
+-41d51aea ffffffff 41d51ae8
++40a90721 ffffffff 40a90726
++c02ae067 ffffffff c02ae068
++41d3cd55 ffffffff 41d3cd54
++40dfbcf6 ffffffff 40dfbcf7
++41c4e276 ffffffff 41c4e276
++40ee4ec5 ffffffff 40ee4ec5
++423c8730 ffffffff 423c872c
++411fdce0 ffffffff 411fdce0
++41d5355a ffffffff 41d53559
+ 00000001 ffffffff 00000000
+-001c0031 ffffffff 00000000
++001c0030 ffffffff 00000000
+ // packet 21, frame 21, fit
+ 00150000 ffffffff 00000000
+-bfafef59 ffffffff bfafef6e
+-be116e55 ffffffff be116e5b
+-43674533 ffffffff 43674533
+-4108726a ffffffff 4108726a
+-4364b41f ffffffff 4364b41f
+-40dded95 ffffffff 40dded95
+-444b74c0 ffffffff 444b74da
+-419807c0 ffffffff 419807d8
+-41c4ff28 ffffffff 41c4ff26
++bfb65d0f ffffffff bfb65d4f
++be3d9899 ffffffff be3d98b4
++436754ad ffffffff 436754ad
++41092d16 ffffffff 41092d16
++4364b8bf ffffffff 4364b8bf
++40dde35a ffffffff 40dde35a
++444aef80 ffffffff 444aefa8
++41984140 ffffffff 41984138
++41c4e68e ffffffff 41c4e68d
+ 00000002 ffffffff 00000000
+-003800de ffffffff 00000000
++003400dc ffffffff 00000000
+ // packet 22, frame 22, cut
+ 0016000a ffffffff 00000000
+ 00000000 ffffffff 00000000
+@@ -369,11 +369,11 @@
+ c0c2eaa1 ffffffff c0c2eaa3
+ 40e1d8a2 ffffffff 40e1d8a3
+ 41336b06 ffffffff 41336b08
+-40d65359 ffffffff 40d65359
+-41469aca ffffffff 41469aca
+-41cefd60 ffffffff 41cefd5f
+-406c73e0 ffffffff 406c73bf
+-41cb6d78 ffffffff 41cb6d73
++40d602f6 ffffffff 40d602f6
++4145bbee ffffffff 4145bbee
++41cdecfe ffffffff 41cdecfe
++4070f680 ffffffff 4070f67b
++41ce5340 ffffffff 41ce533a
+ 00000001 ffffffff 00000000
+ 00200034 ffffffff 00000000
+ // packet 29, frame 29, fit
+@@ -382,26 +382,26 @@
+ c0e90386 ffffffff c0e90381
+ 410526fb ffffffff 410526fa
+ 415b42b6 ffffffff 415b42b3
+-40e48591 ffffffff 40e48591
+-416390b2 ffffffff 416390b2
+-41c10ec0 ffffffff 41c10ec3
+-40681260 ffffffff 40681264
+-41c46dd0 ffffffff 41c46dcb
++40e3ce2f ffffffff 40e3ce2f
++4162f0c7 ffffffff 4162f0c7
++41c0c072 ffffffff 41c0c071
++40711c00 ffffffff 40711bff
++41c59c68 ffffffff 41c59c62
+ 00000001 ffffffff 00000000
+ 0028002b ffffffff 00000000
+ // packet 30, frame 30, fit
+ 001e0000 ffffffff 00000000
+-4052bb8d ffffffff 4052bb8e
+-c0ea4f72 ffffffff c0ea4f6f
+-40f0bb7b ffffffff 40f0bb7a
+-414a3a94 ffffffff 414a3a92
+-40dd1bc2 ffffffff 40dd1bc2
+-41543db0 ffffffff 41543db0
+-41d8f25c ffffffff 41d8f25d
+-4073a740 ffffffff 4073a743
+-41bd82a0 ffffffff 41bd829f
++4055604a ffffffff 40556048
++c0e7b1bf ffffffff c0e7b1bd
++40ef4214 ffffffff 40ef4214
++4148d5f0 ffffffff 4148d5ef
++40ddb35a ffffffff 40ddb35a
++4154994b ffffffff 4154994b
++41d81a3a ffffffff 41d81a37
++40769760 ffffffff 4076975e
++41bd0a28 ffffffff 41bd0a29
+ 00000001 ffffffff 00000000
+-00280034 ffffffff 00000000
++00280033 ffffffff 00000000
+ // packet 31, frame 31, fit
+ 001f0000 fffff1f8 00000400
+ 4065f544 00000000 4065f545
+@@ -443,17 +443,17 @@
+ 00000000 ffffffff 00000000
+ // packet 34, frame 34, fit
+ 00220000 ffffffff 00000000
+-410d4c6e ffffffff 410d4c6c
+-c09e84bb ffffffff c09e84bc
+-41fd04d2 ffffffff 41fd04d3
+-4181a162 ffffffff 4181a162
+-41f53be4 ffffffff 41f53be4
+-4185e580 ffffffff 4185e580
+-4289a528 ffffffff 4289a51c
+-41314b80 ffffffff 41314b7d
+-42aae160 ffffffff 42aae15f
++410d1800 ffffffff 410d17fd
++c09fff23 ffffffff c09fff25
++41fd1fb7 ffffffff 41fd1fb8
++418205ba ffffffff 418205bb
++41f4fcd7 ffffffff 41f4fcd7
++41856630 ffffffff 41856630
++42896860 ffffffff 42896865
++4134f4a0 ffffffff 4134f477
++42ab452c ffffffff 42ab4525
+ 00000001 ffffffff 00000000
+-004000b2 ffffffff 00000000
++004000b1 ffffffff 00000000
+ // packet 35, frame 35, fit
+ 00230000 ffffffff 00000000
+ 41224c39 ffffffff 41224c3d
 diff -ruN a/tests/cases/workload/expected.hex b/tests/cases/workload/expected.hex
 --- a/tests/cases/workload/expected.hex
 +++ b/tests/cases/workload/expected.hex
