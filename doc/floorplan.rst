@@ -401,13 +401,19 @@ before the tree builder runs (``flow/clock_plan.tcl``, sourced by
   became 169 on the fixed outline.
 * **Tree builder.** ``clock_tree_synthesis -clk_nets`` expands only the
   twelve register nets, every gated net and ``clk_pixel``, so the trunk is
-  left as built.
-* **Balance.** After the tree, ``flow/clock_balance.tcl`` takes the mean
-  arrival of every branch (a tap's free registers, or one gate copy's
-  registers) at SS and adds ``BUFx2`` delay buffers at each early branch's
-  root until every branch is within 0.7 of a buffer (13 ps) of the latest
-  branch before balancing. The SDC is sourced again only after this, since
-  its port budgets take the registers' mean arrival.
+  left as built. A register that the builder leaves more than 40 um from
+  its leaf buffer is moved to the nearest leaf of the same tree within
+  40 um that has fewer than 24 registers, and registers with no such leaf
+  get a copy of their leaf buffer at their centre (``flow/cts_post.tcl``).
+* **Balance.** After the tree and the SRAM clock buffers,
+  ``flow/clock_balance.tcl`` takes the mean arrival of every branch (a
+  tap's free registers, or one gate copy's registers) at SS, with the
+  latest branch as the target. Each round adds ``BUFx2`` delay buffers at a
+  branch's root, or takes back ones it added, by the nearest whole number
+  of 18 ps steps. A buffer adds about 19 ps, and 24 to 30 ps where it
+  drives the root, so a count that swings between two values is settled on
+  the one measured nearer the target. The SDC is sourced again only after
+  this, since its port budgets take the registers' mean arrival.
 
 The trunk cannot be shorter than the route from the south-edge port to the
 north-west taps, about 390 um. At SS a ``BUFx16f`` stage with 65 um of wire
@@ -425,13 +431,20 @@ Further points of the tree stage:
 * Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in
   place of the platform's default, which is about 2.7 times as resistive.
 * The SRAM clock pins are taken off their net before the tree is built
-  (``flow/cts_pre.tcl``). Afterwards (``flow/cts_macro_clocks.tcl``) each
-  SRAM gets a ``BUFx12f`` of its own beside its clock pin, fed from the
-  register tree of its nearest tap, or from the balance buffers ahead of
-  that tree's root, at the level whose arrival comes nearest
-  20 ps ahead of the mean register arrival at the slow corner
-  (``ET_MACRO_CLOCK_LEAD``). A slightly early SRAM clock needs fewer hold
-  buffers at its 50 ps input hold and gives its read data more time.
+  (``flow/cts_pre.tcl``). After the tree and before the balance
+  (``flow/cts_macro_clocks.tcl``), each SRAM gets a ``BUFx12f`` of its own
+  beside its clock pin, fed from the register tree of its nearest leaf.
+  The balance must see this load, because a ``BUFx12f`` with its wire can
+  delay the registers of its branch by up to 14 ps. Since the balance
+  delays every level of a branch alike, the level is the latest one that
+  lies at least 11 ps ahead of that branch's own mean arrival at SS, or
+  the branch's root net if none does. After the balance, ``BUFx2`` delay
+  buffers ahead of the SRAM's ``BUFx12f`` bring its clock to the nearest
+  step of 20 ps ahead of the mean arrival of all ``clk_core`` registers
+  (``ET_MACRO_CLOCK_LEAD``). They can only delay, so an SRAM whose root
+  net already arrives later than that stays where the root puts it. A
+  slightly early SRAM clock needs fewer hold buffers at its 50 ps input
+  hold and gives its read data more time.
 * The SDC is sourced again after the tree (``set clock_tree_built 1``), so
   that the port budgets count from the mean clock arrival, and setup and
   hold are then repaired with a hold margin of 10 ps.

@@ -7,7 +7,8 @@
 #   hold_margin_ps  hold slack left at every data pin of the leaf's registers after the delay; a negative
 #                   figure leaves that much to the hold repair that follows
 #   cell            the buffer master inserted ahead of the leaf's sinks
-#   max_delay       the most that one buffer is taken to add (ps)
+#   max_delay       the most that one buffer is taken to add (ps); a leaf whose clock arrives within this
+#                   of the latest register clock is left alone, so that the tree's skew does not grow
 # Reads the timing of the loaded corners (parasitics already read). Returns the leaf nets that changed.
 # Only nets whose every sink is a register are taken: leaves that clock a macro, a clock gate or a
 # buffer are left alone (the SRAM clock pins are placed against the register mean),
@@ -62,6 +63,28 @@ proc eco_useful_skew {margin hold_margin cell {max_delay 25}} {
     }
   }
   puts "eco_skew: [dict size $leaves] register leaves hold failing setup endpoints"
+
+  # the latest register clock arrival, which no delayed leaf may pass: a leaf already near it would
+  # widen the tree's skew by what it gains
+  set latest -1e9
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set clock_iterm [eco_skew_clock_iterm $inst]
+    if { $clock_iterm eq "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$clock_iterm getMTerm] getName]]
+    if { $pin eq "" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival ne "INF" && $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  puts [format "eco_skew: latest register clock arrival %.1f ps" $latest]
 
   set changed {}
   foreach {name worst} $leaves {
@@ -143,6 +166,10 @@ proc eco_useful_skew {margin hold_margin cell {max_delay 25}} {
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set before_arrival [get_property [lindex $pins 0] arrival_max_rise]
+    if { $before_arrival + $max_delay > $latest } {
+      puts [format "eco_skew: %s left alone (clock at %.1f ps, within %.0f ps of the latest)" $name $before_arrival $max_delay]
+      continue
+    }
     insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_skew_[llength $changed] -net_name eco_skew_net_[llength $changed]
