@@ -410,11 +410,14 @@ module cnn_fetch
   assign skip_blocks = ((skip_bytes[11:3] - skip_first) < 9'(BLOCKS)) ? skip_bytes[11:3] - skip_first : 9'(BLOCKS);
   assign skip_flat = skip_first + 9'(skip_index);
 
+  // the sequencer gives a skip pass the ring slot of its first position, and
+  // its two or four positions never straddle two slots, so the carry out of
+  // this sum is dropped and the store choice stays off the read grant's path
   always_comb begin
     skip_located.store = skip_pass.skip_store;
     skip_located.position = skip_flat[7:0];
     if (skip_pass.skip_store < STORE_L2_0) begin
-      skip_located = ring_locate(skip_pass.skip_store, skip_pass.offset0, skip_flat[7:0]);
+      skip_located.position = {skip_pass.offset0, 3'd0} + skip_flat[7:0];
     end
   end
 

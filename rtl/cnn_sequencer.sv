@@ -566,7 +566,7 @@ module cnn_sequencer
       end
       LAYER_DEC1: begin
         deep_descriptor.in_store0 = STORE_L2_0 + 4'(mod3({1'b0, g23} + {1'b0, variant[1], 1'b0}));
-        deep_descriptor.skip_store = {1'b0, ring_row[0][7:5]};
+        deep_descriptor.skip_store = ring_locate({1'b0, ring_row[0][7:5]}, ring_row[0][4:0], deep_f0[10:3]).store;
         deep_descriptor.offset0 = ring_row[0][4:0];
         deep_descriptor.out_store = STORE_DEC1;
       end
