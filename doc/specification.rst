@@ -682,8 +682,8 @@ no row slot is overwritten while it is live. :doc:`schedule` lists, for each
 pool at ``LANES`` 16 and 24, each slot's writer, its last reader and the
 margin to its next write. The model runs frames of one width and places one
 stem row in each ring slot. This is the conservative case of the stem
-ring, because with ``m`` rows a slot a row's place is written again no
-sooner than six rows later.
+ring, because a row of ``W/16`` units in the ring of 192 is written over no
+sooner than six rows later at any width.
 
 The model still uses an earlier cost model: ``terms + 4`` cycles a pass,
 31 cycles a mid_dw pass, ``max(12, 2 LANES)`` cycles a head pass and 24
