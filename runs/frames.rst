@@ -120,6 +120,19 @@ copy of the RTL whose free count ignores the live rows, a W = 320 frame of
 ``workload`` passed. The mended RTL runs the same input with bit 10 set as
 due.
 
+Timing
+------
+
+Global placement of ``a003365`` read -130.6 ps at SS on the skip read path
+of the fetch unit: the position sum, its carry into the choice of slot, the
+row-store arbiter, the window grant and the head pass register. A skip pass
+covers two positions from an even one, which never straddle two slots, so
+in ``af0fc02`` the sequencer gives each dec1 pass the slot of its first
+position and the fetch unit adds the origin only for the address. Global
+placement of ``af0fc02`` then read -29.6 ps (``u_fit``), the tree stage
+-40.3 ps and the global route -44.9 ps, both at
+``u_stats/u_pupil/root_t2[27]`` (``runs.rst``).
+
 Size
 ----
 

@@ -496,3 +496,39 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0 (``routing``)
      - 23,390.2
+   * - ``east`` of ``a003365`` (flow of ``358a51d``): global placement, stopped there
+     - :doc:`frames`
+     - global placement
+     - -0.1306 (placement estimate, skip read path of the fetch unit)
+     - -9.593
+     - -0.0144
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``af0fc02`` (flow of ``05bb784``): global placement
+     - :doc:`frames`
+     - global placement
+     - -0.0296 (placement estimate)
+     - -0.200
+     - -0.0132
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``af0fc02``: tree stage with the new tree scripts (14 min at 14 threads, 4,230 hold buffers); register skew 63.5 ps at SS, SRAM clocks -25.8 to -2.9 ps from the register mean
+     - :doc:`clock_skew`
+     - clock tree
+     - -0.0403 (placement parasitics)
+     - -0.499
+     - +0.0044
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``af0fc02``: global route and its repair (27 min, 587 hold buffers)
+     - :doc:`frames`
+     - global route
+     - -0.0449 (global-route parasitics, ``u_stats/u_pupil/root_t2[27]``)
+     - -0.408
+     - +0.0100
+     - 0
+     - \-
+     - \-
