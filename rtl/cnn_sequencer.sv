@@ -810,7 +810,7 @@ module cnn_sequencer
   // within frames of one width a new row n also waits for row n - 6 - slack,
   // which bounds the lag of the deep work as the six-slot ring did, so that
   // input faster than the line rule overruns the stem feed. the rule rests
-  // while the deep work is on a frame of another width, and slack takes the
+  // while the deep list holds a frame of another width, and slack takes the
   // rows that piled up meanwhile, counted when the deep work reaches the
   // first group of a new width
   logic [9:0] slack;
@@ -833,16 +833,25 @@ module cnn_sequencer
   assign lag_row = stem_issued - slack - 10'd6;
 
   always_comb begin
+    logic other_width;
     lag_behind = 1'b0;
+    other_width = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       logic [9:0] age;
+      logic       listed;
       age = lag_row - deep_entry[i].first_row;
-      if (((3'(i) - deep_head[2:0]) < 3'(deep_used) || (deep_used == 4'(ENTRIES))) && !deep_entry[i].cut &&
-          (deep_entry[i].w16 == stem_frame[0].w16) && (age < {2'd0, deep_entry[i].groups, 2'd0})) begin
+      listed = ((3'(i) - deep_head[2:0]) < 3'(deep_used) || (deep_used == 4'(ENTRIES))) && !deep_entry[i].cut;
+      if (listed && (deep_entry[i].w16 == stem_frame[0].w16) && (age < {2'd0, deep_entry[i].groups, 2'd0})) begin
         lag_behind = 1'b1;
       end
+      if (listed && (deep_entry[i].w16 != stem_frame[0].w16)) begin
+        other_width = 1'b1;
+      end
     end
-    if ((deep_head == deep_tail) || current.cut || (current.w16 != stem_frame[0].w16) || !rows_live ||
+
+    // a frame of another width between the deep work and the stem breaks the
+    // run of one width, and its rows and the gap it leaves are no lag
+    if ((deep_head == deep_tail) || current.cut || other_width || !rows_live ||
         ((lag_row - oldest_row) >= live_rows)) begin
       lag_behind = 1'b0;
     end
