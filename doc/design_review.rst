@@ -215,3 +215,97 @@ written, and the plan was changed as shown.
        only by a complete set that checks. Frames started without it keep
        the previous context and report settings stale.
      - run ``config``
+
+Review of the packed stem ring and the deep list
+------------------------------------------------
+
+The stem ring, the deep list and the handling of cuts and changes of width
+changed after the first layout (``a003365``). That part of the plan was
+reviewed again, by a reader given only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - 512 x 16, then 208 x 8 (or 16 x 8), then 512 x 16, all at the line
+       rule: row ``n - 6 - s`` of the third frame's first row falls into the
+       first frame's last group, live for about 31,000 more core cycles, so
+       the stem feed overruns on legal input.
+     - serious
+     - The lag rule applies only while every frame in the deep list has the
+       stem's width (``6c54640``).
+     - run ``blanking``, section of a short frame between two wide ones
+   * - T2
+     - The capacity argument in Sequencer order took fewer than one unit
+       every 640 core cycles. Within a line the stem writes a unit every
+       256, and a frame cut after its line 1 brings one every
+       ``576 + 1024/W``. Worst counts are 64, 64, 76 and 81 units against
+       64, 96, 128 and 160 free.
+     - minor
+     - The argument now gives those counts and says that a cut frame's
+       rows keep their units until the rows before them are let go. No
+       unit is spare at the first release.
+     - run ``blanking``, section with a frame cut after its line 1
+   * - T3
+     - A ready stem pass already holds 5 of the feed's 32 columns, so it
+       may wait 448 core cycles at 16 lanes (384 at 32), not 512.
+     - minor
+     - Specification, Schedule model, gives 448 and 384.
+     - \-
+   * - T4
+     - After a change from W = 512 to 16, ``s`` stays near 70 rows for the
+       rest of that width, so lines shorter than the rule overrun the feed
+       only after about 70 rows of lag.
+     - minor
+     - No change. It needs input outside the line rule, where results are
+       not defined. The ring's units still hold the stem back, so no live
+       row is written over, and the feed overruns once the ring is full.
+     - \-
+   * - T5
+     - Ten one-word frames during a wide frame's last group need eleven
+       deep-list entries and overflow the argmax's event queue. The plan
+       gave no outcome, and the frame-period rule had no start for a frame
+       without a window pixel.
+     - minor
+     - The case breaks the frame-period rule. Interface, Where requests
+       meet, now says that the outcome is then not defined, the rule counts
+       such a frame from its frame end, and Sequencer order bounds the list
+       at six entries within the rule.
+     - \-
+   * - T6
+     - After a cut whose last announced logit row is in slot 0, "at most
+       one logit row held" and "slot 0 free" differ while the argmax still
+       holds that row.
+     - minor
+     - No change. The argmax lets the row go when it takes the cut, which
+       follows the frame's last announced row, and the next frame's first
+       head row comes only after that frame's first group.
+     - run ``truncate``
+   * - T7
+     - Tables and the frame-period factor gave 24 lanes, which the plan no
+       longer allows, and nothing for 32. Frames of ``1.25 W`` lines were
+       used where 16 lanes need ``1.25 W + 4``.
+     - minor
+     - Specification, Latency and frame period, gives the 16-lane factor
+       (2.7) and says that the model has not been run at 32 lanes. The
+       24-lane model figures stay as the model's.
+     - \-
+   * - T8
+     - ``rst_pixel_n`` falls one ``clk_pixel`` cycle after a frame's last
+       window pixel entered the port. The window says the frame is
+       complete, but the pixel is still in the FIFO and is lost.
+     - minor
+     - Interface, Where requests meet: either outcome is correct within two
+       ``clk_pixel`` cycles.
+     - \-
+
+The review also showed, while its first case was built, that a complete
+16 x 8 frame right behind a 512 x 16 frame reaches the solver while the
+solver still fits the wider frame, and is dropped. Interface, section
+Back-pressure, states this case, and it stays open.

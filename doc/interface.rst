@@ -513,7 +513,8 @@ is a requirement on the frame period. It is met when the third frame starts
 at least 350,000 core cycles after the frame's last window pixel (see
 `Throughput and latency`_), and, while the window size does not change, when
 each frame has at least 16 lines with lines as long as `Window`_ requires
-(:doc:`specification`, section Latency and frame period).
+(:doc:`specification`, section Latency and frame period). A frame without a
+window pixel counts from its frame end.
 
 Gaze packets
 ------------
@@ -683,8 +684,11 @@ the solver, and the output adds it to its own count when the result
 arrives. The sum saturates at 255. The packets received and the dropped
 counts they carry therefore account for every accepted frame start, except
 for drops after the last packet. With ``gaze_tready`` high and the rules of
-`Window`_ and `Frame context`_ kept, only a cut frame can be dropped, and
-every complete frame gets its packet.
+`Window`_ and `Frame context`_ kept, a cut frame can be dropped, and a
+complete frame only when its sums reach the solver before the solver is done
+with the frame before it. That needs a frame of one group (8 lines) whose
+deep work is shorter than the fit of the frame ahead of it, such as a
+16 x 8 frame right behind a 512 x 16 frame.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -808,6 +812,13 @@ Where requests meet
        packet offered. The engine continues with the next frame.
    * - A frame's sums reach the solver while it works on an earlier frame.
      - The frame is dropped and counted as `Back-pressure`_ gives.
+   * - ``rst_pixel_n`` falls within two ``clk_pixel`` cycles after a
+       frame's last window pixel entered the port.
+     - The order is free. The frame finishes as complete, or the pixel is
+       lost in the FIFO and the frame is aborted with bit 4.
+   * - Frames start faster than the rule of `Frame context`_ allows.
+     - A packet can carry a later frame's number, flags and fit settings.
+       Beyond that the outcome is not defined, and packets can be missing.
    * - A frame is cut while the network still works on the frames before
        it.
      - The cut frame's columns are dropped from the stem feed, behind those

@@ -348,12 +348,19 @@ finishes that group. At 16 lanes and ``W`` = 512, that group holds rows
 ``4g`` to ``4g+3`` (128 units) from before the frame's last window pixel,
 and dec1 lets them go about 38,000, 40,000, 47,000 and 50,000 core cycles
 after that pixel in RTL simulation. The stem writes the units of row ``r``
-while line ``2r+1`` arrives, and within the line rule a frame brings fewer
-than one unit every 640 core cycles at any width. By those four times the
-narrower frame has written at most 60, 63, 74 and 79 units, against 64, 96,
-128 and 160 free. The margin at the first of them is small, and a stem pass
-that reaches a unit of row ``4g`` early waits for it within the 512 core
-cycles of input that the stem feed holds.
+as line ``2r+1`` arrives, a unit every 16 pixels, and the rows of a cut
+frame keep their units until the rows before them are let go. Within the
+line rule the frames that follow have written at most 64, 64, 76 and 81
+units by those four times, against 64, 96, 128 and 160 free. The worst case
+is a frame of the wider window cut at the end of its line 1 and a third
+frame behind it. No unit is spare at the first release, and a stem pass
+that reaches a unit of row ``4g`` before dec1 lets it go waits within the
+stem feed's allowance (see `Schedule model`_).
+
+Within the frame-period rule of :doc:`interface`, section Frame context,
+the deep list holds at most six entries: the frame in the deep work, the
+two frames that may follow it, and a cut entry for each of them. The rule
+on the list's last entry is then never reached.
 
 Deep jobs run in this order, each row whole before the next starts:
 
@@ -701,8 +708,10 @@ at 16 lanes, are too fast for the network. The stem feed then fills and
 overruns, so the frame's results are not defined and bit 10 is set in the
 next packet offered, as :doc:`interface`, section Where requests meet, gives.
 
-The stem feed's 32 columns hold 512 core cycles of input, which covers a
-stem pass waiting behind two enc3 passes (about 290 cycles).
+A stem pass whose columns have arrived holds 5 of the feed's 32 columns at
+16 lanes (9 at 32), so it may wait 448 core cycles (384 at 32 lanes) before
+the feed overruns. That covers a stem pass waiting behind two enc3 passes
+(about 290 cycles).
 
 Latency and frame period
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,6 +759,7 @@ schedule model gives:
 The frame-period rule for frames of one size in :doc:`interface`, section
 Frame context, rests on these figures. At least two whole frames pass
 between a frame's last window pixel and the start of the third frame after
-it. Two frames of 16 lines of ``1.25 W`` pixels last ``640 W`` core cycles.
-In the model this exceeds the latency by a factor of at least 2.4 at every
-width from 16 to 512, of which the table shows a few.
+it. Two frames of 16 lines of ``1.25 W + 4`` pixels last ``640 W + 2,048``
+core cycles at 16 lanes. In the model this exceeds the latency by a factor
+of at least 2.7 at every width from 16 to 512 at 16 lanes, and 2.4 at 24,
+of which the table shows a few. The model has not been run at 32 lanes.
