@@ -327,19 +327,19 @@ the unit it writes holds no live row. Its first pass also waits until
 
 * if the row is its frame's first, fewer than seven of the eight entries
   of the deep list are in use, so one stays free for a cut, and
-* if the deep work is on a frame of the stem's width, row ``n - 6 - s`` is
-  not live or belongs to a frame of another width.
+* if every frame in the deep list has the stem's width, row ``n - 6 - s``
+  is not live.
 
 The deep list holds the frames in order, each with the number of groups
 whose first row has started, and an entry for each cut frame behind the
 rows of the frames before it.
 
-The last condition bounds the lag of the deep work within frames of one
-width as a ring of six rows would, so input faster than the line rule
-overruns the stem feed. ``s`` is 0 after a core reset. When the deep work
+The last condition bounds the lag of the deep work within a run of frames
+of one width as a ring of six rows would, so input faster than the line
+rule overruns the stem feed. ``s`` is 0 after a core reset. When the deep work
 starts a group whose width differs from that of the group it started
-before, ``s`` takes the number of stem rows issued since that group's first
-row. The rows that pile up while the deep work finishes a wider frame are
+before, ``s`` takes the number of stem rows issued from that group's first
+row on, that row included. The rows that pile up while the deep work finishes a wider frame are
 thereby allowed for.
 
 After a change of width with no vertical blanking, the narrower frame's

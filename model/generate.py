@@ -356,10 +356,9 @@ def run_blanking():
     s.wait_all()
     s.changed_weights(pack_weights(paint_layers()), weight_words())
     narrow_after_wide(s)
-    s.wait_all()
-    medium_after_wide(s)
-    s.wait_all()
-    overrun_after_wide(s)
+    for section in (medium_after_wide, overrun_after_wide, narrow_between, after_cut_line1):
+        s.wait_all()
+        section(s)
     return s.end()
 
 
@@ -777,6 +776,33 @@ def overrun_after_wide(s):
     s.frame(window_frame(wide_eye(158.3, 11.2), fast, 202, line_pixels=320), overrun=True)
     s.wait_all()
     s.frame(window_frame(wide_eye(161.6, 12.1), fast, 203))
+
+
+def low_eye(pupil_x):
+    # a flat pupil that keeps its boundary rows inside a window of 8 lines
+    return eyes.Eye(pupil_x=pupil_x, pupil_y=3.6, pupil_a=9.0, pupil_b=2.8, pupil_angle=0.05,
+                    iris_r=12.0, glints=[(pupil_x + 6.0, 1.5, 1.8, 1020)])
+
+
+def narrow_between(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    short = calibrated(x0=0, y0=0, width=208, height=8, blink_threshold=10)
+    s.settings(wide)
+    change_width(s, wide, wide_eye(260.4), short, [low_eye(102.7)], seed=211)
+    s.settings(wide)
+    s.frame(window_frame(wide_eye(235.8, 8.1), wide, 213))
+
+
+def after_cut_line1(s):
+    wide = calibrated(x0=0, y0=0, width=512, height=16, blink_threshold=40)
+    medium = calibrated(x0=0, y0=0, width=272, height=16, blink_threshold=40)
+    s.settings(wide)
+
+    # the second frame ends on the last word of its line 1
+    s.frame(window_frame(wide_eye(245.7), wide, 221))
+    s.frame(window_frame(wide_eye(255.1, 8.2), wide, 222), lines=2)
+    s.settings(medium)
+    s.frame(window_frame(wide_eye(135.4, 7.9), medium, 223))
 
 
 RUNS = {
