@@ -1,7 +1,7 @@
 Functional ECOs
 ===============
 
-The base RTL is frozen at commit ``a003365``, and its routed database is
+The base RTL is frozen at commit ``6c54640``, and its routed database is
 ``build/flow/results/asap7/eye_tracker/east_base/6_final.odb`` (the routed
 layout ``east`` after the timing ECO stage, ``make base``). Two changes of
 function follow it as ECOs on that database. Each starts from the base, so
@@ -239,8 +239,8 @@ Under the ECO's default the model also changes base cases, so each patch
 carries their new ``expected.hex``: ``backpressure``, ``blanking``,
 ``config``, ``labels``, ``reset_core``, ``reset_pixel`` and ``truncate`` for
 ECO 1, and all ten base bench cases for ECO 2. These files are written by
-the model of the ECO's copy on the base of ``a003365``, so they include the
-packets that ``truncate`` and ``blanking`` gained there. Their stimulus does
+the model of the ECO's copy on the base of ``1f65c3c``, so they include the
+packets that ``truncate`` and ``blanking`` gained since ``078858e``. Their stimulus does
 not change.
 
 Bench runs
@@ -313,12 +313,14 @@ and the twelve macros included) is the count the share is taken of.
 Runs
 ----
 
-The patches were last written at ``a003365`` as a unified diff between two
+The patches were last written at ``1f65c3c`` as a unified diff between two
 copies of the project made as ``eco_copy`` makes them, one with the ECO's
 changes and the cases that its own model writes. Their RTL, model,
 specification, ``design.json`` and ``tb/README.rst`` hunks are those of the
-earlier patches with the context of ``a003365``. On the present patches
-these were run:
+earlier patches with the context of ``1f65c3c``. The first two rows and the
+bench row were run on the present patches, the two ``eco_base_fails`` rows on
+the patches of ``a003365``, whose ECO runs and base RTL of those runs are
+the same:
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +331,7 @@ these were run:
      - both patches apply with ``--fuzz=0``, and ``make vectors-check`` in
        each copy shows no difference
    * - ``make vectors-check`` in copies with the patches as they were
-       before ``a003365``
+       before ``a003365`` (run at ``a003365``)
      - ``truncate`` differs for ECO 1, ``blanking`` and ``truncate`` for
        ECO 2. On the ECO 1 bench the old ``truncate`` case gives
        ``BENCH FAIL`` at packet 6, word 1 (6.80847 against 6.83014).
@@ -415,7 +417,7 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The base revision of ``a003365`` has no layout yet, so neither ECO
+* The base revision of ``6c54640`` has no routed layout yet, so neither ECO
   revision has one. The physical stage (``flow/eco_functional.tcl``) ran
   on the earlier base revision of ``078858e`` up to the global route
   (``runs/mend.rst``): 97 cells added and 18 removed for ECO 1, 192 added

@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -446,11 +446,21 @@
+@@ -453,11 +453,21 @@
  The last row is decided against a row of background below the window. The
  iris and glint accumulators are fed from the delayed row ``y`` as well.
  
@@ -98,7 +98,7 @@ diff -ruN a/rtl/boundary_unit.sv b/rtl/boundary_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -216,6 +216,15 @@
+@@ -223,6 +223,15 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -293,6 +293,21 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  41f572a6 ffffffff 41f572a6
  418455db ffffffff 418455db
  4287f3b8 ffffffff 4287f3ae
+@@ -326,10 +326,10 @@
+ 003800e1 ffffffff 00000000
+ // packet 25, frame 25, fit
+ 00190020 ffffffff 00000000
+-40b86a9c ffffffff 40b86a9e
+-bfa489fd ffffffff bfa489fb
+-42cc4236 ffffffff 42cc4236
+-4083b97a ffffffff 4083b97a
++40c1db66 ffffffff 40c1db5f
++bf987d8c ffffffff bf987d93
++42cb8e42 ffffffff 42cb8e42
++4080fc7f ffffffff 4080fc80
+ 42c18fb8 ffffffff 42c18fb8
+ 40379436 ffffffff 40379436
+ 44161990 ffffffff 4416198e
 diff -ruN a/tests/cases/config/expected.hex b/tests/cases/config/expected.hex
 --- a/tests/cases/config/expected.hex
 +++ b/tests/cases/config/expected.hex

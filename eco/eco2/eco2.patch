@@ -138,7 +138,7 @@ diff -ruN a/rtl/requant_unit.sv b/rtl/requant_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -216,6 +216,14 @@
+@@ -223,6 +223,14 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -389,7 +389,7 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  // packet 16, frame 16, fit
  00100020 ffffffff 00000000
  4051fc44 ffffffff 4051fc43
-@@ -265,50 +265,50 @@
+@@ -265,65 +265,65 @@
  bea94fc0 ffffffff bea94fc9
  43201a75 ffffffff 43201a75
  410ce92c ffffffff 410ce92c
@@ -469,7 +469,32 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  00000002 ffffffff 00000000
 -003000cd ffffffff 00000000
 +003000cc ffffffff 00000000
- ffffffff 00000000 00000000
+ // packet 24, frame 24, fit
+ 00180020 ffffffff 00000000
+-bf9de5a0 ffffffff bf9de5c9
+-be3c7e10 ffffffff be3c7ec5
+-43828bfb ffffffff 43828bfb
+-41087c5a ffffffff 41087c5d
+-43811871 ffffffff 43811871
+-40dfa077 ffffffff 40dfa077
+-446afc80 ffffffff 446afbe5
+-419914c0 ffffffff 4199143c
+-41c5e060 ffffffff 41c5e060
++bf9985e0 ffffffff bf9985fa
++be450e0b ffffffff be450e62
++4382865d ffffffff 4382865d
++4108aa6e ffffffff 4108aa6f
++43811a45 ffffffff 43811a45
++40df88c2 ffffffff 40df88c2
++446aad80 ffffffff 446aad48
++4198a140 ffffffff 4198a122
++41c5a266 ffffffff 41c5a268
+ 00000002 ffffffff 00000000
+-003800e1 ffffffff 00000000
++003800e0 ffffffff 00000000
+ // packet 25, frame 25, fit
+ 00190020 ffffffff 00000000
+ 40b86a9c ffffffff 40b86a9e
 diff -ruN a/tests/cases/blink/expected.hex b/tests/cases/blink/expected.hex
 --- a/tests/cases/blink/expected.hex
 +++ b/tests/cases/blink/expected.hex
