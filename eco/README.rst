@@ -319,8 +319,8 @@ changes and the cases that its own model writes. Their RTL, model,
 specification, ``design.json`` and ``tb/README.rst`` hunks are those of the
 earlier patches with the context of ``1f65c3c``. The first two rows and the
 bench row were run on the present patches, the two ``eco_base_fails`` rows on
-the patches of ``a003365``, whose ECO runs and base RTL of those runs are
-the same:
+the patches and base RTL of ``a003365``. The ECOs' own runs have not changed
+since:
 
 .. list-table::
    :header-rows: 1
