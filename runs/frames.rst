@@ -108,6 +108,22 @@ In RTL simulation of W = 512 followed by W = 16, dec1 let rows ``4g`` to
 52,200 cycles after it. With W = 352 following, row ``4g`` went 39,000
 cycles after it, because the narrower frame's stem passes come first.
 
+A short frame of another width between two wide frames
+-------------------------------------------------------
+
+A review of the changed plan (design review, T1) found that the lag rule
+stalled the stem when a short frame of another width lay between two frames
+of one width. With 512 x 16, 208 x 8 and 512 x 16 at the line rule, row
+``n - 6 - s`` of the third frame's first row fell into the first frame's
+last group, which stays live for about 31,000 more core cycles, and the
+stem feed overran. In ``6c54640`` the rule applies only while every frame in
+the deep list has the stem's width. The new section of ``blanking`` failed
+on ``af0fc02`` (bit 10 in its first packet, zero results in its third) and
+passes on ``6c54640``. The same case with a 16 x 8 middle frame no longer
+stalls either, but the 16 x 8 frame is dropped, because its sums reach the
+solver while the solver still fits the 512-wide frame (interface, section
+Back-pressure). That drop stays open.
+
 Check of the check
 ------------------
 
