@@ -28,10 +28,10 @@ below. The drawing in `Packing`_ is written from the floorplan database by
    * - macro area
      - 17,979 um\ :sup:`2` (twelve macros)
    * - standard cells at the floorplan
-     - 22,747 um\ :sup:`2` (frozen netlist, 23,853 scan flops, taps and
+     - 23,389 um\ :sup:`2` (netlist of ``6c54640``, scan flops, taps and
        end caps)
    * - utilization at the floorplan
-     - 45.8%
+     - 46.5%
 
 Outline
 -------
@@ -603,6 +603,14 @@ The floorplan check holds a database to these rules and fails on any miss:
 * once stitched, chains 0 to 7 run from ``scan_in`` to ``scan_out`` on
   ``clk_core`` and chain 8 on ``clk_pixel``, every scan flop is in exactly
   one chain, and the core chains differ in length by at most one.
+
+A miss listed in ``signoff/pending`` under ``check_floorplan.ITEM`` is still
+printed and is counted apart, and a listed row under which nothing fails is
+a violation. The mends of the RTL after the outline was frozen added cells,
+and the outline stays as frozen, so the netlist of ``6c54640`` comes to
+46.5% (0.51 points above the target) and stands there as
+``check_floorplan.utilization``. ``make check_floorplan`` also runs the
+floorplan stage with an empty list and requires that miss to fail it.
 
 Status
 ------

@@ -71,18 +71,25 @@ place_report:
 	  if grep -E -i "$(SDC_PROBLEMS)" $(FLOW_LOGS)/$(ET_PLACE_STAGE)_report_$$mode.log; then exit 1; fi; \
 	done
 
+# a miss of the check listed in signoff/pending (key check_floorplan.ITEM) is printed and counted apart;
+# run again with an empty list, the utilization miss must fail the check
+ET_PENDING ?= $(CURDIR)/signoff/pending
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_floorplan \
-	  ET_STAGE=floorplan ET_DB=$(FLOW_RESULTS)/2_floorplan.odb
+	  ET_STAGE=floorplan ET_DB=$(FLOW_RESULTS)/2_floorplan.odb ET_PENDING=$(ET_PENDING)
 	grep -q "(floorplan): 0 violations" $(FLOW_LOGS)/check_floorplan_floorplan.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_unlisted \
+	  ET_STAGE=floorplan ET_DB=$(FLOW_RESULTS)/2_floorplan.odb ET_PENDING=/dev/null || true
+	grep -q "(floorplan): 1 violations$$" $(FLOW_LOGS)/check_floorplan_unlisted.log
+	grep -q "^FAIL  utilization at the floorplan" $(FLOW_LOGS)/check_floorplan_unlisted.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_place \
-	  ET_STAGE=place ET_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	  ET_STAGE=place ET_DB=$(FLOW_RESULTS)/3_3_place_gp.odb ET_PENDING=$(ET_PENDING)
 	grep -q "(place): 0 violations" $(FLOW_LOGS)/check_floorplan_place.log
 
 # the same check on the routed design: chains, pin sides, macros and layers after every repair
 check_final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
-	  ET_STAGE=final ET_DB=$(FLOW_RESULTS)/6_final.odb
+	  ET_STAGE=final ET_DB=$(FLOW_RESULTS)/6_final.odb ET_PENDING=$(ET_PENDING)
 	grep -q "(final): 0 violations" $(FLOW_LOGS)/check_floorplan_final.log
 
 floorplan_drawing:

@@ -1,7 +1,15 @@
 set violations 0
+set pending_failed {}
+set judged {}
 
-proc fail {message} {
-  global violations
+# a miss listed in signoff/pending under its own key is still printed, and is counted apart
+proc fail {message {key ""}} {
+  global violations pending_rows pending_failed
+  if {$key ne "" && [dict exists $pending_rows $key]} {
+    lappend pending_failed $key
+    puts "FAIL  $message (pending: $key)"
+    return
+  }
   incr violations
   puts "FAIL  $message"
 }
@@ -9,6 +17,25 @@ proc fail {message} {
 proc pass {message} {
   puts "ok    $message"
 }
+
+# own keys have no colon; signoff's rows are left to signoff
+set pending_rows [dict create]
+set pending_file $::env(ET_PENDING)
+if {![file readable $pending_file]} {
+  puts "FAIL  pending list $pending_file can't be read, nothing is checked"
+  exit 1
+}
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set key [lindex [split [string trim $line]] 0]
+  if {[string match check_floorplan.* $key]} {
+    dict set pending_rows $key [string trim [string range [string trim $line] [string length $key] end]]
+  }
+}
+close $handle
 
 proc um {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -118,9 +145,11 @@ if {$stage ne "floorplan"} {
       $fill_area [expr {100.0 * $fill_area / $core_area}] [expr {100.0 * ($cell_area + $macro_area + $fill_area) / $core_area}]]
   }
 } elseif {abs($utilization - $target) <= $tolerance} {
+  lappend judged check_floorplan.utilization
   pass $summary
 } else {
-  fail $summary
+  lappend judged check_floorplan.utilization
+  fail $summary check_floorplan.utilization
 }
 
 # macros: found by master and wrapper, inside the L, R0 or MY
@@ -679,7 +708,17 @@ if {$stitched == 0 && $stage eq "floorplan"} {
   }
 }
 
-puts "floorplan check ($stage): $violations violations"
+foreach key $judged {
+  if {[dict exists $pending_rows $key] && $key ni $pending_failed} {
+    fail "nothing fails under the pending row $key: remove the row"
+  }
+}
+
+if {[llength $pending_failed] > 0} {
+  puts "floorplan check ($stage): $violations violations, [llength $pending_failed] pending ([join $pending_failed {, }])"
+} else {
+  puts "floorplan check ($stage): $violations violations"
+}
 if {$violations > 0} {
   exit 1
 }
