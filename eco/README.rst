@@ -417,8 +417,10 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The base revision of ``6c54640`` has no routed layout yet, so neither ECO
-  revision has one. The physical stage (``flow/eco_functional.tcl``) ran
+* The base revision ``east_base`` of ``6c54640`` is routed (built at
+  ``89d980e``, ``runs/frames.rst``) but not yet signed off, and neither ECO
+  revision has been built on it. The ECO configurations still take the
+  instance count of the earlier base. The physical stage (``flow/eco_functional.tcl``) ran
   on the earlier base revision of ``078858e`` up to the global route
   (``runs/mend.rst``): 97 cells added and 18 removed for ECO 1, 192 added
   and 6 removed for ECO 2, none moved. The detailed routes, the swap

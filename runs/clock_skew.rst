@@ -185,6 +185,56 @@ The worst setup endpoint is the same in both repairs,
 1,472.8 ps). Its capture clock came 17 ps earlier, which the old tree's
 late branch had given it.
 
+Layout of 6c54640
+-----------------
+
+The new layout ``east`` of ``6c54640`` ran the tree stage of this change
+from its own placement (``make -f flow/flow.mk cts_from_placed``, 12 min at
+10 threads). It moved 4 registers to a nearer leaf and copied 7 leaf
+buffers, and the balance settled after four rounds with 481 delay buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0112] balance round 4: target 541.6, branch means 519.3 to 550.8, 0 branches moved
+   [INFO FLW-0046] u_cnn/u_memories/u_wgta/u_macro clock after 2 delay buffers at 512.0 ps, -24.8 ps from the register mean
+   [INFO FLW-0046] u_cnn/u_memories/u_wgtb/u_macro clock after 2 delay buffers at 552.3 ps, 15.4 ps from the register mean
+
+``make clock_report`` on ``4_1_cts.odb`` (placement parasitics) read:
+
+.. code-block:: text
+
+   corner   group           min     mean      max     skew
+   slow     registers     479.9    498.5    522.1     42.3
+   fast     registers     282.1    303.2    330.9     48.8
+
+The SRAM clocks lay -20.1 ps (``u_wgta``) to +17.8 ps (``u_wgtb``) from
+the register mean at SS. The repair inserted 4,152 hold buffers and left
+setup at -23.4 ps.
+
+On the routed ``east`` (``6_final.odb``), with the extraction of the
+stopped sign-off run on ``east`` as SS and FF parasitics, the same report
+read 67.3 ps at SS, 25.0 ps more than the tree stage, with both ends moved
+away from the mean:
+
+.. code-block:: text
+
+   corner   group           min     mean      max     skew
+   slow     registers     447.5    478.4    514.9     67.3
+   fast     registers     262.8    293.0    326.7     63.9
+
+That is within the 68.2 ps of the base revision before ``078858e`` by
+0.9 ps only, and above the 60 ps aim. The SRAM clocks lay -20.1 ps
+(``u_l1b``) to +11.9 ps (``u_wgtb``) from the register mean at SS, and the
+port registers within 13.6 ps (SS) and 22.2 ps (FF) of theirs. Which
+branches the route moved was not traced. The timing ECO stage of
+``east_base`` delayed 11 leaves for setup, each bounded by the latest
+register clock. On ``east_base`` after its second route and swap stage,
+with the final step's extraction read as SS and FF parasitics, the report
+gave 66.7 ps at SS (min 447.8, mean 478.8, max 514.5 ps) and 64.4 ps at FF,
+with the SRAM clocks -21.4 ps (``u_l1b``) to +13.4 ps (``u_wgtb``) from the
+register mean at SS. On ``078858e`` that extraction had given exactly the
+sign-off run's figures; on this layout the sign-off run has not been made.
+
 Not checked
 -----------
 

@@ -149,8 +149,120 @@ placement of ``af0fc02`` then read -29.6 ps (``u_fit``), the tree stage
 -40.3 ps and the global route -44.9 ps, both at
 ``u_stats/u_pupil/root_t2[27]`` (``runs.rst``).
 
+The layout of ``af0fc02`` was not routed, because ``6c54640`` changed the
+sequencer.
+
 Size
 ----
 
 Synthesis of the mended RTL gave 170,880 cells against 168,354 for
 ``078858e`` (``synth_stat.txt``), and the sequencer 7,300 against 5,389.
+Synthesis of ``6c54640`` gave 170,844 cells.
+
+Layout
+------
+
+The layout ``east`` of ``6c54640`` was built from the RTL on a replaced
+machine (flow of ``05bb784``, at ``89d980e``), each stage from the saved
+database of the one before, at 10 threads and the detailed route at 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - TNS
+     - hold
+     - time
+   * - global placement
+     - -43.5 ps (placement estimate)
+     - -0.233 ns
+     - \-
+     - 30 min
+   * - repair and legalization
+     - -18.2 ps
+     - -0.104 ns
+     - -14.8 ps before hold repair
+     - 7 min
+   * - tree stage with its repair (4,152 hold buffers)
+     - -23.4 ps
+     - -0.402 ns
+     - +4.7 ps
+     - 12 min
+   * - global route with its repair (369 hold buffers), no overflow
+     - -27.5 ps (``u_stats/u_pupil/root_t2[27]``)
+     - -0.309 ns
+     - +10.0 ps
+     - 19 min
+   * - detailed route: 72,557, 7,632, 4,120, 158, 4, 2, 2 and 0
+       violations after iterations 0 to 7, peak 44.2 GB
+     - \-
+     - \-
+     - \-
+     - 1 h 35 min in the iterations
+   * - fill and final step (final step's extraction)
+     - -33.7 ps
+     - -0.294 ns
+     - -5.9 ps
+     - 2 min
+
+The final step's report found slews of up to 453 ps at SS, over the
+320 ps limit, on the inputs of ``u_cnn/u_parameters``:
+
+.. code-block:: text
+
+   u_cnn/u_parameters/_09580_/A2         320.00  452.93 -132.93 (VIOLATED)
+
+The worst net, ``net19210``, is driven by a ``BUFx5`` that the placement's
+repair inserted and has 128 loads, and a second net of 46 loads behind a
+``BUFx3`` follows it. The timing ECO stage's ``repair_design`` (10% slew
+margin) found 6 slew violations and buffered them:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 6 nets.
+
+A whole sign-off run on ``east`` (``-D variant=east -j 8``) passed size,
+structure, design, bench (16 of 16), coverage, placement and equiv (6 of 6
+items) and was stopped in gatesim, because it held 26.5 GB and the second
+detailed route needs about 44 GB. Its extraction (``parasitics/SS.spef``
+and ``FF.spef``) fed the timing ECO stage (``make -f flow/flow.mk
+eco_stage_grt ET_VARIANT=east_base``, 10 min at 4 threads):
+
+.. code-block:: text
+
+   eco_timing: before repair
+   worst slack max -33.7
+   worst slack min -3.0
+   eco_skew: 11 leaves delayed
+   eco_timing: after repair, new wires estimated from placement
+   worst slack max 1.0
+   worst slack min 10.0
+   eco_timing: 330 instances added, resized or moved, 0 removed, 657 nets rerouted
+
+The base revision ``east_base`` was then taken on as ``make base`` does
+(``route_from_grt finish_from_route``, then ``eco_vt_swap gds_from_final``
+with ``ET_VT_TWINS=1``). The second detailed route ended with 0 violations
+after 7 iterations (71,832, 7,130, 4,065, 131, 1, 1 and 0; 1 h 41 min in
+the iterations, peak 42.8 GB). With the final step's extraction, setup read
+-30.3 ps (TNS -81.5 ps) and hold +5.0 ps, and the report found no slew
+over its limit. The swap stage gave 16 cells their SLVT twins in four
+rounds:
+
+.. code-block:: text
+
+   eco_vt_swap: after the swaps (16 cells)
+   worst slack max 3.8
+   worst slack min 5.0
+   tns max 0.0
+   eco_vt_swap: SLVT share 0.010%
+
+These figures rest on the flow's own extraction. No sign-off run has read
+``east_base`` yet.
+
+The floorplan check fails the utilization of the new netlist at the
+floorplan, 46.5% against 46 +- 0.5 (23,389 um\ :sup:`2` of cells with the
+scan swap, 17,979 um\ :sup:`2` of macros over the 88,936 um\ :sup:`2` core).
+The outline was frozen with ``078858e`` and the locked die area keeps it,
+so the miss stands in ``signoff/pending`` as ``check_floorplan.utilization``.

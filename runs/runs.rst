@@ -532,3 +532,57 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``east`` of ``6c54640`` (flow of ``05bb784``): global placement (30 min at 10 threads), then repair and legalization
+     - :doc:`frames`
+     - placement
+     - -0.0182 (placement parasitics; -0.0435 before repair)
+     - -0.104
+     - -0.0148
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``6c54640``: tree stage (12 min at 10 threads, 4,152 hold buffers); register skew 42.3 ps at SS, SRAM clocks -20.1 to +17.8 ps from the register mean
+     - :doc:`clock_skew`
+     - clock tree
+     - -0.0234 (placement parasitics)
+     - -0.402
+     - +0.0047
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``6c54640``: global route and its repair (19 min at 10 threads, 369 hold buffers)
+     - :doc:`frames`
+     - global route
+     - -0.0275 (global-route parasitics, ``u_stats/u_pupil/root_t2[27]``)
+     - -0.309
+     - +0.0100
+     - 0
+     - \-
+     - \-
+   * - ``east`` of ``6c54640``: detailed route (0 violations after 8 iterations, 1 h 35 min, peak 44.2 GB), fill and final step; slews up to 453 ps in ``u_cnn/u_parameters``; register skew 67.3 ps at SS with sign-off's extraction
+     - :doc:`frames`
+     - final step
+     - -0.0337 (final step's extraction)
+     - -0.294
+     - -0.0059
+     - \-
+     - 0
+     - \-
+   * - ``east_base`` of ``6c54640``: timing ECO stage on sign-off's extraction of ``east`` (10 min at 4 threads, 330 instances changed, 11 leaves delayed)
+     - :doc:`frames`
+     - global route
+     - +0.0010 (placement estimate for changed nets)
+     - 0
+     - +0.0100
+     - \-
+     - \-
+     - \-
+   * - ``east_base`` of ``6c54640``: second detailed route (0 violations after 7 iterations, 1 h 41 min, peak 42.8 GB), final step, swap stage (16 cells to SLVT) and GDS; register skew 66.7 ps at SS with the final step's extraction
+     - :doc:`frames`
+     - GDS
+     - +0.0038 (final step's extraction; -0.0303 before the swaps)
+     - 0
+     - +0.0050
+     - \-
+     - 0
+     - \-
