@@ -306,6 +306,6 @@ reviewed again, by a reader given only the requirements and the plan.
      - \-
 
 The review also showed, while its first case was built, that a complete
-16 x 8 frame right behind a 512 x 16 frame reaches the solver while the
-solver still fits the wider frame, and is dropped. Interface, section
-Back-pressure, states this case, and it stays open.
+16 x 8 frame right behind a 512 x 16 frame reached the solver while the
+solver still fitted the wider frame, and was dropped. The statistics unit
+now holds the offer until the solver is idle (``runs/frames.rst``).

@@ -678,17 +678,12 @@ result replaces the waiting one, and the replaced result is counted as
 dropped. This count goes out in word 10 and bit 8 of the next packet
 offered, after which it restarts from 0.
 
-A frame whose sums reach the solver while it still works on an earlier
-frame is dropped as well. That drop is counted in the result of the frame in
-the solver, and the output adds it to its own count when the result
-arrives. The sum saturates at 255. The packets received and the dropped
-counts they carry therefore account for every accepted frame start, except
-for drops after the last packet. With ``gaze_tready`` high and the rules of
-`Window`_ and `Frame context`_ kept, a cut frame can be dropped, and a
-complete frame only when its sums reach the solver before the solver is done
-with the frame before it. That needs a frame of one group (8 lines) whose
-deep work is shorter than the fit of the frame ahead of it, such as a
-16 x 8 frame right behind a 512 x 16 frame.
+The count saturates at 255. The packets received and the dropped counts
+they carry therefore account for every accepted frame start, except for
+drops after the last packet. A frame whose sums are ready while the solver
+still fits an earlier frame waits for the solver and is not dropped. With
+``gaze_tready`` high and the rules of `Window`_ and `Frame context`_ kept,
+only a cut frame can be dropped, and every complete frame gets its packet.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -810,8 +805,9 @@ Where requests meet
      - The stem feed overruns (:doc:`specification`, section Stem feed).
        The frame's results are not defined, and bit 10 is set in the next
        packet offered. The engine continues with the next frame.
-   * - A frame's sums reach the solver while it works on an earlier frame.
-     - The frame is dropped and counted as `Back-pressure`_ gives.
+   * - A frame's sums are ready while the solver works on an earlier frame.
+     - The sums wait until the solver is idle, and the next frame's labels
+       wait behind them. Both frames get their packets.
    * - ``rst_pixel_n`` falls within two ``clk_pixel`` cycles after a
        frame's last window pixel entered the port.
      - The order is free. The frame finishes as complete, or the pixel is

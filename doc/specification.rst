@@ -480,8 +480,9 @@ Frame hand-over
 ~~~~~~~~~~~~~~~
 
 After the last label of a frame, or after a cut, the accumulators settle and
-the unit offers the sums to the solver. The sums hold until the solver has
-taken them, and the next frame's first label waits for that. The
+the unit offers the sums to the solver. The offer and the sums hold until
+the solver is idle and has taken them, and the next frame's first label
+waits for that. The
 accumulators clear when a frame's first label leaves the argmax, never at
 the frame start, so a short blanking cannot clear a frame that is still
 being labelled. After a cut they are cleared before the offer, so a cut frame
@@ -597,11 +598,10 @@ valid fit or without a glint, gaze is 0.
 Solver timing
 ~~~~~~~~~~~~~
 
-The solver copies the sums in 56 cycles from ``sums_valid`` to
-``sums_taken``. Its longest frame takes 1,856 cycles from ``sums_valid`` to
-``result_valid``. Sums offered while the solver is busy are taken at once
-and dropped, and the drop is counted as :doc:`interface`, section
-Back-pressure, gives.
+An idle solver copies the sums in 56 cycles from ``sums_valid`` to
+``sums_taken``. Its longest frame takes 1,856 cycles from the start of the
+copy to ``result_valid``. Sums offered while the solver is busy stay offered
+until it is idle, so the solver never drops a frame.
 
 Accuracy
 ~~~~~~~~

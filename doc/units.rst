@@ -186,8 +186,8 @@ Statistics
 
 ``stats_unit`` holds the argmax, the label rows, the boundary unit and the
 accumulators. After a frame's last label, or after a cut, it raises
-``sums_valid`` for one cycle and holds every sum stable until
-``sums_taken``. The next frame's first label waits for ``sums_taken``.
+``sums_valid`` and holds it and every sum stable until ``sums_taken``. The
+next frame's first label waits for ``sums_taken``.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +211,11 @@ accumulators. After a frame's last label, or after a cut, it raises
 Fit and packet
 --------------
 
-``fit_solver`` takes the sums on ``sums_valid`` and pulses ``sums_taken`` once
-it has copied them, or at once when it is busy and drops them. It reads its
-frame's context through ``fit_tag`` until ``result_valid``, a pulse with twelve
-words (word 0 at bits 31:0). Word 10 bits 31:24 carry the solver's own drops.
-``gaze_packet`` adds its replaced results to that count, sets the
+``fit_solver`` takes the sums when it is idle and ``sums_valid`` is high, and
+pulses ``sums_taken`` once it has copied them. It reads its frame's context
+through ``fit_tag`` until ``result_valid``, a pulse with twelve words (word 0
+at bits 31:0). Word 10 bits 31:24 are zero there. ``gaze_packet`` puts its
+count of replaced results into them, sets the
 input-overflow status bit when ``input_overflow_event`` (a FIFO overflow or a
 stem overrun) pulsed since the previous packet was loaded, and holds
 ``gaze_tvalid`` low while the synchronized core reset is high.

@@ -68,10 +68,9 @@ module fit_solver (
 
   // clock gate, open while a frame is in work or a pulse must fall
   logic solver_clk;
-  logic dropped_taken;
   logic clock_enable;
 
-  assign clock_enable = sums_valid | busy | dropped_taken | result_valid;
+  assign clock_enable = sums_valid | busy | result_valid;
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -120,26 +119,6 @@ module fit_solver (
     end
   end
 
-  // results lost while busy, reported with the next result
-  logic [7:0] dropped;
-  logic       drop;
-
-  assign drop = sums_valid && busy;
-
-  always_ff @(posedge solver_clk) begin
-    if (reset) begin
-      dropped <= 8'd0;
-      dropped_taken <= 1'b0;
-    end else begin
-      dropped_taken <= drop;
-      if (result_valid) begin
-        dropped <= {7'd0, drop};
-      end else if (drop && dropped != 8'hff) begin
-        dropped <= dropped + 8'd1;
-      end
-    end
-  end
-
   // intake of the sums
   logic        intake_copied;
   logic        intake_done;
@@ -173,7 +152,7 @@ module fit_solver (
     .write_data   (intake_data)
   );
 
-  assign sums_taken = intake_copied | dropped_taken;
+  assign sums_taken = intake_copied;
 
   // program
   logic [7:0]  pc;
@@ -496,13 +475,24 @@ module fit_solver (
 
   assign result_words[31:0] = {fit_frame_number, status};
   assign result_words[319:32] = result_entries;
-  assign result_words[351:320] = {dropped, frame_glint_overflow, 12'd0, slots_used};
+  assign result_words[351:320] = {8'd0, frame_glint_overflow, 12'd0, slots_used};
   assign result_words[383:352] = {5'd0, frame_boundary_rows, frame_pupil_count};
 
-  // the intake needs fewer cycles than the shortest frame of labels, so no sums can arrive during it
+  // an offer stays until the intake has copied it and falls in the cycle after the copy; the next offer
+  // follows the statistics unit's next frame end, which the intake's length keeps out of the intake
+  logic offer_copied;
+
   always @(posedge clk) begin
+    if (reset || (state != INTAKE)) begin
+      offer_copied <= 1'b0;
+    end else if (intake_copied) begin
+      offer_copied <= 1'b1;
+    end
     if (!reset) begin
-      assert (!(state == INTAKE && sums_valid));
+      assert (!(intake_copied && !sums_valid))
+        else $error("sums offer withdrawn before the intake copied it");
+      assert (!(state == INTAKE && sums_valid && offer_copied))
+        else $error("sums offered again during the intake");
     end
   end
 

@@ -39,15 +39,13 @@ module gaze_packet (
     end
   end
 
-  // dropped results, the solver's own count included
+  // results replaced while they waited
   logic [8:0] dropped_sum;
-  logic [7:0] dropped_added;
   logic [7:0] dropped;
   logic [7:0] dropped_base;
 
   assign dropped_base = load ? 8'd0 : dropped;
-  assign dropped_added = result_valid ? result_words[351:344] : 8'd0;
-  assign dropped_sum = {1'b0, dropped_base} + {1'b0, dropped_added} + {8'd0, replaced};
+  assign dropped_sum = {1'b0, dropped_base} + {8'd0, replaced};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -285,9 +285,12 @@ module stats_unit (
           handover_state <= HANDOVER_WAIT;
         end
         default: begin
+          // the offer stays until the solver is free and has copied the sums
           if (sums_taken) begin
             handover_done <= 1'b1;
             handover_state <= HANDOVER_IDLE;
+          end else begin
+            sums_valid <= 1'b1;
           end
         end
       endcase

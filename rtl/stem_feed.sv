@@ -9,8 +9,9 @@ module stem_feed
   input  logic [8:0]  window_x,
   input  logic [8:0]  window_y,
 
-  // drop the columns behind the first keep_columns (frame cut), or the
-  // newest frame's columns behind those of the frames before it
+  // drop the columns behind the first keep_columns of those left after this
+  // cycle's take (frame cut), or the newest frame's columns behind those of
+  // the frames before it
   input  logic        truncate,
   input  logic        truncate_newest,
   input  logic [5:0]  keep_columns,
@@ -255,8 +256,10 @@ module stem_feed
           column[i] <= shifted[i];
         end
       end
+      // keep_columns already leaves out the columns that a pass takes in
+      // this cycle, and the queue shifts by them as it does on any take
       if (truncate) begin
-        count <= keep_columns - taken;
+        count <= keep_columns;
       end else if (truncate_newest) begin
         count <= newest_cut_count;
       end else begin
