@@ -12,19 +12,23 @@ TEST ?= labels
 
 include flow/flow.mk
 
-.PHONY: all ci ci-place lint sim vectors vectors-check checks_selftest function early signoff final_checks
+.PHONY: all ci ci-place lint unit sim vectors vectors-check checks_selftest function early signoff final_checks
 
 all: place
 
 # continuous integration: function, vectors, flow through global placement and its checks;
 # CI places without the timing- and routability-driven passes, which take half an hour at this size
-ci: lint vectors-check checks_selftest function ci-place eco_frozen_selftest check_floorplan early
+ci: lint vectors-check unit checks_selftest function ci-place eco_frozen_selftest check_floorplan early
 
 ci-place:
 	$(MAKE) place FLOW_GPL_TIMING=0 FLOW_EXTRA="GPL_ROUTABILITY_DRIVEN=0"
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module eye_tracker $(RTL_FILES) $(MODELS)
+
+# the stem feed's unit bench at 16 and 32 lanes, and its failure on a cut that takes a pass's columns twice
+unit:
+	$(MAKE) -C tests/unit/stem_feed test negative
 
 # one bench run, built as the sign-off tool builds it
 sim:

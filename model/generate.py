@@ -356,7 +356,7 @@ def run_blanking():
     s.wait_all()
     s.changed_weights(pack_weights(paint_layers()), weight_words())
     narrow_after_wide(s)
-    for section in (medium_after_wide, overrun_after_wide, narrow_between, after_cut_line1):
+    for section in (medium_after_wide, overrun_after_wide, narrow_between, after_cut_line1, group_after_wide):
         s.wait_all()
         section(s)
     return s.end()
@@ -803,6 +803,25 @@ def after_cut_line1(s):
     s.frame(window_frame(wide_eye(255.1, 8.2), wide, 222), lines=2)
     s.settings(medium)
     s.frame(window_frame(wide_eye(135.4, 7.9), medium, 223))
+
+
+def flat_eye(pupil_x):
+    # low_eye scaled down to a window 16 pixels wide
+    return eyes.Eye(pupil_x=pupil_x, pupil_y=3.7, pupil_a=5.5, pupil_b=2.8, pupil_angle=0.1,
+                    iris_r=7.0, glints=[(pupil_x + 4.6, 1.5, 1.8, 1020)])
+
+
+def group_after_wide(s):
+    short = calibrated(x0=0, y0=0, width=16, height=8, blink_threshold=10)
+
+    # a frame of one group has its sums ready while the solver still fits the wide frame
+    for number, width in enumerate((512, 256)):
+        if number:
+            s.wait_all()
+        wide = calibrated(x0=0, y0=0, width=width, height=16, blink_threshold=40)
+        s.settings(wide)
+        change_width(s, wide, wide_eye(width / 2 - 5.3 + 11.0 * number), short, [flat_eye(7.4 + 0.6 * number)],
+                     seed=231 + 2 * number)
 
 
 RUNS = {

@@ -179,19 +179,25 @@ module fit_unit_tb;
   int started;
   int longest = 0;
   int longest_take = 0;
+  int last_result = 0;
+  int last_taken = 0;
 
   always @(posedge clk) begin
     cycle++;
-    if (sums_valid && u_fit.state == 0) started = cycle;
     if (result_valid && cycle - started > longest) longest = cycle - started;
+    if (sums_valid && u_fit.state == 0) started = cycle;
+    if (result_valid) last_result = cycle;
+    if (sums_valid && sums_taken) last_taken = cycle;
   end
 
   // tags rotate like the frame contexts
   int next_tag = 0;
 
-  task automatic send(int k, bit dropped = 1'b0);
+  // the offer holds until sums_taken and falls in the cycle after it
+  task automatic send(int k, bit solver_busy = 1'b0);
     int wait_cycles;
     int tag;
+    int offered;
     tag = next_tag;
     next_tag = (next_tag + 1) % 3;
     context_case[tag] = k;
@@ -199,23 +205,35 @@ module fit_unit_tb;
     @(negedge clk);
     sums_tag = 2'(tag);
     sums_valid = 1'b1;
-    @(negedge clk);
-    sums_valid = 1'b0;
+    offered = cycle;
     wait_cycles = 0;
     while (!sums_taken) begin
       @(negedge clk);
       wait_cycles++;
     end
-    if (!dropped && wait_cycles + 1 > longest_take) longest_take = wait_cycles + 1;
+    @(negedge clk);
+    sums_valid = 1'b0;
+
+    // behind a busy solver the wait counts from the result of the frame before
+    if (solver_busy) begin
+      if (last_result <= offered || last_taken <= last_result) begin
+        $display("case %0d: sums taken at cycle %0d, before the result of the frame before", k, last_taken);
+        errors++;
+      end
+      wait_cycles = last_taken - last_result;
+      $display("solver busy: sums held %0d cycles, taken %0d cycles after the result before", last_taken - offered,
+               wait_cycles);
+    end else if (wait_cycles > longest_take) begin
+      longest_take = wait_cycles;
+    end
     if (wait_cycles > 256) begin
       $display("case %0d: sums_taken after %0d cycles", k, wait_cycles);
       errors++;
     end
-    if (!dropped && fit_tag != 2'(tag)) begin
+    if (fit_tag != 2'(tag)) begin
       $display("case %0d: fit_tag %0d, expected %0d", k, fit_tag, tag);
       errors++;
     end
-    @(negedge clk);
     scramble_sums();
   endtask
 
@@ -384,18 +402,19 @@ module fit_unit_tb;
       errors++;
     end
 
-    // solver busy: the newer sums are taken at once and counted as dropped
+    // solver busy: the newer sums stay offered until the result of the frame before
     send(3);
     repeat (20) @(negedge clk);
     send(4, 1'b1);
-    expect_packet(3, 1, 1'b0, 20000);
+    expect_packet(3, 0, 1'b0, 20000);
+    expect_packet(4, 0, 1'b0, 20000);
     repeat (3000) @(negedge clk);
     if (received.size() != 0) begin
-      $display("solver drop: dropped frame was sent");
+      $display("solver busy: %0d words after both packets", received.size());
       errors++;
     end
 
-    // dropped count saturates at 255
+    // replaced results saturate the dropped count at 255
     first_cut = cases - 2;
     random_ready = 1'b0;
     gaze_tready = 1'b0;

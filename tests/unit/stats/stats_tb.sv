@@ -236,7 +236,7 @@ module stats_tb;
     end
   end
 
-  // solver side: take the sums after a random delay
+  // solver side: take the held offer after a random delay
   always @(posedge clk) begin
     if (!reset && sums_valid) begin
       int delay;
@@ -291,6 +291,10 @@ module stats_tb;
   logic [2047:0] held;
   bit            holding = 1'b0;
   int            offers = 0;
+
+  // an offer holds sums_valid until sums_taken and drops it in the next cycle
+  bit            offer_open = 1'b0;
+  bit            offer_closing = 1'b0;
 
   function automatic logic [2047:0] snapshot();
     return {sums_tag, sums_flags, pupil_count, boundary_count, boundary_rows, reference_x,
@@ -358,7 +362,31 @@ module stats_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!reset && sums_valid) begin
+    bit just_taken;
+    just_taken = offer_closing;
+    offer_closing = 1'b0;
+    if (!reset && offer_open) begin
+      if (!sums_valid) begin
+        $error("frame %0d: sums_valid fell before sums_taken", frame_number - 1);
+        errors++;
+        offer_open = 1'b0;
+      end else if (sums_taken) begin
+        offer_open = 1'b0;
+        offer_closing = 1'b1;
+      end
+      if (dut.label_valid && dut.label_first) begin
+        $error("frame %0d: next frame's first label during the offer", frame_number - 1);
+        errors++;
+      end
+      if (snapshot() != held) begin
+        $error("frame %0d: sums changed during the offer", frame_number - 1);
+        errors++;
+        held = snapshot();
+      end
+    end else if (!reset && just_taken && sums_valid) begin
+      $error("frame %0d: sums_valid still high in the cycle after sums_taken", frame_number - 1);
+      errors++;
+    end else if (!reset && sums_valid) begin
       if (frame_number >= frames.size()) begin
         $error("sums offered for an unexpected frame");
         errors++;
@@ -386,6 +414,8 @@ module stats_tb;
       label_y = 0;
       held = snapshot();
       holding = 1'b1;
+      offer_open = !sums_taken;
+      offer_closing = sums_taken;
     end else if (holding) begin
       if (dut.label_valid && dut.label_first) begin
         holding = 1'b0;
@@ -432,7 +462,7 @@ module stats_tb;
     end
 
     cycles = 0;
-    while (offers < frames.size() && cycles < 20 * (height + 2) * width + 100000) begin
+    while ((offers < frames.size() || offer_open) && cycles < 20 * (height + 2) * width + 100000) begin
       @(negedge clk);
       cycles++;
     end
@@ -452,12 +482,13 @@ module stats_tb;
     label_cycles = 0;
     labelling = 1'b0;
     holding = 1'b0;
+    offer_open = 1'b0;
     frames.push_back('{rows_sent: rows, cut: 0, aborted: 0, changed: 0, changed_row: 0, tag: 3});
     frame_number = frames.size() - 1;
     reset = 1'b0;
     deliver_frame(frames[frame_number]);
     cycles = 0;
-    while (offers < frames.size() && cycles < 20 * (height + 2) * width + 100000) begin
+    while ((offers < frames.size() || offer_open) && cycles < 20 * (height + 2) * width + 100000) begin
       @(negedge clk);
       cycles++;
     end
