@@ -152,7 +152,9 @@ for each 256x256, 0.8 mW for each 256x128 and 0.5 mW for each 16 Kb macro.
      - ``power_mw`` (``clock_power_mw`` 11.6 mW of it)
 
 The figures come from the whole sign-off run on the base revision
-``east_base`` of ``078858e`` (``runs/mend.rst``, flow of ``998229e``). The
+``east_base`` of the earlier RTL ``078858e`` (``runs/mend.rst``, flow of
+``998229e``), the last one signed off. No sign-off run has read a layout of
+the frozen RTL yet, so its power is not known. The
 tool's ``macro_power_mw`` (42.98 mW) is the sum of the macros' Liberty
 power and the fixed figures, as the instance table adds up to 60.73 mW
 without the fixed figures. The macros' Liberty views are typical-only estimates. Whether
@@ -178,7 +180,7 @@ so either ECO can ship without the other.
      - sign-off configuration
    * - base
      - ``east_base``
-     - the frozen RTL (commit ``078858e``)
+     - the frozen RTL (commit ``a2e9904``)
      - ``make base``: the layout ``east`` (``make layout``), the sign-off
        run's extraction of it, then the timing ECO stage, a second detailed
        route and the threshold-voltage swap stage

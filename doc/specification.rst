@@ -19,7 +19,7 @@ listed in :doc:`units`. The reference model in ``model/`` and the testbench
 are written from these three documents. The requirements and the
 architecture plan of the project are the authority where they are silent.
 
-The RTL that implements this specification is frozen at commit ``078858e``.
+The RTL that implements this specification is frozen at commit ``a2e9904``.
 From there on the RTL stays as it is, and any change of function is made
 as an ECO on the frozen design's database.
 
