@@ -1,7 +1,7 @@
 Functional ECOs
 ===============
 
-The base RTL is frozen at commit ``6c54640``, and its routed database is
+The base RTL is frozen at commit ``a2e9904``, and its routed database is
 ``build/flow/results/asap7/eye_tracker/east_base/6_final.odb`` (the routed
 layout ``east`` after the timing ECO stage, ``make base``). Two changes of
 function follow it as ECOs on that database. Each starts from the base, so
@@ -239,9 +239,9 @@ Under the ECO's default the model also changes base cases, so each patch
 carries their new ``expected.hex``: ``backpressure``, ``blanking``,
 ``config``, ``labels``, ``reset_core``, ``reset_pixel`` and ``truncate`` for
 ECO 1, and all ten base bench cases for ECO 2. These files are written by
-the model of the ECO's copy on the base of ``1f65c3c``, so they include the
-packets that ``truncate`` and ``blanking`` gained since ``078858e``. Their stimulus does
-not change.
+the model of the ECO's copy on the base of ``1810cac``, so they include the
+packets of every section that ``truncate`` and ``blanking`` have now. Their
+stimulus does not change.
 
 Bench runs
 ----------
@@ -313,14 +313,17 @@ and the twelve macros included) is the count the share is taken of.
 Runs
 ----
 
-The patches were last written at ``1f65c3c`` as a unified diff between two
+The patches were written at ``1810cac`` as a unified diff between two
 copies of the project made as ``eco_copy`` makes them, one with the ECO's
-changes and the cases that its own model writes. Their RTL, model,
-specification, ``design.json`` and ``tb/README.rst`` hunks are those of the
-earlier patches with the context of ``1f65c3c``. The first two rows and the
-bench row were run on the present patches, the two ``eco_base_fails`` rows on
-the patches and base RTL of ``a003365``. The ECOs' own runs have not changed
-since:
+changes and the cases that its own model writes. Written at ``85993b6``,
+they are the same byte for byte. Their RTL, model, specification,
+``design.json`` and ``tb/README.rst`` hunks are those of the earlier patches
+with the present context, on the RTL of ``a2e9904``. The patches of
+``1f65c3c`` still applied with ``--fuzz=0``, but ``blanking`` had gained a
+last section since, and under either rule its 16 x 8 frames get other
+packets (packets 31 and 33 for ECO 1, packet 33 for ECO 2). The
+``eco_tree`` row was run at ``1810cac``, the other rows at ``85993b6``,
+which has the same RTL, bench and vectors:
 
 .. list-table::
    :header-rows: 1
@@ -330,21 +333,77 @@ since:
    * - ``make eco_tree ECO=eco1``, ``ECO=eco2``
      - both patches apply with ``--fuzz=0``, and ``make vectors-check`` in
        each copy shows no difference
-   * - ``make vectors-check`` in copies with the patches as they were
-       before ``a003365`` (run at ``a003365``)
-     - ``truncate`` differs for ECO 1, ``blanking`` and ``truncate`` for
-       ECO 2. On the ECO 1 bench the old ``truncate`` case gives
-       ``BENCH FAIL`` at packet 6, word 1 (6.80847 against 6.83014).
-   * - the bench built in Verilator as ``make sim`` builds it, in each
-       copy, with the twelve runs of the copy's ``design.json`` and
-       ``+test=reset_pixel +fill=8``
-     - all thirteen runs end ``BENCH PASS`` for both ECOs
+   * - ``make vectors-check`` in copies with the patches of ``1f65c3c``
+     - ``blanking`` differs for both ECOs. On the ECO benches the old
+       ``blanking`` case gives ``BENCH FAIL`` at packet 31, word 1 (5.02203
+       against 5.11481) for ECO 1 and at packet 33, word 1 (4.51218 against
+       4.55042) for ECO 2.
+   * - the bench built in Verilator as ``make sim`` builds it but with
+       ``-j 2``, in each copy, with the twelve runs of the copy's
+       ``design.json`` and ``+test=reset_pixel +fill=8``
+     - all thirteen runs end ``BENCH PASS`` for both ECOs, ``blanking``
+       with 34 of 34 packets
    * - ``make eco_base_fails ECO=eco1 ECO_CORES=2``
      - bench FAIL on the base RTL, as required: ``eco1_glints`` stops at
        packet 0, word 1 (-2.7301 against -2.62635). The target passes.
    * - ``make eco_base_fails ECO=eco2 ECO_CORES=2``
      - bench FAIL on the base RTL: ``eco2_rounding`` stops at packet 0,
        word 5 (12.8333 against 12.2105). The target passes.
+
+The bench runs went one after another on a loaded machine (load average
+6.4 to 6.8). Their wall times in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO 1
+     - ECO 2
+   * - ``workload``
+     - 4.2
+     - 3.0
+   * - ``labels``
+     - 0.8
+     - 1.0
+   * - ``glints``
+     - 1.1
+     - 1.4
+   * - ``blink``
+     - 1.5
+     - 1.2
+   * - ``truncate``
+     - 5.3
+     - 5.2
+   * - ``blanking``
+     - 16.4
+     - 16.6
+   * - ``config``
+     - 2.0
+     - 2.1
+   * - ``reset_pixel``
+     - 0.8
+     - 1.0
+   * - ``reset_core``
+     - 1.8
+     - 1.6
+   * - ``backpressure``
+     - 1.4
+     - 1.3
+   * - ``reset_pixel +fill=16``
+     - 0.8
+     - 1.1
+   * - ``eco1_glints``, ``eco2_rounding``
+     - 0.9
+     - 0.7
+   * - twelve runs of ``design.json``
+     - 37.0
+     - 36.2
+   * - ``reset_pixel +fill=8``
+     - 1.3
+     - 0.9
+   * - all thirteen, start to end
+     - 38.4
+     - 37.4
 
 ``make eco_function`` and the sign-off tool's design and bench checks have
 not run on the present patches. The runs below were made on earlier forms
@@ -417,10 +476,9 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The base revision ``east_base`` of ``6c54640`` is routed (built at
-  ``89d980e``, ``runs/frames.rst``) but not yet signed off, and neither ECO
-  revision has been built on it. The ECO configurations still take the
-  instance count of the earlier base. The physical stage (``flow/eco_functional.tcl``) ran
+* The base revision ``east_base`` of ``a2e9904`` is being laid out again
+  from the RTL, and neither ECO revision has been built on it. The ECO
+  configurations still take the instance count of the earlier base. The physical stage (``flow/eco_functional.tcl``) ran
   on the earlier base revision of ``078858e`` up to the global route
   (``runs/mend.rst``): 97 cells added and 18 removed for ECO 1, 192 added
   and 6 removed for ECO 2, none moved. The detailed routes, the swap
@@ -434,11 +492,10 @@ Open points
   ``+test=reset_pixel +fill=8``. Coverage and mutants do, and the tool says
   an extra bench does not count at a release.
 * The bench's budget is 40 s, and ``rtl_simulation_s`` of the present
-  patches is not known. Outside the tool, one run after another on the
-  loaded machine (load average near 8), the twelve runs of the copy's
-  ``design.json`` took 41.6 s for ECO 1 and 36.5 s for ECO 2, of which
-  ``blanking`` took 13.8 s and 12.4 s. The tool measured 23.5 s and
-  24.8 s on the patches of ``6f0b55d``.
+  patches is not known. Outside the tool the twelve runs of the copy's
+  ``design.json`` took 37.0 s for ECO 1 and 36.2 s for ECO 2 (section Runs).
+  The tool measured 23.5 s and 24.8 s on the patches of ``6f0b55d``, before
+  ``blanking`` gained the sections of ``1f65c3c`` and ``85993b6``.
 * The timing of the new logic is known only from its structure. ECO 1 adds
   one 10-bit comparison with ``frame_width - 2`` beside the existing one of
   ``has_right``. ECO 2 adds one gate in front of the rounding adder and the

@@ -98,7 +98,7 @@ diff -ruN a/rtl/boundary_unit.sv b/rtl/boundary_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -223,6 +223,15 @@
+@@ -229,6 +229,15 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -308,6 +308,36 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  42c18fb8 ffffffff 42c18fb8
  40379436 ffffffff 40379436
  44161990 ffffffff 4416198e
+@@ -404,10 +404,10 @@
+ 003800e3 ffffffff 00000000
+ // packet 31, frame 31, fit
+ 001f0020 ffffffff 00000000
+-40a3ac86 ffffffff 40a3ac85
+-c03417a2 ffffffff c03417a4
+-40dba2ad ffffffff 40dba2ae
+-408a2898 ffffffff 408a2899
++40a0b471 ffffffff 40a0b472
++c0309358 ffffffff c0309359
++40df541d ffffffff 40df541c
++4088145c ffffffff 4088145d
+ 40c5294a ffffffff 40c5294a
+ 40600000 ffffffff 40600000
+ 41e090ea ffffffff 41e090ea
+@@ -430,10 +430,10 @@
+ 003800e8 ffffffff 00000000
+ // packet 33, frame 33, fit
+ 00210020 ffffffff 00000000
+-40919d04 ffffffff 40919d06
+-c043b536 ffffffff c043b535
+-40f11e56 ffffffff 40f11e55
+-4091bbd4 ffffffff 4091bbd3
++4090fe0b ffffffff 4090fe0d
++c0421b84 ffffffff c0421b84
++40f1eac0 ffffffff 40f1eabe
++4090d3a7 ffffffff 4090d3a8
+ 40bf1c72 ffffffff 40bf1c72
+ 4061c71c ffffffff 4061c71c
+ 41c47032 ffffffff 41c47033
 diff -ruN a/tests/cases/config/expected.hex b/tests/cases/config/expected.hex
 --- a/tests/cases/config/expected.hex
 +++ b/tests/cases/config/expected.hex

@@ -138,7 +138,7 @@ diff -ruN a/rtl/requant_unit.sv b/rtl/requant_unit.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -223,6 +223,14 @@
+@@ -229,6 +229,14 @@
       - as ``reset_pixel``, with the FIFO half full at the reset
     * - ``+test=reset_pixel +fill=16``
       - as ``reset_pixel``, with the FIFO full at the reset
@@ -495,6 +495,32 @@ diff -ruN a/tests/cases/blanking/expected.hex b/tests/cases/blanking/expected.he
  // packet 25, frame 25, fit
  00190020 ffffffff 00000000
  40b86a9c ffffffff 40b86a9e
+@@ -430,15 +430,15 @@
+ 003800e8 ffffffff 00000000
+ // packet 33, frame 33, fit
+ 00210020 ffffffff 00000000
+-40919d04 ffffffff 40919d06
+-c043b536 ffffffff c043b535
+-40f11e56 ffffffff 40f11e55
+-4091bbd4 ffffffff 4091bbd3
+-40bf1c72 ffffffff 40bf1c72
+-4061c71c ffffffff 4061c71c
+-41c47032 ffffffff 41c47033
+-40356200 ffffffff 403561fa
+-40c63294 ffffffff 40c63291
++409063c5 ffffffff 409063c6
++c0436dd9 ffffffff c0436dd7
++40f29ce6 ffffffff 40f29ce6
++40918480 ffffffff 4091847f
++40be3f20 ffffffff 40be3f20
++40631189 ffffffff 40631189
++41c22af2 ffffffff 41c22af2
++40306328 ffffffff 40306327
++40c46b68 ffffffff 40c46b6a
+ 00000001 ffffffff 00000000
+-00180024 ffffffff 00000000
++00180023 ffffffff 00000000
+ ffffffff 00000000 00000000
 diff -ruN a/tests/cases/blink/expected.hex b/tests/cases/blink/expected.hex
 --- a/tests/cases/blink/expected.hex
 +++ b/tests/cases/blink/expected.hex
