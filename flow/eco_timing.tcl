@@ -309,6 +309,21 @@ if { ![info exists ::env(ET_ECO_SKEW)] || $::env(ET_ECO_SKEW) } {
   eco_report "after useful skew, new wires not yet estimated"
 }
 
+# early register leaves of clk_core pulled later, toward ET_ECO_EARLY_SPREAD ps (late arrival at SS) before the
+# latest register clock (flow/eco_skew.tcl); ET_ECO_EARLY=0 leaves it out. The hold repair below takes what
+# the lift costs at the leaves' registers, so their own hold room is taken down to 0 ps. Their registers keep
+# the common hold margin: with the moved registers' 20 ps a pin, the first trial inserted hold buffers one
+# input at a time on over a hundred leaves and was stopped.
+set margin_nets $regrouped_nets
+if { ![info exists ::env(ET_ECO_EARLY)] || $::env(ET_ECO_EARLY) } {
+  set early_spread [expr {[info exists ::env(ET_ECO_EARLY_SPREAD)] ? $::env(ET_ECO_EARLY_SPREAD) : 55}]
+  set early_setup_margin [expr {[info exists ::env(ET_ECO_SETUP_MARGIN)] ? $::env(ET_ECO_SETUP_MARGIN) : 8}]
+  set early [eco_early_leaves clk_core $early_spread $early_setup_margin 0 45 \
+    [concat $::env(CTS_BUF_LIST) $::env(ET_CLOCK_DELAY_BUFFER)]]
+  set regrouped_nets [dict merge $regrouped_nets $early]
+  eco_report "after early leaves, new wires not yet estimated"
+}
+
 remove_fillers
 # nets that the repair changes are estimated from placement; every other net keeps sign-off's extraction.
 # (Estimates from a fresh global route stopped repair_design with RSZ-0074, a route that reached one pin of two.)
@@ -393,7 +408,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # +0.1 ps (runs/base.rst), so the clock arrivals of these nets are the least certain
 set moved_margin [expr {[info exists ::env(ET_ECO_MOVED_HOLD_MARGIN)] ? $::env(ET_ECO_MOVED_HOLD_MARGIN) : 20}]
 set moved_pins {}
-foreach {name net} $regrouped_nets {
+foreach {name net} $margin_nets {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
     continue

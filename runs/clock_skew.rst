@@ -249,3 +249,65 @@ ECO stage's useful skew can still lift its leaves above the latest
 register: a leaf delayed there should stop at the tree's latest arrival.
 The source of the 296 extra hold buffers was not read. The trials ran on
 the placement of the present RTL only.
+
+Early leaves at the timing ECO stage
+------------------------------------
+
+On the routed ``east`` of ``6c54640`` the spread came from the early end:
+the tree stage's minimum of 479.9 ps fell to 447.5 ps after the route, 31 ps
+below the mean, while the maximum fell by only 7 ps. The stage's useful skew
+only delays leaves that hold failing setup endpoints, so nothing pulled the
+early leaves toward the rest.
+
+``flow/eco_skew.tcl`` (``eco_early_leaves``) now takes every register leaf
+of ``clk_core`` whose earliest register lies more than
+``ET_ECO_EARLY_SPREAD`` (55 ps of late arrival at SS, with the constraints'
+derate) before the latest register, and puts one buffer between the leaf
+buffer and its sinks. Each master of the tree's buffer list is measured on
+the leaf, and the one with the least lift that reaches the floor is kept,
+provided the leaf stays under the latest register, the paths out of its
+registers keep 8 ps of setup, their inputs do not go below 0 ps of hold and
+the clock slew stays within 45 ps. The registers of lifted leaves take the
+common 10 ps hold margin of the stage's repair. The 20 ps a pin that the
+stage gives registers on regrouped nets was first applied to them as well,
+and that trial was stopped after 39 of some hundreds of pins had been
+buffered one by one.
+
+The stage ran on the routed ``east`` of ``6c54640`` with the extraction of
+its stopped sign-off run, as the variant ``east_trial``
+(``make -f flow/flow.mk eco_stage_grt`` with ``ET_ECO_FROM`` at a copy of
+that layout, 4 threads, 13 min):
+
+.. code-block:: text
+
+   eco_skew: 24050 registers of clk_core on 1781 nets, clock 483.7 to 555.2 ps, floor 500.2 ps
+   eco_skew: 157 leaves start before the floor
+   eco_skew: 153 of 157 early leaves later; clk_core clock now 494.3 to 555.2 ps (new wires estimated)
+   [INFO RSZ-0032] Inserted 127 hold buffers.
+   eco_timing: 474 instances added, resized or moved, 0 removed, 945 nets rerouted
+
+.. list-table:: timing ECO stage on the routed east of 6c54640, SS, late arrivals with derate
+   :header-rows: 1
+
+   * - figure
+     - without early leaves (``east_base``)
+     - with early leaves (``east_trial``)
+   * - register clock span
+     - 483.7 to 555.2 ps (71.5 ps)
+     - 494.3 to 555.2 ps (60.9 ps)
+   * - leaves lifted
+     - \-
+     - 153, one ``BUFx12f`` each, 16.9 ps on average, 2,234 registers
+   * - setup, hold after the repair (placement estimate)
+     - +1.0 ps, +10.0 ps
+     - +1.0 ps, +10.0 ps
+   * - instances changed, hold buffers
+     - 330
+     - 474, 127 hold buffers
+
+Divided by the derate of 1.05, the span of ``east_trial`` is about 58 ps.
+The four leaves left alone needed 0.7 to 5.9 ps, which every master
+overshoots past the setup bound. The trial was not routed, so the figure
+after the second route is not known. The stage's margin loop for
+registers on regrouped nets found none of the useful-skew leaves' pins in
+either run (``0 data and scan inputs``), which was not traced further.
