@@ -28,10 +28,10 @@ below. The drawing in `Packing`_ is written from the floorplan database by
    * - macro area
      - 17,979 um\ :sup:`2` (twelve macros)
    * - standard cells at the floorplan
-     - 23,389 um\ :sup:`2` (netlist of ``6c54640``, scan flops, taps and
+     - 23,365 um\ :sup:`2` (netlist of ``a2e9904``, scan flops, taps and
        end caps)
    * - utilization at the floorplan
-     - 46.5%
+     - 46.49%
 
 Outline
 -------
@@ -606,11 +606,12 @@ The floorplan check holds a database to these rules and fails on any miss:
 
 A miss listed in ``signoff/pending`` under ``check_floorplan.ITEM`` is still
 printed and is counted apart, and a listed row under which nothing fails is
-a violation. The mends of the RTL after the outline was frozen added cells,
-and the outline stays as frozen, so the netlist of ``6c54640`` comes to
-46.5% (0.51 points above the target) and stands there as
-``check_floorplan.utilization``. ``make check_floorplan`` also runs the
-floorplan stage with an empty list and requires that miss to fail it.
+a violation. ``make check_floorplan`` also runs the floorplan stage with
+``tests/cases/floorplan_pending/stale``, which lists the utilization, and
+requires that stale row to fail it. The mends of the RTL after the outline
+was frozen added cells on the frozen outline. The netlist of ``a2e9904``
+comes to 46.49%, within the tolerance by 0.01 points, where that of
+``6c54640`` had 46.51% and was listed as a miss.
 
 Status
 ------

@@ -72,16 +72,16 @@ place_report:
 	done
 
 # a miss of the check listed in signoff/pending (key check_floorplan.ITEM) is printed and counted apart;
-# run again with an empty list, the utilization miss must fail the check
+# run again with a list whose row has nothing failing under it, the stale row must fail the check
 ET_PENDING ?= $(CURDIR)/signoff/pending
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_floorplan \
 	  ET_STAGE=floorplan ET_DB=$(FLOW_RESULTS)/2_floorplan.odb ET_PENDING=$(ET_PENDING)
 	grep -q "(floorplan): 0 violations" $(FLOW_LOGS)/check_floorplan_floorplan.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_unlisted \
-	  ET_STAGE=floorplan ET_DB=$(FLOW_RESULTS)/2_floorplan.odb ET_PENDING=/dev/null || true
-	grep -q "(floorplan): 1 violations$$" $(FLOW_LOGS)/check_floorplan_unlisted.log
-	grep -q "^FAIL  utilization at the floorplan" $(FLOW_LOGS)/check_floorplan_unlisted.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_stale \
+	  ET_STAGE=floorplan ET_DB=$(FLOW_RESULTS)/2_floorplan.odb ET_PENDING=$(CURDIR)/tests/cases/floorplan_pending/stale || true
+	grep -q "(floorplan): 1 violations$$" $(FLOW_LOGS)/check_floorplan_stale.log
+	grep -q "^FAIL  nothing fails under the pending row check_floorplan.utilization" $(FLOW_LOGS)/check_floorplan_stale.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_place \
 	  ET_STAGE=place ET_DB=$(FLOW_RESULTS)/3_3_place_gp.odb ET_PENDING=$(ET_PENDING)
 	grep -q "(place): 0 violations" $(FLOW_LOGS)/check_floorplan_place.log
