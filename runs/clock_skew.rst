@@ -311,3 +311,45 @@ overshoots past the setup bound. The trial was not routed, so the figure
 after the second route is not known. The stage's margin loop for
 registers on regrouped nets found none of the useful-skew leaves' pins in
 either run (``0 data and scan inputs``), which was not traced further.
+
+Tree stage of a2e9904
+---------------------
+
+The layout ``east`` of ``a2e9904`` ran the same tree stage from its own
+placement (``make -f flow/flow.mk cts_from_placed``, 14 min at 10 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0114] 40 registers moved to a nearer leaf of their tree, 17 leaf buffers copied for the rest, 4 emptied leaves removed
+   [INFO FLW-0112] balance round 1: target 561.1, branch means 411.6 to 561.1, 174 branches moved
+   [INFO FLW-0113] clock branches after 682 delay buffers (13 taken back): means 546.2 to 570.3
+   [INFO RSZ-0032] Inserted 4202 hold buffers.
+
+``make clock_report`` on ``4_1_cts.odb`` (placement parasitics):
+
+.. code-block:: text
+
+   corner   group           min     mean      max     skew
+   slow     registers     496.9    523.3    562.1     65.2
+   fast     registers     298.0    316.7    356.0     58.0
+
+That is 22.9 ps more than the tree stage of ``6c54640``. The SRAM clocks lay
+-23.5 ps (``u_l3b``) to +9.7 ps (``u_raw``) from the register mean at SS,
+and setup read -19.6 ps after the stage's repair. The register arrivals,
+written by the same report (``ET_ARRIVALS``), put 98% of the registers
+between 509.2 and 534.7 ps. The ends are set by a few registers on the
+leaf copies of ``flow/cts_post.tcl``:
+
+* ``u_cnn/u_parameters/deep_entry[0][259]`` at 562.1 ps, 20 ps after the
+  next register. Its leaf ``clk_leaf_copy_10`` took the four stranded
+  registers of one leaf, which lie 71 x 76 um apart, so the copy at their
+  centre is still 123 um from this one.
+* ``u_stats/u_argmax/fill_position`` registers at 496.9 to 500.4 ps, each
+  alone on a copy (``clk_leaf_copy_15`` and ``16``), which drives one load
+  and so comes early.
+
+A copy should take only stranded registers within the leaf reach of each
+other. That change would alter the tree of this layout, so it was not made
+here. The timing ECO stage moves registers over 40 um from their leaf to a
+nearer leaf of the same clock, and lifts early leaves, so both ends are
+handled again there on the routed layout.

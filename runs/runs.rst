@@ -586,3 +586,30 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - \-
+   * - ``east`` of ``a2e9904`` (flow of ``7b1ef91``): global placement (31 min at 10 threads), then repair and legalization
+     - :doc:`held_offer`
+     - placement
+     - -0.0021 (placement parasitics; -0.0182 before repair)
+     - -0.007
+     - -0.0143
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``a2e9904``: tree stage (14 min at 10 threads, 4,202 hold buffers, 17 leaf copies); register skew 65.2 ps at SS, SRAM clocks -23.5 to +9.7 ps from the register mean
+     - :doc:`clock_skew`
+     - clock tree
+     - -0.0196 (placement parasitics)
+     - -0.109
+     - -0.0018
+     - \-
+     - \-
+     - \-
+   * - ``east`` of ``a2e9904``: global route and its repair (22 min at 10 threads, 382 hold buffers, 163,376 cells)
+     - :doc:`held_offer`
+     - global route
+     - -0.0353 (global-route parasitics, ``u_stats/u_pupil/stage4_u4[35]``)
+     - -0.145
+     - +0.0100
+     - 0
+     - \-
+     - \-

@@ -1,0 +1,109 @@
+A cut in the cycle of a take, and a frame of one group behind a wide frame
+==========================================================================
+
+Two faults of ``6c54640`` lost frames on legal input. Both are mended in
+``a2e9904``, which is the frozen RTL from then on.
+
+Causes
+------
+
+A cut sets the stem feed's column count to the columns that it keeps. The
+sequencer's ``feed_keep`` is the reserved columns less those that a stem
+pass takes in the same cycle, and ``stem_feed`` subtracted the taken
+columns a second time (``count <= keep_columns - taken``). A cut that met
+a take of 4 of 12 columns left a count of 4 for 8 columns, and a cut that
+met a take of the last 4 columns wrapped the 6-bit count to 60. The count
+then no longer matched the queue, so the next frame's groups overwrote
+kept columns or found no room. The cut has to land in the one cycle of a
+take, which depends on the deep work in flight, so it was met only about
+once in 40 to 100 cuts at the top level.
+
+The statistics unit offered a frame's sums for one cycle, and the solver
+took and dropped sums offered while it still fitted the frame before. A
+frame of one group (8 lines) finishes its network work within the
+1,856 cycles of the fit of a wide frame ahead of it, so a complete 16 x 8
+frame right behind a 512 x 16 or 256 x 16 frame lost its packet, and the
+wide frame's packet carried a dropped count of 1.
+
+Changes
+-------
+
+* ``stem_feed``: a cut sets the count to ``keep_columns``.
+* ``stats_unit``: the offer stays until ``sums_taken``.
+* ``fit_solver``: sums are accepted only when the solver is idle, and it
+  no longer drops or counts. The intake assertion now checks that the held
+  offer stays until the copy and is not seen again in the intake.
+* ``gaze_packet``: word 10 bits 31:24 count only the results that it
+  replaces under back-pressure.
+
+The interface (Back-pressure, Where requests meet), the specification
+(Frame hand-over, Solver timing) and the unit notes were changed with it.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of ``6c54640``
+     - RTL of ``a2e9904``
+   * - ``make unit`` (``tests/unit/stem_feed``, 16 and 32 lanes)
+     - 10 of 17 and 18 of 25 cases fail, first ``cut at 12 columns, pass
+       takes 2, keep 10``: ``column_count 8, expected 10``
+     - 17 of 17 and 25 of 25 pass
+   * - ``+test=blanking`` (section ``group_after_wide``)
+     - ``no packet for frame 31, which is complete``, BENCH FAIL with 31 of
+       34 packets
+     - BENCH PASS, 34 of 34 packets, the longest latency 57,662 cycles
+   * - the fit unit bench, sums offered to a busy solver
+     - fails on the old intake assertion at the first held offer
+     - PASS, the held sums taken 56 cycles after the result before them
+   * - the statistics unit bench
+     - ``frame 0: sums_valid fell before sums_taken``
+     - 9 of 9 cases pass
+
+The bench's failing case of the stem feed applies
+``tests/unit/stem_feed/cases/stem_feed_double_take.patch`` to a copy of the
+mended file, so it keeps failing after the mend (``make unit`` runs both).
+With the mend every cut frame of ``truncate`` (36 of 36) and frame 28 of
+``blanking`` also get their packets, where the solver had dropped some of
+them before. The bench accepts either for a cut frame.
+
+Not checked
+-----------
+
+The top-level bench does not aim a cut at the cycle of a take, since that
+cycle depends on the deep work in flight. Only the unit bench shows that
+the count is right in that cycle. The unit bench never overfills the feed,
+so the padding after an overrun is not covered there.
+
+Layout
+------
+
+The layout ``east`` of ``a2e9904`` was built from the RTL with the flow of
+``7b1ef91`` (``make -f flow/flow.mk synth``, ``place``, ``place_repair``,
+``cts_from_placed``, ``grt_from_cts`` at 10 threads). Synthesis gives
+23,365 um\ :sup:`2` of cells at the floorplan, 24 um\ :sup:`2` less than
+``6c54640``, so the floorplan check now passes at 46.49%. The stages read:
+
+.. list-table:: SS setup and worst hold, the flow's own parasitics
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - placement, after repair
+     - -2.1 ps
+     - -14.3 ps
+     - -18.2 ps before the repair
+   * - tree stage
+     - -19.6 ps
+     - -1.8 ps
+     - 4,202 hold buffers, register skew 65.2 ps
+       (:doc:`clock_skew`, section Tree stage of a2e9904)
+   * - global route
+     - -35.3 ps
+     - +10.0 ps
+     - no overflow (17.4% of the capacity used), 382 hold buffers

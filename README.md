@@ -11,109 +11,112 @@ the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![layout by unit](runs/layout.png)
 
-The picture is the routed layout `east` of the present RTL (`6c54640`),
+The picture is the routed layout `east` of the earlier RTL `6c54640`,
 before its timing ECO stage, each standard cell coloured by its unit, the
 SRAM macros in blue and the signal pins marked on the edges, with the gaze
 pins on both notch edges. It was drawn by
-`make -f flow/flow.mk layout_picture ET_VARIANT=east` from the layout built at `89d980e`.
+`make -f flow/flow.mk layout_picture ET_VARIANT=east` from the layout built
+at `89d980e`. The layout of the present RTL has the same floorplan, pins and
+macros.
 
 **No revision of the present RTL is signed off.** The RTL was mended again
-and is frozen at `6c54640` ([runs/frames.rst](runs/frames.rst)): frames
-after a cut or a change of width no longer lose input, and the clock-tree
-scripts changed with it ([runs/clock_skew.rst](runs/clock_skew.rst)). Its
-layout `east` is routed with no router violation, and its base revision
-`east_base` (the timing ECO stage, a second detailed route, the
-threshold-voltage swap stage and GDS) is built, with setup and hold met at
-the flow's own extraction.
-Neither the whole sign-off run of the base revision nor either functional
-ECO on it has run yet. The base revision of `078858e` (`east_base`, flow of
-`998229e`) ended SIGNOFF PASS in a whole sign-off run with `--record`; its
-figures are kept in the table below as the last signed-off layout.
+and is frozen at `a2e9904` ([runs/held_offer.rst](runs/held_offer.rst)): a
+cut in the cycle of a stem pass's take no longer corrupts the stem feed's
+count, and the sums of a frame of one group right behind a wide frame wait
+for the solver instead of being dropped. Its new layout `east` is being
+built from the RTL, and neither the whole sign-off run of its base
+revision nor either functional ECO on it has run yet. The base revision of
+`078858e` (`east_base`, flow of `998229e`) ended SIGNOFF PASS in a whole
+sign-off run with `--record`; its figures are kept in the table below as
+the last signed-off layout.
 
 ## Targets and results
 
-The present RTL's function figures come from `make function` at `89d980e`
-(RTL of `6c54640`, `SIGNOFF_CORES=4`; bench 72 s, mutants 1,010 s), its
-layout figures from the flow's own reports on `east` and `east_base`
-([runs/frames.rst](runs/frames.rst), section Layout). The column of
-`078858e` comes from the whole
-`signoff run signoff/eye_tracker.toml -D variant=east_base --record` at
-`998229e` and from `make final_checks` on the same layout
+The present RTL's function figures come from `make function` at `85993b6`
+(RTL of `a2e9904`, `SIGNOFF_CORES=4`, beside a placement run; 18 min), the
+ECO function figures from `make eco_function` at `5672eed`, and its layout
+figures from the flow's own reports on `east` ([runs/clock_skew.rst](runs/clock_skew.rst),
+section Tree stage of a2e9904). The column of `078858e` comes from the
+whole `signoff run signoff/eye_tracker.toml -D variant=east_base --record`
+at `998229e` and from `make final_checks` on the same layout
 ([runs/mend.rst](runs/mend.rst), section Sign-off of the base revision).
 
-| target | requirement | present RTL `6c54640` | base revision `east_base` of `078858e` (signed off) |
+| target | requirement | present RTL `a2e9904` | base revision `east_base` of `078858e` (signed off) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run; a whole run on `east` was stopped after 7 checks had passed (size, structure, design, bench, coverage, placement, equiv), to free memory for the second route | SIGNOFF PASS (28 checks passed, 6 not applicable), without the release bars |
-| function | the bench passes on the RTL and the netlists | bench 16 of 16 items; netlists not simulated | bench 16 of 16 items; gate-level 24 of 24 runs |
+| sign-off | SIGNOFF PASS | not run | SIGNOFF PASS (28 checks passed, 6 not applicable), without the release bars |
+| function | the bench passes on the RTL and the netlists | bench 16 of 16 items (`rtl_simulation_s` 39.1); netlists not simulated | bench 16 of 16 items; gate-level 24 of 24 runs |
 | coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches | 98.3%, 97.1% |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 |
-| equivalence | layout netlist equals its own RTL | pass on `east` (`equiv`, 6 of 6 items, in the stopped run) | pass (`equiv`: 24,063 registers and 34 outputs; `rtl`) |
-| throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 (bench, `workload`) | 16; 54,785 |
-| frames in a row | exact results for input within the line rule and the frame period, any blanking, cuts and window sizes | exact in every bench case, among them W = 512 followed by 16, 192 and 320, cuts right behind a wide frame and cuts behind a frame that the network still works on; a sweep of every narrower width after W = 512, 496 and 448 ([runs/frames.rst](runs/frames.rst)) | a W = 16 frame of more than 16 lines after W = 128 or 512, and W = 192 or 320 after 512, overran; cuts behind a busy stem shifted later frames |
-| ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1f65c3c`: 12 runs and `+fill=8` pass in Verilator in each copy, each ECO's own run fails on the base RTL; `make eco_function` not run | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
-| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the same floorplan and pin plan; the floorplan check passes on `east`'s floorplan and placement, apart from the utilization listed below | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
-| outline | 122,000 to 122,612 um2, notched, 46% utilization at the floorplan | the same outline; 46.5% at the floorplan, 0.51 points over the check's tolerance (listed in `signoff/pending`) | 315.36 x 388.80 um, 122,612 um2 |
-| setup at SS | met, 1.0 GHz | `east_base`: +3.8 ps at the final step's extraction after 16 SLVT swaps (-30.3 ps before them); not judged by sign-off | +3.8 ps (TT +201.1, FF +288.1) |
-| hold | met at SS, TT, FF | `east_base`: +5.0 ps at the final step's extraction; not judged by sign-off | +1.1 ps at FF; SS +15.9, TT +8.0 |
-| slew and capacitance | slew at most 320 ps | `east` at its final step: up to 453 ps at SS on two nets of fanout 128 and 46 in `u_cnn/u_parameters`; the timing ECO stage's repair buffered 6 nets, and the final step of `east_base` reports none over; not judged by sign-off | pass at every corner, worst 294.1 ps |
+| equivalence | layout netlist equals its own RTL | not run | pass (`equiv`: 24,063 registers and 34 outputs; `rtl`) |
+| throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 (bench, `workload`), at most 57,662 over all runs | 16; 54,785 |
+| frames in a row | exact results for input within the line rule and the frame period, any blanking, cuts and window sizes | exact in every bench case, among them a 16 x 8 frame right behind a 512 x 16 and a 256 x 16 frame, W = 512 followed by 16, 192 and 320, cuts right behind a wide frame and cuts behind a frame that the network still works on; every cut frame of the bench gets its packet; the stem feed's unit bench cuts in the cycle of a pass's take ([runs/held_offer.rst](runs/held_offer.rst)) | a W = 16 frame of more than 16 lines after W = 128 or 512, and W = 192 or 320 after 512, overran; cuts behind a busy stem shifted later frames |
+| ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1810cac`; `make eco_function`: ECO 1 bench 16 of 16, 98.7%, 97.5%, 28 of 30, 19 of 20; ECO 2 see [eco/README.rst](eco/README.rst); each ECO's own run fails on the base RTL | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
+| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the same floorplan and pin plan; the floorplan check passes on the floorplan and placement of `east` | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
+| outline | 122,000 to 122,612 um2, notched, 46% utilization at the floorplan | the same outline; 46.49% at the floorplan | 315.36 x 388.80 um, 122,612 um2 |
+| setup at SS | met, 1.0 GHz | not routed yet; -35.3 ps after the global-route repair of `east` | +3.8 ps (TT +201.1, FF +288.1) |
+| hold | met at SS, TT, FF | not routed yet; +10.0 ps after the global-route repair | +1.1 ps at FF; SS +15.9, TT +8.0 |
+| slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 294.1 ps |
 | clock slew at TT | at most 60 ps | not run | 54.4 ps, none over |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | 66.7 ps on `east_base` (final step's extraction), 67.3 ps on `east` (sign-off's extraction), aim missed; SRAM clocks -21.4 to +13.4 ps from the register mean; port registers within 13.9 ps (SS) and 22.2 ps (FF) | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | tree stage of `east`: 65.2 ps with placement parasitics, set by single registers on leaf copies; SRAM clocks -23.5 to +9.7 ps from the register mean; routed figures not known | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
 | static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.905%, VDD 1.356% |
 | DRC, LVS | clean | not run | pass, pass |
 | power | reported | not run | 69.33 mW on the workload run at TT |
-| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check on `east`'s floorplan and placement (utilization listed as a miss); the rest not run on a layout; the macro and grid check passes its CI self-test | all pass, SLVT 0.02% |
-| cells | about 50,000 planned | 170,844 cells after synthesis (168,354 for `078858e`); `size` passed on `east` in the stopped run | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
+| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check on the floorplan and placement of `east`; the rest not run on a layout; the macro and grid check passes its CI self-test | all pass, SLVT 0.02% |
+| cells | about 50,000 planned | 163,376 cells after the global route of `east` | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
 | ECO changes | at most 300 cells added and 2% of instances moved | not run | stage to global route only: ECO 1 97 cells added, 18 removed, none moved; ECO 2 192 added, 6 removed, none moved |
 
 ## Status
 
-The RTL is frozen at commit `6c54640`, and changes of function are ECOs
+The RTL is frozen at commit `a2e9904`, and changes of function are ECOs
 ([eco/README.rst](eco/README.rst)).
 
 Closed: the specification ([doc/](doc/index.rst)), the bit-exact reference
 model and its vectors, the RTL at 16 lanes with the mends of
-[runs/mend.rst](runs/mend.rst) and [runs/frames.rst](runs/frames.rst), the
-self-checking testbench with coverage and mutants in CI, constraints for
-`func` and `shift`, the fixed outline with its floorplan check, the pin
-plan on the required edges, the own `clk_core` distribution
-([runs/clock.rst](runs/clock.rst)), the power grid (IR drop within 2% on
-both rails of the base revision of `078858e`), the detailed route within
-the machine's 47 GB ([runs/pass4.rst](runs/pass4.rst)), and the function
-side of both ECOs (rules, model, vectors, patches).
+[runs/mend.rst](runs/mend.rst), [runs/frames.rst](runs/frames.rst) and
+[runs/held_offer.rst](runs/held_offer.rst), the self-checking testbench
+with coverage and mutants in CI, the stem feed's unit bench in CI,
+constraints for `func` and `shift`, the fixed outline with its floorplan
+check (46.49% at the floorplan), the pin plan on the required edges, the
+own `clk_core` distribution ([runs/clock.rst](runs/clock.rst)), the power
+grid (IR drop within 2% on both rails of the base revision of `078858e`),
+the detailed route within the machine's 47 GB
+([runs/pass4.rst](runs/pass4.rst)), and the function side of both ECOs
+(rules, model, vectors, patches).
 
 Open:
 
-- the base revision of `6c54640`: its whole sign-off run with `--record`
-  (about 2 h) and `make final_checks`, on `east_base` as built at
-  `89d980e` ([runs/frames.rst](runs/frames.rst), section Layout);
+- the layout of `a2e9904`: the detailed route of `east`, the sign-off
+  run's extraction of it, the timing ECO stage with its early-leaf lift
+  ([runs/clock_skew.rst](runs/clock_skew.rst), section Early leaves at the
+  timing ECO stage), the second detailed route, the swap stage and GDS
+  (`make base`);
+- the base revision's whole sign-off run with `--record` (about 2 h) and
+  `make final_checks`;
 - both ECO revisions on that base: the functional ECO stage, the detailed
   route of each (about 1 h 45 min), its swap stage and GDS, then its whole
   sign-off run (about 2 h at `-j 6`) with the 2% IR bar and the macro and
   grid check (`make eco_signoff`); a route and a sign-off run do not fit
-  together in the machine's 47 GB; `make eco_function` on both patches;
-- the clock plan's aims on the new layout: register skew 60 ps at SS and
-  SRAM clocks within 30 ps of the register mean, or at least the 68.2 ps
-  and 44.7 ps of the base revision before `078858e`; the tree stage of
-  `east` gave 42.3 ps and -20.1 to +17.8 ps with placement parasitics, and
-  the routed `east_base` 66.7 ps and -21.4 to +13.4 ps ([runs/clock_skew.rst](runs/clock_skew.rst)); the mean
-  insertion (aim 400 ps) and the hold buffers of the tree stage (aim under
-  2,000; 4,152) stay open;
-- the utilization at the floorplan, 46.5% on the frozen outline against
-  46 +- 0.5, listed in `signoff/pending`;
-- the drop of a complete one-group frame (16 x 8) that comes right after a
-  wide frame while the solver still fits it (interface, section
-  Back-pressure; [runs/frames.rst](runs/frames.rst));
+  together in the machine's 47 GB; the ECO configurations still take the
+  instance count of the earlier base for `cells_moved_pct`;
+- the clock plan's aims: register skew 60 ps at SS and SRAM clocks within
+  30 ps of the register mean, or at least the 68.2 ps and 44.7 ps of the
+  base revision before `078858e`; the tree stage of the new `east` gave
+  65.2 ps, with its ends set by the leaf copies of `flow/cts_post.tcl`,
+  which copy a leaf for stranded registers that lie far apart
+  ([runs/clock_skew.rst](runs/clock_skew.rst)); the mean insertion (aim
+  400 ps) and the hold buffers of the tree stage (aim under 2,000; 4,202)
+  stay open;
 - a `make signoff` from a clean checkout, and the release (`v1.0`) with
   the release bars;
 - the cell count, about three times the requirement's estimate
   ([runs/sizing.rst](runs/sizing.rst));
 - mutant survivors: two of 30 and one of 20 survive
   ([tb/README.rst](tb/README.rst), section Status);
-- the bench's run time, 72 s in `make function` beside a placement run
-  and 42 s in the stopped run on `east`, against the 40 s that the tool's
+- the bench's run time: `rtl_simulation_s` 39.1 s in `make function` and
+  40.5 s in `make eco_function ECO=eco1`, at the 40 s that the tool's
   guide asks for all runs together, which slows gate-level simulation and
   mutants;
-- the hand-off views of every revision of `6c54640`.
+- the hand-off views of every revision of `a2e9904`.
 
 `flow/move_gaze_pins.tcl` moved the gaze pins of a clock-tree database of
 the old pin plan; no build runs it, and it ran at `9feeb7b`.
@@ -132,7 +135,8 @@ allocator the detailed route loads (`flow/flow.mk`, `FLOW_JEMALLOC`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: lint, vector check, bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the CI test: lint, vector check, the stem feed's unit bench, bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make unit` | the stem feed's unit bench at 16 and 32 lanes, and its failing case (`tests/unit/stem_feed`) |
 | `make sim TEST=labels` | one bench run in Verilator |
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make outline`, `make place` | the flow stages in `build/flow` |
