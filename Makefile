@@ -40,12 +40,12 @@ sim:
 vectors:
 	$(PYTHON) -m model.generate
 
-# the committed vectors must be what the model writes now (tests/cases/scan_flush, spef_drop_nets, views and eco_frozen
+# the committed vectors must be what the model writes now (tests/cases/scan_flush, spef_drop_nets, views, eco_frozen and floorplan_pending
 # hold cases of other checks)
 vectors-check:
 	rm -rf build/vectors
 	$(PYTHON) -m model.generate --out build/vectors
-	diff -r -q -x scan_flush -x spef_drop_nets -x views -x eco_frozen tests/cases build/vectors
+	diff -r -q -x scan_flush -x spef_drop_nets -x views -x eco_frozen -x floorplan_pending tests/cases build/vectors
 
 # the scan flush check on its own cases: a gated chain end passes, a gate not enabled by scan_enable fails;
 # the SPEF filter of the timing ECO stage keeps the right sections and fails on a section without *END
