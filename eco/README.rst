@@ -405,9 +405,43 @@ The bench runs went one after another on a loaded machine (load average
      - 38.4
      - 37.4
 
-``make eco_function`` and the sign-off tool's design and bench checks have
-not run on the present patches. The runs below were made on earlier forms
-of the patches and of the base RTL, before ``a003365``, with ``-j 4``
+``make eco_function`` ran on the present patches with ``ECO_CORES=3``,
+for ECO 1 at ``5672eed`` beside a placement run and for ECO 2 at
+``6809541`` beside a detailed route and another sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO 1
+     - ECO 2
+   * - lock (from the project's root), ``vectors-check`` in the copy
+     - PASS, no difference
+     - PASS, no difference
+   * - design
+     - PASS, 14 of 14
+     - PASS, 14 of 14
+   * - bench
+     - PASS, 16 of 16 (``eco1_glints`` included), ``rtl_simulation_s``
+       40.5, with the tool's note that over 40 s makes gate-level
+       simulation and mutants slow
+     - PASS, 16 of 16 (``eco2_rounding`` included), ``rtl_simulation_s``
+       38.9
+   * - coverage
+     - PASS, 98.7% of lines, 97.5% of branches
+     - PASS, 98.7%, 97.5%
+   * - mutants
+     - PASS, 28 of 30 over all modules, 19 of 20 in control logic
+     - PASS, 28 of 30, 19 of 20
+   * - time
+     - 20 min
+     - 28 min
+
+The mutant draws left the same three survivors as the base
+(``compare_y`` in ``glint_slots``, the deep refresh in ``cnn_param_file``
+and ``byte_index[5]`` in ``config_decoder``). The runs below were made on
+earlier forms of the patches and of the base RTL, before ``a003365``, with
+``-j 4``
 unless the row says otherwise. The first three rows used the patches of
 ``6f0b55d``, and the two ``eco_function`` runs were made at ``f79e895``
 beside a detailed route. The other rows were made before ``truncate`` and
@@ -491,9 +525,10 @@ Open points
 * In an ECO copy the bench check does not play
   ``+test=reset_pixel +fill=8``. Coverage and mutants do, and the tool says
   an extra bench does not count at a release.
-* The bench's budget is 40 s, and ``rtl_simulation_s`` of the present
-  patches is not known. Outside the tool the twelve runs of the copy's
-  ``design.json`` took 37.0 s for ECO 1 and 36.2 s for ECO 2 (section Runs).
+* The bench's budget is 40 s. ``make eco_function`` measured
+  ``rtl_simulation_s`` of 40.5 s for ECO 1 and 38.9 s for ECO 2 on a loaded
+  machine (section Runs). Outside the tool the twelve runs of the copy's
+  ``design.json`` took 37.0 s for ECO 1 and 36.2 s for ECO 2.
   The tool measured 23.5 s and 24.8 s on the patches of ``6f0b55d``, before
   ``blanking`` gained the sections of ``1f65c3c`` and ``85993b6``.
 * The timing of the new logic is known only from its structure. ECO 1 adds
