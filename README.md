@@ -34,7 +34,8 @@ the last signed-off layout.
 
 The present RTL's function figures come from `make function` at `85993b6`
 (RTL of `a2e9904`, `SIGNOFF_CORES=4`, beside a placement run; 18 min), the
-ECO function figures from `make eco_function` at `5672eed`, and its layout
+ECO function figures from `make eco_function` at `5672eed` (ECO 1) and
+`6809541` (ECO 2), and its layout
 figures from the flow's own reports on `east` ([runs/clock_skew.rst](runs/clock_skew.rst),
 section Tree stage of a2e9904). The column of `078858e` comes from the
 whole `signoff run signoff/eye_tracker.toml -D variant=east_base --record`
@@ -50,7 +51,7 @@ at `998229e` and from `make final_checks` on the same layout
 | equivalence | layout netlist equals its own RTL | not run | pass (`equiv`: 24,063 registers and 34 outputs; `rtl`) |
 | throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 (bench, `workload`), at most 57,662 over all runs | 16; 54,785 |
 | frames in a row | exact results for input within the line rule and the frame period, any blanking, cuts and window sizes | exact in every bench case, among them a 16 x 8 frame right behind a 512 x 16 and a 256 x 16 frame, W = 512 followed by 16, 192 and 320, cuts right behind a wide frame and cuts behind a frame that the network still works on; every cut frame of the bench gets its packet; the stem feed's unit bench cuts in the cycle of a pass's take ([runs/held_offer.rst](runs/held_offer.rst)) | a W = 16 frame of more than 16 lines after W = 128 or 512, and W = 192 or 320 after 512, overran; cuts behind a busy stem shifted later frames |
-| ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1810cac`; `make eco_function`: ECO 1 bench 16 of 16, 98.7%, 97.5%, 28 of 30, 19 of 20; ECO 2 see [eco/README.rst](eco/README.rst); each ECO's own run fails on the base RTL | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
+| ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1810cac`; `make eco_function` passes for both: bench 16 of 16 (`rtl_simulation_s` 40.5 and 38.9), 98.7% and 97.5%, 28 of 30 and 19 of 20 for each; each ECO's own run fails on the base RTL ([eco/README.rst](eco/README.rst), section Runs) | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
 | pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the same floorplan and pin plan; the floorplan check passes on the floorplan and placement of `east` | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
 | outline | 122,000 to 122,612 um2, notched, 46% utilization at the floorplan | the same outline; 46.49% at the floorplan | 315.36 x 388.80 um, 122,612 um2 |
 | setup at SS | met, 1.0 GHz | not routed yet; -35.3 ps after the global-route repair of `east` | +3.8 ps (TT +201.1, FF +288.1) |
