@@ -126,8 +126,11 @@ proc eco_clock_key {net} {
 set leaf_drivers {}
 set leaf_sinks {}
 foreach net [$block getNets] {
-  # the tree builder's three leaf namings; below a gate copy the leaves are clknet_L_N_M_ROOT or clknet_L_N__leaf_ROOT
-  if { ![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf|[0-9]+(?:_[0-9]+)+)_(.+)$} [$net getName] -> root] } {
+  # the tree builder's three leaf namings; below a gate copy the leaves are clknet_L_N_M_ROOT or clknet_L_N__leaf_ROOT.
+  # The tree stage's leaf copies (flow/cts_post.tcl) are leaves too: one of them on the layout of a2e9904 held a
+  # register 123 um away, the latest of the routed tree by 13 ps; the routed database names its net clk_leaf_copy_N_net.
+  if { ![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf|[0-9]+(?:_[0-9]+)+)_(.+)$} [$net getName]]
+       && ![regexp {^clk_leaf_copy_[0-9]+(?:_net)?$} [$net getName]] } {
     continue
   }
   set drives_register 0
