@@ -107,3 +107,26 @@ The layout ``east`` of ``a2e9904`` was built from the RTL with the flow of
      - -35.3 ps
      - +10.0 ps
      - no overflow (17.4% of the capacity used), 382 hold buffers
+   * - detailed route and final step
+     - -18.8 ps
+     - -17.3 ps
+     - 0 violations after 8 iterations, 1 h 42 min, peak 42.2 GB; the
+       final step reads one extraction for every corner
+   * - sign-off ``slack`` on the routed layout
+     - -18.8 ps
+     - -8.7 ps at SS, -7.0 ps at FF
+     - 20 setup endpoints and 13 hold endpoints at FF miss
+
+``make clock_report`` on the routed ``east`` with the sign-off run's
+extraction read 67.6 ps of register skew at SS (min 478.2, mean 502.4, max
+545.8 ps) and 62.3 ps at FF. The latest register was
+``u_cnn/u_parameters/deep_entry[0][259]`` at 545.8 ps, 12.9 ps after the
+next, still 123 um from its leaf copy. The SRAM clocks lay -20.9 ps
+(``u_l3b``) to -5.4 ps (``u_raw``) from the register mean, and the port
+registers within 24.6 ps at SS and 34.8 ps at FF.
+
+The timing ECO stage's leaf pattern left the tree stage's copies out, so
+its first run on this layout moved no register. With the copies included
+(``flow/eco_timing.tcl``) it reads 1,702 register leaves in place of
+1,685 and moves ``deep_entry[0][259]`` to ``clk_leaf_copy_12_net``, 4.5 um
+away.

@@ -613,3 +613,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``east`` of ``a2e9904``: detailed route (0 violations after 8 iterations, 1 h 42 min, peak 42.2 GB), fill and final step; sign-off slack run (``--only slack``) on its extraction; register skew 67.6 ps at SS with that extraction
+     - :doc:`held_offer`
+     - final step
+     - -0.0188 (sign-off ``slack``, 20 of 50,823 endpoints; -0.0188 at the final step)
+     - -0.170 (final step)
+     - -0.0070 (sign-off, FF; -0.0087 at SS)
+     - \-
+     - 0
+     - \-
