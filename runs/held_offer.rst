@@ -130,3 +130,24 @@ its first run on this layout moved no register. With the copies included
 (``flow/eco_timing.tcl``) it reads 1,702 register leaves in place of
 1,685 and moves ``deep_entry[0][259]`` to ``clk_leaf_copy_12_net``, 4.5 um
 away.
+
+The timing ECO stage then ran on the sign-off run's extraction
+(``make -f flow/flow.mk eco_stage_grt ET_VARIANT=east_base``, 4 threads,
+14 min):
+
+.. code-block:: text
+
+   eco_timing: 1 clock sinks moved to a nearer leaf of their clock
+   eco_skew: 8 leaves delayed
+   eco_skew: 24041 registers of clk_core on 1690 nets, clock 515.1 to 574.6 ps, floor 519.6 ps
+   eco_skew: 6 of 6 early leaves later; clk_core clock now 521.5 to 574.6 ps (new wires estimated)
+   eco_timing: 38 data and scan inputs of registers on changed clock nets, 20 under 20 ps repaired
+   eco_timing: 340 instances added, resized or moved, 0 removed, 677 nets rerouted
+
+The clock span there is in late arrivals with the 5% derate, and its latest
+figure is the moved register's arrival before its new wire was estimated.
+Six of the eight leaves that the useful skew delayed and all six early
+leaves were leaves of ``u_cnn/u_weight/gated_clk``, whose registers were
+the earliest of the routed tree. The repair inserted 195 hold buffers and
+left setup at -2.7 ps (one endpoint) and hold at +10.0 ps with the new
+wires estimated from placement.

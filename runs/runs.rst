@@ -622,3 +622,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - \-
+   * - ``east_base`` of ``a2e9904``: timing ECO stage on sign-off's extraction of ``east`` (14 min at 4 threads, 340 instances changed, 1 register moved off a leaf copy, 8 leaves delayed, 6 early leaves lifted, 195 hold buffers)
+     - :doc:`held_offer`
+     - global route
+     - -0.0027 (placement estimate for changed nets)
+     - -0.003
+     - +0.0100
+     - \-
+     - \-
+     - \-
