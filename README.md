@@ -23,9 +23,12 @@ macros.
 and is frozen at `a2e9904` ([runs/held_offer.rst](runs/held_offer.rst)): a
 cut in the cycle of a stem pass's take no longer corrupts the stem feed's
 count, and the sums of a frame of one group right behind a wide frame wait
-for the solver instead of being dropped. Its new layout `east` is being
-built from the RTL, and neither the whole sign-off run of its base
-revision nor either functional ECO on it has run yet. The base revision of
+for the solver instead of being dropped. Its new layout `east` is routed
+with no router violation, and the timing ECO stage of its base revision
+`east_base` has run on the sign-off run's extraction of it; the second
+detailed route of `east_base` was running when these figures were written.
+Neither the whole sign-off run of the base revision nor either functional
+ECO on it has run yet. The base revision of
 `078858e` (`east_base`, flow of `998229e`) ended SIGNOFF PASS in a whole
 sign-off run with `--record`; its figures are kept in the table below as
 the last signed-off layout.
@@ -36,8 +39,11 @@ The present RTL's function figures come from `make function` at `85993b6`
 (RTL of `a2e9904`, `SIGNOFF_CORES=4`, beside a placement run; 18 min), the
 ECO function figures from `make eco_function` at `5672eed` (ECO 1) and
 `6809541` (ECO 2), and its layout
-figures from the flow's own reports on `east` ([runs/clock_skew.rst](runs/clock_skew.rst),
-section Tree stage of a2e9904). The column of `078858e` comes from the
+figures from the flow's own reports on `east`, the sign-off tool's
+`slack` check on the routed `east` and `make clock_report` with that run's
+extraction ([runs/held_offer.rst](runs/held_offer.rst), section Layout;
+[runs/clock_skew.rst](runs/clock_skew.rst), section Tree stage of
+a2e9904). The column of `078858e` comes from the
 whole `signoff run signoff/eye_tracker.toml -D variant=east_base --record`
 at `998229e` and from `make final_checks` on the same layout
 ([runs/mend.rst](runs/mend.rst), section Sign-off of the base revision).
@@ -54,16 +60,16 @@ at `998229e` and from `make final_checks` on the same layout
 | ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1810cac`; `make eco_function` passes for both: bench 16 of 16 (`rtl_simulation_s` 40.5 and 38.9), 98.7% and 97.5%, 28 of 30 and 19 of 20 for each; each ECO's own run fails on the base RTL ([eco/README.rst](eco/README.rst), section Runs) | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
 | pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the same floorplan and pin plan; the floorplan check passes on the floorplan and placement of `east` | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
 | outline | 122,000 to 122,612 um2, notched, 46% utilization at the floorplan | the same outline; 46.49% at the floorplan | 315.36 x 388.80 um, 122,612 um2 |
-| setup at SS | met, 1.0 GHz | not routed yet; -35.3 ps after the global-route repair of `east` | +3.8 ps (TT +201.1, FF +288.1) |
-| hold | met at SS, TT, FF | not routed yet; +10.0 ps after the global-route repair | +1.1 ps at FF; SS +15.9, TT +8.0 |
+| setup at SS | met, 1.0 GHz | routed `east`: -18.8 ps in sign-off's `slack` (20 endpoints; TT +220.5, FF +309.5); the timing ECO stage of `east_base` reached -2.7 ps at the placement estimate | +3.8 ps (TT +201.1, FF +288.1) |
+| hold | met at SS, TT, FF | routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate | +1.1 ps at FF; SS +15.9, TT +8.0 |
 | slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 294.1 ps |
 | clock slew at TT | at most 60 ps | not run | 54.4 ps, none over |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | tree stage of `east`: 65.2 ps with placement parasitics, set by single registers on leaf copies; SRAM clocks -23.5 to +9.7 ps from the register mean; routed figures not known | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` not measured yet | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
 | static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.905%, VDD 1.356% |
 | DRC, LVS | clean | not run | pass, pass |
 | power | reported | not run | 69.33 mW on the workload run at TT |
 | own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check on the floorplan and placement of `east`; the rest not run on a layout; the macro and grid check passes its CI self-test | all pass, SLVT 0.02% |
-| cells | about 50,000 planned | 163,376 cells after the global route of `east` | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
+| cells | about 50,000 planned | 177,971 instances in the routed `east` besides filler and decap cells (163,376 cells after its global route) | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
 | ECO changes | at most 300 cells added and 2% of instances moved | not run | stage to global route only: ECO 1 97 cells added, 18 removed, none moved; ECO 2 192 added, 6 removed, none moved |
 
 ## Status
@@ -86,11 +92,8 @@ the detailed route within the machine's 47 GB
 
 Open:
 
-- the layout of `a2e9904`: the detailed route of `east`, the sign-off
-  run's extraction of it, the timing ECO stage with its early-leaf lift
-  ([runs/clock_skew.rst](runs/clock_skew.rst), section Early leaves at the
-  timing ECO stage), the second detailed route, the swap stage and GDS
-  (`make base`);
+- the base revision `east_base` of `a2e9904`: its second detailed route,
+  the swap stage and GDS after the timing ECO stage (`make base`);
 - the base revision's whole sign-off run with `--record` (about 2 h) and
   `make final_checks`;
 - both ECO revisions on that base: the functional ECO stage, the detailed
