@@ -11,13 +11,12 @@ the CSI-2 transmitter), timed at 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![layout by unit](runs/layout.png)
 
-The picture is the routed layout `east` of the earlier RTL `6c54640`,
+The picture is the routed layout `east` of the present RTL (`a2e9904`),
 before its timing ECO stage, each standard cell coloured by its unit, the
 SRAM macros in blue and the signal pins marked on the edges, with the gaze
 pins on both notch edges. It was drawn by
 `make -f flow/flow.mk layout_picture ET_VARIANT=east` from the layout built
-at `89d980e`. The layout of the present RTL has the same floorplan, pins and
-macros.
+with the flow of `7b1ef91`.
 
 **No revision of the present RTL is signed off.** The RTL was mended again
 and is frozen at `a2e9904` ([runs/held_offer.rst](runs/held_offer.rst)): a
