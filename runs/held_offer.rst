@@ -151,3 +151,10 @@ leaves were leaves of ``u_cnn/u_weight/gated_clk``, whose registers were
 the earliest of the routed tree. The repair inserted 195 hold buffers and
 left setup at -2.7 ps (one endpoint) and hold at +10.0 ps with the new
 wires estimated from placement.
+
+The second detailed route of ``east_base`` ended with 0 violations after 7
+iterations (1 h 48 min, peak 44.2 GB). Its final step reads setup -22.5 ps
+(TNS -136.8 ps) and hold +3.0 ps with one extraction read for every corner,
+before the threshold-voltage swap stage. The swap stage, GDS, a clock
+report on the result and the whole sign-off run had not run when this was
+written.

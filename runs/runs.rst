@@ -631,3 +631,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - ``east_base`` of ``a2e9904``: second detailed route (0 violations after 7 iterations, 1 h 48 min, peak 44.2 GB), fill and final step; swap stage and GDS not finished at the time of this row
+     - :doc:`held_offer`
+     - final step
+     - -0.0225 (final step's extraction, before the swaps)
+     - -0.137
+     - +0.0030
+     - \-
+     - 0
+     - \-
