@@ -510,8 +510,10 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The base revision ``east_base`` of ``a2e9904`` is being laid out again
-  from the RTL, and neither ECO revision has been built on it. The ECO
+* The base revision ``east_base`` of ``a2e9904`` was laid out again from
+  the RTL and routed after its timing ECO stage (``runs/held_offer.rst``).
+  Its swap stage, GDS and sign-off run are open, and neither ECO revision
+  has been built on it. The ECO
   configurations still take the instance count of the earlier base. The physical stage (``flow/eco_functional.tcl``) ran
   on the earlier base revision of ``078858e`` up to the global route
   (``runs/mend.rst``): 97 cells added and 18 removed for ECO 1, 192 added
