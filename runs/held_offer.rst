@@ -155,6 +155,15 @@ wires estimated from placement.
 The second detailed route of ``east_base`` ended with 0 violations after 7
 iterations (1 h 48 min, peak 44.2 GB). Its final step reads setup -22.5 ps
 (TNS -136.8 ps) and hold +3.0 ps with one extraction read for every corner,
-before the threshold-voltage swap stage. The swap stage, GDS, a clock
-report on the result and the whole sign-off run had not run when this was
-written.
+before the threshold-voltage swap stage. The swap stage moved 12 cells to
+SLVT (0.007% of the cells) and left setup and hold at +3.0 ps with TNS 0:
+
+.. code-block:: text
+
+   eco_vt_swap: setup round 1, 11 endpoints under 3.0 ps, 10 cells to SLVT
+   eco_vt_swap: after the swaps (12 cells)
+   worst slack max 3.0
+   worst slack min 3.0
+
+GDS was being written when this was recorded. A clock report on the result
+and the whole sign-off run have not run.

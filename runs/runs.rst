@@ -640,3 +640,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - \-
+   * - ``east_base`` of ``a2e9904``: swap stage (12 cells to SLVT)
+     - :doc:`held_offer`
+     - swap stage
+     - +0.0030 (final step's extraction)
+     - 0
+     - +0.0030
+     - \-
+     - 0
+     - \-

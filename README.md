@@ -25,8 +25,10 @@ count, and the sums of a frame of one group right behind a wide frame wait
 for the solver instead of being dropped. Its new layout `east` is routed
 with no router violation, and the timing ECO stage of its base revision
 `east_base` has run on the sign-off run's extraction of it, followed by a
-second detailed route with no router violation and the final step. Its
-swap stage and GDS were running when these figures were written.
+second detailed route with no router violation, the final step and the
+threshold-voltage swap stage (12 cells to SLVT), which leaves setup and
+hold met at the flow's own extraction. Its GDS was being written when these
+figures were written.
 Neither the whole sign-off run of the base revision nor either functional
 ECO on it has run yet. The base revision of
 `078858e` (`east_base`, flow of `998229e`) ended SIGNOFF PASS in a whole
@@ -60,8 +62,8 @@ at `998229e` and from `make final_checks` on the same layout
 | ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1810cac`; `make eco_function` passes for both: bench 16 of 16 (`rtl_simulation_s` 40.5 and 38.9), 98.7% and 97.5%, 28 of 30 and 19 of 20 for each; each ECO's own run fails on the base RTL ([eco/README.rst](eco/README.rst), section Runs) | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
 | pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the same floorplan and pin plan; the floorplan check passes on the floorplan and placement of `east` | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
 | outline | 122,000 to 122,612 um2, notched, 46% utilization at the floorplan | the same outline; 46.49% at the floorplan | 315.36 x 388.80 um, 122,612 um2 |
-| setup at SS | met, 1.0 GHz | routed `east`: -18.8 ps in sign-off's `slack` (20 endpoints; TT +220.5, FF +309.5); the timing ECO stage of `east_base` reached -2.7 ps at the placement estimate, and its final step after the second route reads -22.5 ps (TNS -136.8 ps) before the swap stage | +3.8 ps (TT +201.1, FF +288.1) |
-| hold | met at SS, TT, FF | routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate; +3.0 ps at the final step of `east_base` | +1.1 ps at FF; SS +15.9, TT +8.0 |
+| setup at SS | met, 1.0 GHz | routed `east`: -18.8 ps in sign-off's `slack` (20 endpoints; TT +220.5, FF +309.5); the timing ECO stage of `east_base` reached -2.7 ps at the placement estimate, and `east_base` reads +3.0 ps at the final step's extraction after 12 SLVT swaps (-22.5 ps, TNS -136.8 ps before them); not judged by sign-off | +3.8 ps (TT +201.1, FF +288.1) |
+| hold | met at SS, TT, FF | routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate; +3.0 ps at the final step of `east_base`, before and after the swaps; not judged by sign-off | +1.1 ps at FF; SS +15.9, TT +8.0 |
 | slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 294.1 ps |
 | clock slew at TT | at most 60 ps | not run | 54.4 ps, none over |
 | clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` not measured yet | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
@@ -92,10 +94,10 @@ the detailed route within the machine's 47 GB
 
 Open:
 
-- the base revision `east_base` of `a2e9904`: the swap stage and GDS
-  after its second detailed route (`make -f flow/flow.mk eco_vt_swap
-  gds_from_final ET_VT_TWINS=1 ET_VARIANT=east_base`, as `make base` runs
-  it), then a clock report on it;
+- the base revision `east_base` of `a2e9904`: its GDS, if the run of
+  `make -f flow/flow.mk eco_vt_swap gds_from_final ET_VT_TWINS=1
+  ET_VARIANT=east_base` that wrote it did not end, and a clock report on
+  the result;
 - the base revision's whole sign-off run with `--record` (about 2 h) and
   `make final_checks`;
 - both ECO revisions on that base: the functional ECO stage, the detailed
