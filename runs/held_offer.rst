@@ -165,5 +165,15 @@ SLVT (0.007% of the cells) and left setup and hold at +3.0 ps with TNS 0:
    worst slack max 3.0
    worst slack min 3.0
 
-GDS was being written when this was recorded. A clock report on the result
-and the whole sign-off run have not run.
+GDS was then written. ``make clock_report`` on ``east_base`` with the final
+step's extraction read as SS and FF parasitics:
+
+.. code-block:: text
+
+   corner   group           min     mean      max     skew
+   slow     registers     483.6    502.9    532.9     49.3
+   fast     registers     283.5    306.4    335.8     52.3
+
+The SRAM clocks lie -22.0 to -5.6 ps from the register mean at SS, and the
+port registers within 24.2 ps (SS) and 36.3 ps (FF). The whole sign-off run
+has not read this layout.

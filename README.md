@@ -27,8 +27,7 @@ with no router violation, and the timing ECO stage of its base revision
 `east_base` has run on the sign-off run's extraction of it, followed by a
 second detailed route with no router violation, the final step and the
 threshold-voltage swap stage (12 cells to SLVT), which leaves setup and
-hold met at the flow's own extraction. Its GDS was being written when these
-figures were written.
+hold met at the flow's own extraction, and GDS.
 Neither the whole sign-off run of the base revision nor either functional
 ECO on it has run yet. The base revision of
 `078858e` (`east_base`, flow of `998229e`) ended SIGNOFF PASS in a whole
@@ -66,7 +65,7 @@ at `998229e` and from `make final_checks` on the same layout
 | hold | met at SS, TT, FF | routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate; +3.0 ps at the final step of `east_base`, before and after the swaps; not judged by sign-off | +1.1 ps at FF; SS +15.9, TT +8.0 |
 | slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 294.1 ps |
 | clock slew at TT | at most 60 ps | not run | 54.4 ps, none over |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` not measured yet | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` with the final step's extraction: 49.3 ps at SS (FF 52.3), SRAM clocks -22.0 to -5.6 ps, port registers within 24.2 ps (SS) and 36.3 ps (FF); not yet read by sign-off | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
 | static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.905%, VDD 1.356% |
 | DRC, LVS | clean | not run | pass, pass |
 | power | reported | not run | 69.33 mW on the workload run at TT |
@@ -94,10 +93,6 @@ the detailed route within the machine's 47 GB
 
 Open:
 
-- the base revision `east_base` of `a2e9904`: its GDS, if the run of
-  `make -f flow/flow.mk eco_vt_swap gds_from_final ET_VT_TWINS=1
-  ET_VARIANT=east_base` that wrote it did not end, and a clock report on
-  the result;
 - the base revision's whole sign-off run with `--record` (about 2 h) and
   `make final_checks`;
 - both ECO revisions on that base: the functional ECO stage, the detailed
