@@ -305,10 +305,13 @@ the clock tree, the pins, their order and the outline. ECO 2 lists its new
 registers (``u_cnn/g_requant*u_requant/sticky*``) under ``except``, as the
 tree gains them as sinks. ECO 1 adds no register. Two goals follow the
 requirements: ``cells_added`` at most 300, and ``cells_moved_pct``, which is
-``100 cells_moved / 174914`` at most 2. The base revision's ``6_final.odb``
-(``east_base`` of ``078858e``, flow of ``998229e``) holds 461,440
-instances, of which 286,526 are filler and decap cells, so 174,914 (taps
-and the twelve macros included) is the count the share is taken of.
+``100 cells_moved / 178307`` at most 2. The base revision's ``6_final.odb``
+(``east_base`` of ``a2e9904``, flow of ``4c5da97``) holds 465,599
+instances, of which 287,292 are filler and decap cells (masters
+``FILLER*`` and ``DECAP*``), so 178,307 (taps and the twelve macros
+included) is the count the share is taken of. The count was read with
+``openroad`` from the database's instances by master name
+(``runs/held_offer.rst``, section Second build).
 
 Runs
 ----
@@ -510,18 +513,17 @@ bit 16 is the only one, and the run now fails on it.
 Open points
 -----------
 
-* The base revision ``east_base`` of ``a2e9904`` was laid out again from
-  the RTL and routed after its timing ECO stage (``runs/held_offer.rst``).
-  Its swap stage, GDS and sign-off run are open, and neither ECO revision
-  has been built on it. The ECO
-  configurations still take the instance count of the earlier base. The physical stage (``flow/eco_functional.tcl``) ran
-  on the earlier base revision of ``078858e`` up to the global route
-  (``runs/mend.rst``): 97 cells added and 18 removed for ECO 1, 192 added
-  and 6 removed for ECO 2, none moved. The detailed routes, the swap
-  stages, GDS and the sign-off runs of both ECO revisions are open, and
-  with them equivalence, ``frozen``, the goals, the 2% IR bar and the
-  layout checks.
-* ``cells_moved_pct`` takes the 174,914 instances other than filler and
+* The base revision ``east_base`` of ``a2e9904`` is built to GDS
+  (``runs/held_offer.rst``, sections Layout and Second build), but no whole
+  sign-off run has read it, and neither ECO revision has been built on it.
+  The physical stage (``flow/eco_functional.tcl``) ran only on the earlier
+  base revision of ``078858e``, up to the global route (``runs/mend.rst``):
+  97 cells added and 18 removed for ECO 1, 192 added and 6 removed for
+  ECO 2, none moved. On the new base the functional ECO stages, the
+  detailed routes, the swap stages, GDS and the sign-off runs of both ECO
+  revisions are open, and with them equivalence, ``frozen``, the goals,
+  the 2% IR bar and the layout checks.
+* ``cells_moved_pct`` takes the 178,307 instances other than filler and
   decap cells. Whether ``cells_moved`` counts filler cells that the ECO
   moves or replaces was not found out. If it does, the figure is too high.
 * In an ECO copy the bench check does not play

@@ -177,3 +177,55 @@ step's extraction read as SS and FF parasitics:
 The SRAM clocks lie -22.0 to -5.6 ps from the register mean at SS, and the
 port registers within 24.2 ps (SS) and 36.3 ps (FF). The whole sign-off run
 has not read this layout.
+
+Second build
+------------
+
+The build folder of the layout above was lost between sessions, and both
+layouts were built again from the same RTL (``a2e9904``) and flow
+(``4c5da97``) at ``d5ec616``, with the same commands and thread counts:
+``synth``, ``place``, ``place_repair``, ``cts_from_placed`` and
+``grt_from_cts`` at 10 threads, ``route_from_grt`` at 14,
+``finish_from_route`` at 10, the sign-off ``slack`` check at ``-j 8``, then
+``eco_stage_grt``, ``route_from_grt``, ``finish_from_route``,
+``eco_vt_swap`` and ``gds_from_final`` for ``east_base`` at the flow's
+default of 4 threads (06:27 to 11:28, 5 h 1 min in all). Every figure
+read on the way equals the first build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures of the second build
+   * - global placement (35 min)
+     - setup -18.2 ps, hold -14.3 ps before repair
+   * - tree stage (16 min)
+     - 4,202 hold buffers, setup -19.6 ps, hold -1.8 ps
+   * - global route (23 min)
+     - 382 hold buffers
+   * - detailed route of ``east``
+     - 0 violations after 8 iterations; the first two took 28 and 37 min;
+       peak 43.7 GB
+   * - sign-off ``slack`` on ``east``
+     - setup -18.8 ps at SS (20 of 50,823 endpoints), hold -8.7 ps at SS and
+       -7.0 ps at FF (13 endpoints), the same worst paths
+   * - ``east``, its ``6_final.odb``
+     - 465,285 instances, 287,314 of them filler and decap cells, so
+       177,971 others
+   * - timing ECO stage (9 min)
+     - the same ``eco_timing`` and ``eco_skew`` lines as above: 1 register
+       moved, 8 leaves delayed, 6 early leaves lifted, 340 instances
+       changed, 677 nets rerouted
+   * - second detailed route of ``east_base``
+     - 0 violations after 7 iterations, 1 h 30 min, peak 44.2 GB
+   * - final step and swap stage
+     - setup -22.5 ps (TNS -136.8 ps) and hold +3.0 ps before the swaps;
+       12 cells to SLVT (0.007%), then setup and hold +3.0 ps, TNS 0
+   * - ``east_base``, its ``6_final.odb``
+     - 465,599 instances, 287,292 of them filler and decap cells, so
+       178,307 others (taps and the twelve macros included)
+
+The instance counts were read in ``openroad`` from ``6_final.odb``, with
+every instance whose master name starts with ``FILLER`` or ``DECAP``
+counted apart. The whole sign-off run has not read the second build
+either.

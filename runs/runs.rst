@@ -649,3 +649,12 @@ without the macros. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - \-
+   * - ``east`` and ``east_base`` of ``a2e9904`` built a second time with the same flow and thread counts (5 h 1 min to GDS); every stage figure equals the first build's; ``east_base`` holds 178,307 instances besides filler and decap cells
+     - :doc:`held_offer`
+     - swap stage
+     - +0.0030 (final step's extraction)
+     - 0
+     - +0.0030
+     - \-
+     - 0
+     - \-

@@ -23,10 +23,10 @@ reason = "the ECO starts from the routed base database and leaves its ports, pin
 figure = "cells_added"
 max = 300
 
-# 174,914 instances in the base revision east_base (6_final.odb of 078858e, flow of 998229e) besides filler and decap cells (taps and macros counted)
+# 178,307 instances in the base revision east_base (6_final.odb of a2e9904, flow of 4c5da97) besides filler and decap cells (taps and macros counted)
 [[goal]]
 figure = "cells_moved_pct"
-value = "100.0 * cells_moved / 174914"
+value = "100.0 * cells_moved / 178307"
 max = 2.0
 
 # the bench holds twelve runs, so this base run leaves design.json for the ECO's own run

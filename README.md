@@ -22,12 +22,14 @@ with the flow of `7b1ef91`.
 and is frozen at `a2e9904` ([runs/held_offer.rst](runs/held_offer.rst)): a
 cut in the cycle of a stem pass's take no longer corrupts the stem feed's
 count, and the sums of a frame of one group right behind a wide frame wait
-for the solver instead of being dropped. Its new layout `east` is routed
-with no router violation, and the timing ECO stage of its base revision
-`east_base` has run on the sign-off run's extraction of it, followed by a
-second detailed route with no router violation, the final step and the
+for the solver instead of being dropped. Its layout `east` is routed with
+no router violation, and its base revision `east_base` is built to GDS:
+the timing ECO stage on the sign-off run's extraction of `east`, a second
+detailed route with no router violation, the final step and the
 threshold-voltage swap stage (12 cells to SLVT), which leaves setup and
-hold met at the flow's own extraction, and GDS.
+hold met at the flow's own extraction. Both layouts were built a second
+time from the same RTL and flow at `d5ec616`, with every stage figure as
+before (section Second build of the same record).
 Neither the whole sign-off run of the base revision nor either functional
 ECO on it has run yet. The base revision of
 `078858e` (`east_base`, flow of `998229e`) ended SIGNOFF PASS in a whole
@@ -70,7 +72,7 @@ at `998229e` and from `make final_checks` on the same layout
 | DRC, LVS | clean | not run | pass, pass |
 | power | reported | not run | 69.33 mW on the workload run at TT |
 | own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check on the floorplan and placement of `east`; the rest not run on a layout; the macro and grid check passes its CI self-test | all pass, SLVT 0.02% |
-| cells | about 50,000 planned | 177,971 instances in the routed `east` besides filler and decap cells (163,376 cells after its global route) | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
+| cells | about 50,000 planned | 177,971 instances in the routed `east` and 178,307 in `east_base` besides filler and decap cells (163,376 cells after the global route of `east`) | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
 | ECO changes | at most 300 cells added and 2% of instances moved | not run | stage to global route only: ECO 1 97 cells added, 18 removed, none moved; ECO 2 192 added, 6 removed, none moved |
 
 ## Status
@@ -99,8 +101,8 @@ Open:
   route of each (about 1 h 45 min), its swap stage and GDS, then its whole
   sign-off run (about 2 h at `-j 6`) with the 2% IR bar and the macro and
   grid check (`make eco_signoff`); a route and a sign-off run do not fit
-  together in the machine's 47 GB; the ECO configurations still take the
-  instance count of the earlier base for `cells_moved_pct`;
+  together in the machine's 47 GB; the ECO configurations take the new
+  base's 178,307 instances for `cells_moved_pct`;
 - the clock plan's aims: register skew 60 ps at SS and SRAM clocks within
   30 ps of the register mean, or at least the 68.2 ps and 44.7 ps of the
   base revision before `078858e`; the tree stage of the new `east` gave
