@@ -229,3 +229,42 @@ The instance counts were read in ``openroad`` from ``6_final.odb``, with
 every instance whose master name starts with ``FILLER`` or ``DECAP``
 counted apart. The whole sign-off run has not read the second build
 either.
+
+A part of the sign-off run read the second build's ``east_base``
+(``signoff run signoff/eye_tracker.toml -D variant=east_base -j 10 --only
+slack,clocks,electrical,ir --out build/signoff/base_partial``, verdict
+SIGNOFF PARTIAL or FAIL, not a sign-off). Its ``slack`` check passed 42 of
+42 items with the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - ``func`` SS
+     - +3.0 ps
+     - +16.1 ps
+   * - ``func`` TT
+     - +209.5 ps
+     - +13.6 ps
+   * - ``func`` FF
+     - +300.9 ps
+     - +7.0 ps
+
+``electrical`` passed 13 of 13 items. ``clocks`` failed 2 of 16 items:
+
+.. code-block:: text
+
+   fail slew/func/TT: 62.789 ps (at most 60), u_stats/u_argmax/fill_position[0][190]$_SDFFCE_PN0P_/CLK; 6 of 24311 pins over
+   fail slew/shift/TT: 62.789 ps (at most 60), u_stats/u_argmax/fill_position[0][190]$_SDFFCE_PN0P_/CLK; 6 of 24311 pins over
+
+The worst pin hangs on the leaf ``clknet_2_3_0_u_stats/u_argmax/fill_clk``
+of the gated fill clock: its driver ``clkbuf_2_3_0_u_stats/u_argmax/fill_clk``
+(``BUFx8``) and the tree stage's dummy load ``clkload422`` stand at about
+(200, 78) um, while its 24 registers lie between x = 212 and 228 um and
+y = 88 and 97 um, so the worst sink is some 30 um of wire from the driver.
+The five other pins over the bar were not read. The limit is the
+specification's clock slew at TT (60 ps); the first build was never judged
+on it, and the base of ``078858e`` read 54.4 ps. The miss is not mended
+yet.

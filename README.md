@@ -46,7 +46,11 @@ figures from the flow's own reports on `east`, the sign-off tool's
 `slack` check on the routed `east` and `make clock_report` with that run's
 extraction ([runs/held_offer.rst](runs/held_offer.rst), section Layout;
 [runs/clock_skew.rst](runs/clock_skew.rst), section Tree stage of
-a2e9904). The column of `078858e` comes from the
+a2e9904). The figures of `east_base` come from its second build and from
+a part of the sign-off run on it (`--only slack,clocks,electrical,ir`)
+and `make xcheck_final scan_flush_final vt_final check_final` at
+`3bb1a3a` ([runs/held_offer.rst](runs/held_offer.rst), section Second
+build). The column of `078858e` comes from the
 whole `signoff run signoff/eye_tracker.toml -D variant=east_base --record`
 at `998229e` and from `make final_checks` on the same layout
 ([runs/mend.rst](runs/mend.rst), section Sign-off of the base revision).
@@ -61,17 +65,17 @@ at `998229e` and from `make final_checks` on the same layout
 | throughput, latency | 16 core cycles a pixel, at most 350,000 cycles to the gaze packet | 16; 54,785 (bench, `workload`), at most 57,662 over all runs | 16; 54,785 |
 | frames in a row | exact results for input within the line rule and the frame period, any blanking, cuts and window sizes | exact in every bench case, among them a 16 x 8 frame right behind a 512 x 16 and a 256 x 16 frame, W = 512 followed by 16, 192 and 320, cuts right behind a wide frame and cuts behind a frame that the network still works on; every cut frame of the bench gets its packet; the stem feed's unit bench cuts in the cycle of a pass's take ([runs/held_offer.rst](runs/held_offer.rst)) | a W = 16 frame of more than 16 lines after W = 128 or 512, and W = 192 or 320 after 512, overran; cuts behind a busy stem shifted later frames |
 | ECO functions | each patch's own run and the base runs pass on the patched RTL | both patches written again at `1810cac`; `make eco_function` passes for both: bench 16 of 16 (`rtl_simulation_s` 40.5 and 38.9), 98.7% and 97.5%, 28 of 30 and 19 of 20 for each; each ECO's own run fails on the base RTL ([eco/README.rst](eco/README.rst), section Runs) | 16 of 16, 98.3%, 97.1%, 28 of 30 and 17 of 20 for each |
-| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the same floorplan and pin plan; the floorplan check passes on the floorplan and placement of `east` | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
+| pins | pixel input and `clk_pixel` on the west edge, gaze output on the two notch edges | the floorplan check on the final `east_base`: 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` 1.92 um from the pixel pins on the west edge | 17 gaze pins on the notch's south edge, 18 on its west edge, `clk_pixel` on the west edge; the floorplan check passes on the final layout |
 | outline | 122,000 to 122,612 um2, notched, 46% utilization at the floorplan | the same outline; 46.49% at the floorplan | 315.36 x 388.80 um, 122,612 um2 |
-| setup at SS | met, 1.0 GHz | routed `east`: -18.8 ps in sign-off's `slack` (20 endpoints; TT +220.5, FF +309.5); the timing ECO stage of `east_base` reached -2.7 ps at the placement estimate, and `east_base` reads +3.0 ps at the final step's extraction after 12 SLVT swaps (-22.5 ps, TNS -136.8 ps before them); not judged by sign-off | +3.8 ps (TT +201.1, FF +288.1) |
-| hold | met at SS, TT, FF | routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate; +3.0 ps at the final step of `east_base`, before and after the swaps; not judged by sign-off | +1.1 ps at FF; SS +15.9, TT +8.0 |
-| slew and capacitance | slew at most 320 ps | not run | pass at every corner, worst 294.1 ps |
-| clock slew at TT | at most 60 ps | not run | 54.4 ps, none over |
+| setup at SS | met, 1.0 GHz | `east_base`: +3.0 ps in a part of the sign-off run (`slack`, 42 of 42 items pass; TT +209.5, FF +300.9); routed `east`: -18.8 ps in sign-off's `slack` (20 endpoints; TT +220.5, FF +309.5); the timing ECO stage of `east_base` reached -2.7 ps at the placement estimate, and `east_base` reads +3.0 ps at the final step's extraction after 12 SLVT swaps (-22.5 ps, TNS -136.8 ps before them) | +3.8 ps (TT +201.1, FF +288.1) |
+| hold | met at SS, TT, FF | `east_base`: +7.0 ps at FF, +16.1 at SS, +13.6 at TT in the same part of the sign-off run; routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate; +3.0 ps at the final step of `east_base`, before and after the swaps | +1.1 ps at FF; SS +15.9, TT +8.0 |
+| slew and capacitance | slew at most 320 ps | `east_base`: `electrical` passes 13 of 13 items in the part of the sign-off run | pass at every corner, worst 294.1 ps |
+| clock slew at TT | at most 60 ps | `east_base`: 62.8 ps, 6 of 24,311 pins over (missed), at one leaf of the gated `fill_clk` whose driver stands about 30 um from its registers ([runs/held_offer.rst](runs/held_offer.rst), section Second build) | 54.4 ps, none over |
 | clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` with the final step's extraction: 49.3 ps at SS (FF 52.3), SRAM clocks -22.0 to -5.6 ps, port registers within 24.2 ps (SS) and 36.3 ps (FF); not yet read by sign-off | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
 | static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.905%, VDD 1.356% |
 | DRC, LVS | clean | not run | pass, pass |
 | power | reported | not run | 69.33 mW on the workload run at TT |
-| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | floorplan check on the floorplan and placement of `east`; the rest not run on a layout; the macro and grid check passes its CI self-test | all pass, SLVT 0.02% |
+| own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | on `east_base`: four-state reset pass, scan flush of nine chains pass, SLVT 0.01%, floorplan check 0 violations on the final layout; the macro and grid check passes its CI self-test and has not run on an ECO revision | all pass, SLVT 0.02% |
 | cells | about 50,000 planned | 177,971 instances in the routed `east` and 178,307 in `east_base` besides filler and decap cells (163,376 cells after the global route of `east`) | 148,160 logic cells, buffers and ties aside (the size check allows 150,000) |
 | ECO changes | at most 300 cells added and 2% of instances moved | not run | stage to global route only: ECO 1 97 cells added, 18 removed, none moved; ECO 2 192 added, 6 removed, none moved |
 
@@ -95,6 +99,9 @@ the detailed route within the machine's 47 GB
 
 Open:
 
+- the base revision's clock slew at TT: 62.8 ps at 6 pins of one leaf of
+  the gated `fill_clk`, over the 60 ps limit, in a part of the sign-off
+  run; not mended;
 - the base revision's whole sign-off run with `--record` (about 2 h) and
   `make final_checks`;
 - both ECO revisions on that base: the functional ECO stage, the detailed
