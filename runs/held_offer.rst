@@ -233,7 +233,7 @@ either.
 A part of the sign-off run read the second build's ``east_base``
 (``signoff run signoff/eye_tracker.toml -D variant=east_base -j 10 --only
 slack,clocks,electrical,ir --out build/signoff/base_partial``, verdict
-SIGNOFF PARTIAL or FAIL, not a sign-off). Its ``slack`` check passed 42 of
+SIGNOFF FAIL, not a sign-off). Its ``slack`` check passed 42 of
 42 items with the sign-off extraction:
 
 .. list-table::
@@ -252,7 +252,10 @@ SIGNOFF PARTIAL or FAIL, not a sign-off). Its ``slack`` check passed 42 of
      - +300.9 ps
      - +7.0 ps
 
-``electrical`` passed 13 of 13 items. ``clocks`` failed 2 of 16 items:
+``electrical`` passed 13 of 13 items, and ``ir`` passed both rails with
+the static drop at VSS 1.9047% (13.3 mV at ``u_l3b``) and VDD 1.3557%
+(9.49 mV at ``u_skipb_clock_buffer``), under the 2% bar. The run took
+40 min (11:33 to 12:11). ``clocks`` failed 2 of 16 items:
 
 .. code-block:: text
 
@@ -268,3 +271,16 @@ The five other pins over the bar were not read. The limit is the
 specification's clock slew at TT (60 ps); the first build was never judged
 on it, and the base of ``078858e`` read 54.4 ps. The miss is not mended
 yet.
+
+``make clock_final ET_VARIANT=east_base ET_VT_TWINS=1`` with that run's
+extraction (``FINAL_SPEF_DIR=build/signoff/base_partial/parasitics``) reads
+the same figures as with the final step's extraction: register skew 49.3 ps
+at SS (min 483.6, mean 502.9, max 532.9 ps) and 52.3 ps at FF, SRAM clocks
+-22.0 ps (``u_l3b``) to -5.6 ps (``u_raw``) from the register mean, and port
+registers within 24.2 ps at SS and 36.3 ps at FF. ``make xcheck_final
+scan_flush_final vt_final check_final ET_VARIANT=east_base ET_VT_TWINS=1``
+passed: no unknown sample after reset in either run, nine chains flushed
+(3,002 or 3,003 flops on ``clk_core``, 252 on ``clk_pixel``; 3,949 bits, 0
+wrong), SLVT share 0.01%, and the floorplan check with 0 violations on the
+final layout (17 gaze pins on the notch's south edge and 18 on its west
+edge, ``clk_pixel`` 1.92 um from the pixel pins on the west edge).

@@ -48,9 +48,9 @@ extraction ([runs/held_offer.rst](runs/held_offer.rst), section Layout;
 [runs/clock_skew.rst](runs/clock_skew.rst), section Tree stage of
 a2e9904). The figures of `east_base` come from its second build and from
 a part of the sign-off run on it (`--only slack,clocks,electrical,ir`)
-and `make xcheck_final scan_flush_final vt_final check_final` at
-`3bb1a3a` ([runs/held_offer.rst](runs/held_offer.rst), section Second
-build). The column of `078858e` comes from the
+and `make xcheck_final scan_flush_final vt_final check_final clock_final` at
+`d5ec616` (`clock_final` at `64d59ee`, which changed only documents)
+([runs/held_offer.rst](runs/held_offer.rst), section Second build). The column of `078858e` comes from the
 whole `signoff run signoff/eye_tracker.toml -D variant=east_base --record`
 at `998229e` and from `make final_checks` on the same layout
 ([runs/mend.rst](runs/mend.rst), section Sign-off of the base revision).
@@ -71,8 +71,8 @@ at `998229e` and from `make final_checks` on the same layout
 | hold | met at SS, TT, FF | `east_base`: +7.0 ps at FF, +16.1 at SS, +13.6 at TT in the same part of the sign-off run; routed `east`: -8.7 ps at SS, -7.0 ps at FF (13 endpoints), +0.5 ps at TT in sign-off's `slack`; +10.0 ps after the timing ECO stage at the placement estimate; +3.0 ps at the final step of `east_base`, before and after the swaps | +1.1 ps at FF; SS +15.9, TT +8.0 |
 | slew and capacitance | slew at most 320 ps | `east_base`: `electrical` passes 13 of 13 items in the part of the sign-off run | pass at every corner, worst 294.1 ps |
 | clock slew at TT | at most 60 ps | `east_base`: 62.8 ps, 6 of 24,311 pins over (missed), at one leaf of the gated `fill_clk` whose driver stands about 30 um from its registers ([runs/held_offer.rst](runs/held_offer.rst), section Second build) | 54.4 ps, none over |
-| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` with the final step's extraction: 49.3 ps at SS (FF 52.3), SRAM clocks -22.0 to -5.6 ps, port registers within 24.2 ps (SS) and 36.3 ps (FF); not yet read by sign-off | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
-| static IR drop | at most 2% per rail (the block's share of 3%) | not run | VSS 1.905%, VDD 1.356% |
+| clock skew | 60 ps aimed at over all `clk_core` registers at SS, port registers within 50 ps | `east_base` with the extraction of the part of the sign-off run: 49.3 ps at SS (FF 52.3), SRAM clocks -22.0 to -5.6 ps from the register mean, port registers within 24.2 ps (SS) and 36.3 ps (FF); routed `east` with sign-off's extraction: 67.6 ps at SS (FF 62.3), the latest register 12.9 ps after the next and 123 um from its leaf copy, which the timing ECO stage of `east_base` moves; SRAM clocks -20.9 to -5.4 ps from the register mean; port registers within 24.6 ps (SS) and 34.8 ps (FF); tree stage 65.2 ps with placement parasitics; `east_base` with the final step's extraction: 49.3 ps at SS (FF 52.3), SRAM clocks -22.0 to -5.6 ps, port registers within 24.2 ps (SS) and 36.3 ps (FF) | 72.0 ps (aim missed); port registers within 23.3 ps at every corner in `func` |
+| static IR drop | at most 2% per rail (the block's share of 3%) | `east_base`: VSS 1.905%, VDD 1.356% in the part of the sign-off run (`ir` passes) | VSS 1.905%, VDD 1.356% |
 | DRC, LVS | clean | not run | pass, pass |
 | power | reported | not run | 69.33 mW on the workload run at TT |
 | own checks | four-state reset, scan flush of nine chains, SLVT share, floorplan check, ECO macros and grid | on `east_base`: four-state reset pass, scan flush of nine chains pass, SLVT 0.01%, floorplan check 0 violations on the final layout; the macro and grid check passes its CI self-test and has not run on an ECO revision | all pass, SLVT 0.02% |
